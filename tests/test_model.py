@@ -1,0 +1,117 @@
+#!/usr/bin/env python3
+"""Reference model tests."""
+
+import glob
+import os
+import random
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import pytest  # noqa: E402
+import store_queue_model as model  # noqa: E402
+
+SCENARIOS = sorted(glob.glob(os.path.join(ROOT, "tests", "cases", "model_*.txt")))
+
+
+def test_age_order():
+    assert model.is_older(0, 1)
+    assert model.is_older(0, 511)
+    assert not model.is_older(0, 512)
+    assert not model.is_older(5, 5)
+    assert model.is_older(1020, 285)
+    assert not model.is_older(285, 1020)
+    assert model.at_or_after(3, 3)
+    assert model.at_or_after(2, 1020)
+    assert not model.at_or_after(1020, 2)
+
+
+@pytest.mark.parametrize("byte_bits, index_0, index_1", [
+    ([17], 0x01, 0x00),
+    ([16], 0x00, 0x02),
+    ([11], 0x40, 0x00),
+    ([4], 0x01, 0x01),
+    ([4, 17], 0x00, 0x01),
+    ([10, 11], 0x00, 0x40),
+    ([18, 43], 0x00, 0x00),
+])
+def test_filter_index(byte_bits, index_0, index_1):
+    address = sum(1 << (bit - 3) for bit in byte_bits)
+    assert model.filter_index(address, 0) == index_0
+    assert model.filter_index(address, 1) == index_1
+
+
+@pytest.mark.parametrize("path", SCENARIOS, ids=[os.path.basename(path) for path in SCENARIOS])
+def test_scenario(path):
+    with open(path, encoding="utf-8") as trace:
+        problems = model.run_trace(trace.read())
+    assert not problems, "\n".join(problems)
+
+
+def random_trace(seed, edges=3000, wrong_answers=0):
+    """Legal random traffic, answered from the model's own allowed sets."""
+    generator = random.Random(seed)
+    queue = model.StoreQueueModel()
+    queue.start_edge(0, reset=True)
+    queue.end_edge()
+    addresses = [0x40, 0x48, 0x100, 0x108, 0x8040]
+    next_age = 0
+    accepted = []
+    without_data = []
+    committed = 0
+    wrong_left = wrong_answers
+    watermark_edge = generator.randrange(50, 500)
+    for edge in range(1, edges):
+        queue.start_edge(edge)
+        for pipe in (0, 1):
+            if generator.random() < 0.5:
+                load = queue.load(pipe, generator.choice(addresses), generator.choice([0x01, 0x0f, 0xff]),
+                                  (next_age - generator.randrange(0, 4)) % model.AGE_MODULO)
+                allowed = sorted(load.allowed)
+                load.observed = generator.choice(allowed)
+                if wrong_left and load.observed.startswith(model.HIT):
+                    load.observed = model.hit_token(0xdead)
+                    wrong_left -= 1
+        if without_data and generator.random() < 0.6:
+            queue.store_data(without_data.pop(0), generator.getrandbits(64))
+        if edge > 1 and len(accepted) - committed < 40 and generator.random() < 0.6:
+            queue.store(generator.choice(addresses), generator.choice([0x01, 0x0f, 0xf0, 0xff]), next_age)
+            accepted.append(next_age)
+            without_data.append(next_age)
+            next_age = (next_age + 1) % model.AGE_MODULO
+        if committed < len(accepted) - 1 and generator.random() < 0.3:
+            committed = generator.randrange(committed + 1, len(accepted))
+            queue.retire(accepted[committed - 1])
+        elif committed < len(accepted) - 4 and generator.random() < 0.02:
+            cut = generator.randrange(committed + 1, len(accepted))
+            queue.squash(accepted[cut])
+            next_age = accepted[cut]
+            without_data = without_data[:max(0, len(without_data) - (len(accepted) - cut))]
+            del accepted[cut:]
+        pending = queue.undrained()
+        if pending and pending[0].data_edge is not None and pending[0].data_edge < edge \
+                and pending[0].commit_edge < edge and generator.random() < 0.7:
+            queue.drain(pending[0].address, pending[0].mask, pending[0].data)
+        if edge == watermark_edge:
+            queue.set_watermark(generator.randrange(0, 8))
+        queue.end_edge()
+    queue.finish()
+    return queue
+
+
+@pytest.mark.parametrize("seed", [1, 2, 3])
+def test_random_consistent(seed):
+    queue = random_trace(seed)
+    assert not queue.input_errors, queue.input_errors[:5]
+    assert not queue.errors, queue.errors[:5]
+    assert len(queue.finished_loads) > 1000
+
+
+def test_random_wrong_answers_found():
+    queue = random_trace(1, wrong_answers=3)
+    assert len(queue.errors) == 3, queue.errors
+
+
+if __name__ == "__main__":
+    sys.exit(pytest.main([__file__, "-v"]))
