@@ -1,0 +1,1212 @@
+// Store queue test cases
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(cycle_done);
+  endtask
+
+  function automatic void quiet_traffic();
+    store_rate = 0;
+    store_address_mode = ADDRESS_SEQUENTIAL;
+    address_script.delete();
+    data_mode = DATA_IMMEDIATE;
+    data_rate = 50;
+    retire_mode = RETIRE_NONE;
+    retire_lag = 0;
+    retire_rate = 30;
+    retire_burst = 4;
+    retire_needs_data = 1'b1;
+    squash_per_mille = 0;
+    load_rate = 0;
+    load_level_two_percent = 0;
+    load_recent_percent = 30;
+    load_pool_percent = 30;
+    load_inside_percent = 10;
+    load_age_spread = 3;
+    load_covering_percent = 60;
+    focus_valid = 1'b0;
+    focus_percent = 0;
+    drain_mode = DRAIN_ALWAYS;
+    drain_rate = 50;
+    pool_size = 0;
+  endfunction
+
+  function automatic void case_start(string name);
+    $display("CASE %s", name);
+    case_errors = error_count;
+    case_stores = stores_accepted;
+    case_drained = stores_drained;
+    case_loads = loads_issued;
+  endfunction
+
+  function automatic void case_end(string name);
+    $display("  %s done at edge %0d: %0d stores, %0d drained, %0d loads, %0d errors", name, edge_count,
+             stores_accepted - case_stores, stores_drained - case_drained, loads_issued - case_loads,
+             error_count - case_errors);
+  endfunction
+
+  // Retire and drain everything, keeping loads as they are
+  task automatic drain_all();
+    int guard;
+    store_rate = 0;
+    squash_per_mille = 0;
+    address_script.delete();
+    data_mode = DATA_IMMEDIATE;
+    retire_mode = RETIRE_ALL;
+    retire_needs_data = 1'b1;
+    drain_mode = DRAIN_ALWAYS;
+    guard = 0;
+    while ((store_presented || drain_order.size() > 0 || data_pending.size() > 0) && guard < 3000) begin
+      @(cycle_done);
+      guard++;
+    end
+    if (guard >= 3000)
+      fail($sformatf("queue did not empty: %0d stores left", drain_order.size()));
+    wait_cycles(12);
+    retire_mode = RETIRE_NONE;
+  endtask
+
+  task automatic quiesce();
+    load_rate = 0;
+    focus_valid = 1'b0;
+    drain_all();
+    quiet_traffic();
+  endtask
+
+  // Wait until level two and the filter must be empty
+  task automatic wait_level_two_empty();
+    int guard;
+    guard = 0;
+    while (level_two_possible && guard < 600) begin
+      @(cycle_done);
+      guard++;
+    end
+  endtask
+
+  task automatic present_store(logic [43:3] addr, logic [7:0] mask);
+    directed_store_addr = addr;
+    directed_store_mask = mask;
+    directed_store_valid = 1'b1;
+    while (directed_store_valid)
+      @(cycle_done);
+  endtask
+
+  // Present a store and wait until the queue takes it
+  task automatic store_one(logic [43:3] addr, logic [7:0] mask, output int id);
+    int guard;
+    present_store(addr, mask);
+    guard = 0;
+    while (store_presented && guard < 2000) begin
+      @(cycle_done);
+      guard++;
+    end
+    if (store_presented)
+      fail("store never accepted");
+    id = last_accept_id;
+  endtask
+
+  task automatic issue_load(int pipe, logic [43:3] addr, logic [7:0] mask, logic [9:0] age);
+    directed_load_addr[pipe] = addr;
+    directed_load_mask[pipe] = mask;
+    directed_load_age[pipe] = age;
+    directed_load_valid[pipe] = 1'b1;
+  endtask
+
+  task automatic squash_keep(int keep);
+    directed_squash_keep = keep;
+    directed_squash_valid = 1'b1;
+    while (directed_squash_valid)
+      @(cycle_done);
+  endtask
+
+  task automatic retire_count(int count);
+    directed_retire_count = count;
+    while (directed_retire_count >= 0)
+      @(cycle_done);
+  endtask
+
+  function automatic void focus_loads(logic [43:3] addr, int percent);
+    focus_valid = 1'b1;
+    focus_addr = addr;
+    focus_percent = percent;
+  endfunction
+
+  // Reset both domains and read the register file
+  task automatic start_bench();
+    logic [7:0] rdata;
+    quiet_traffic();
+    core_reset_request = 1'b1;
+    reg_reset_request = 1'b1;
+    wait_cycles(8);
+    wait_reg_edges(3);
+    core_reset_request = 1'b0;
+    reg_reset_request = 1'b0;
+    wait_cycles(2);
+    reg_access(1'b0, 4'd1, 8'd0, rdata);
+    if (!depth_known)
+      depth_value = 24;
+    watermark_known = 1'b1;
+    watermark_value = watermark_reset_value();
+    reg_access(1'b0, 4'd0, 8'd0, rdata);
+    $display("reset done: DEPTH %0d, WATERMARK %0d", depth_value, rdata);
+  endtask
+
+  // Make a load address with a given field A(11:17) and given bits 10:4
+  function automatic logic [43:3] filter_address(logic [6:0] field, logic [6:0] low);
+    logic [43:3] addr;
+    addr = random_address();
+    for (int k = 0; k < 7; k++)
+      addr[17 - k] = field[k];
+    addr[10:4] = low;
+    return addr;
+  endfunction
+
+  // Hold one store in level two and search every counter of each table against its counter in the other
+  task automatic filter_cross_sweep();
+    int id;
+    int watermark;
+    logic [6:0] index_zero;
+    logic [6:0] index_one;
+    watermark = watermark_value;
+    write_watermark(0);
+    store_one(random_address(), 8'hff, id);
+    wait_cycles(10);
+    index_zero = filter_index_zero(store_addr[id]);
+    index_one = filter_index_one(store_addr[id]);
+    for (int field = 0; field < 128; field++) begin
+      issue_load(0, filter_address(7'(field), index_zero ^ (7'(field) & 7'h55)), random_mask(), next_age);
+      issue_load(1, filter_address(7'(field), index_one ^ (7'(field) & 7'h2a)), random_mask(), next_age);
+      @(cycle_done);
+    end
+    wait_cycles(8);
+    drain_all();
+    write_watermark(watermark);
+  endtask
+
+  // Sustained workload
+  task automatic test_workload();
+    int window;
+    int watermark;
+    real stores_per_cycle;
+    real searches_per_cycle;
+    case_start("workload");
+    watermark = watermark_value;
+    store_address_mode = ADDRESS_SEQUENTIAL;
+    store_rate = 100;
+    data_mode = DATA_IMMEDIATE;
+    retire_mode = RETIRE_LAG;
+    retire_lag = watermark + 24;
+    retire_burst = 2;
+    drain_mode = DRAIN_ALWAYS;
+    load_rate = 100;
+
+    // One load in three goes to a store older than the watermark, which sits in level two
+    load_level_two_percent = 34;
+    load_recent_percent = 50;
+    load_pool_percent = 0;
+    load_inside_percent = 5;
+    $display("  retire lags allocation by %0d stores (WATERMARK %0d); one load in three aims at level two",
+             retire_lag, watermark);
+    wait_cycles(400);
+
+    // Measure over 1000 cycles once the pipeline is full
+    window = 1000;
+    measure_stores = 0;
+    measure_answers = 0;
+    measure_probes = 0;
+    measure_loads_level_two = 0;
+    measure_cycles = 0;
+    measure_active = 1'b1;
+    $display("  steady window from edge %0d for %0d cycles", edge_count + 1, window);
+    wait_cycles(window);
+    measure_active = 1'b0;
+    stores_per_cycle = real'(measure_stores) / real'(measure_cycles);
+    searches_per_cycle = real'(measure_answers) / real'(measure_cycles);
+    $display("  window: %0d cycles, %0d stores drained, %0d answers, %0d loads aimed at level two, %0d probes",
+             measure_cycles, measure_stores, measure_answers, measure_loads_level_two, measure_probes);
+    $display("FIGURE stores_per_cycle %0.3f", stores_per_cycle);
+    $display("FIGURE searches_per_cycle %0.3f", searches_per_cycle);
+    if (measure_stores < measure_cycles)
+      fail($sformatf("%0d stores drained in %0d cycles, one a cycle is required", measure_stores, measure_cycles));
+    if (measure_answers < 2 * measure_cycles)
+      fail($sformatf("%0d searches answered in %0d cycles, two a cycle are required", measure_answers,
+                     measure_cycles));
+    if (real'(measure_probes) < 0.25 * real'(measure_answers))
+      fail($sformatf("only %0d of %0d loads probed level two", measure_probes, measure_answers));
+    quiesce();
+    case_end("workload");
+  endtask
+
+  // Mixed traffic that keeps level two in use
+  function automatic void mixed_traffic();
+    store_address_mode = ADDRESS_RANDOM;
+    store_rate = 80;
+    data_mode = DATA_RANDOM;
+    data_rate = 70;
+    retire_mode = RETIRE_LAG;
+    retire_lag = watermark_value + 10;
+    retire_burst = 3;
+    load_rate = 80;
+    load_level_two_percent = 30;
+    load_recent_percent = 40;
+    drain_mode = DRAIN_RANDOM;
+    drain_rate = 70;
+  endfunction
+
+  // rst_n alone in mid-traffic
+  task automatic test_reset_core();
+    logic [7:0] rdata;
+    logic [43:3] old_addr [2];
+    int id;
+    int edge_released;
+    int guard;
+    for (int round = 0; round < 3; round++) begin
+      case_start($sformatf("reset_core_mid_traffic_%0d", round));
+      mixed_traffic();
+      wait_cycles(150 + 37 * round);
+      old_addr[0] = drain_order.size() > 0 ? store_addr[drain_order[0]] : random_address();
+      old_addr[1] = drain_order.size() > 0 ? store_addr[drain_order[drain_order.size() - 1]] : random_address();
+
+      // Raise a WATERMARK write and reset the clk domain before it can arrive
+      reg_start(1'b1, 4'd0, 8'(5 + round));
+      guard = 0;
+      while (!reg_busy && guard < 40) begin
+        @(cycle_done);
+        guard++;
+      end
+      core_reset_request = 1'b1;
+      wait_cycles(40 + 7 * round);
+
+      // Load at the first edge out of reset, store at the first edge it may be taken
+      store_rate = 0;
+      load_rate = 0;
+      issue_load(0, old_addr[0], 8'hff, next_age);
+      issue_load(1, old_addr[1], 8'h0f, next_age + 1);
+      directed_store_addr = old_addr[0];
+      directed_store_mask = 8'hff;
+      directed_store_valid = 1'b1;
+      core_reset_request = 1'b0;
+      @(cycle_done);
+      edge_released = edge_count;
+      guard = 0;
+      while (store_presented && guard < 20 || directed_store_valid) begin
+        @(cycle_done);
+        guard++;
+      end
+      // The first drive after the release is for edge E, and the first store handshake may be at E + 1
+      if (last_accept_edge != edge_released + 2)
+        fail($sformatf("first store after reset taken at edge %0d, expected %0d", last_accept_edge,
+                       edge_released + 2));
+      $display("  first edge out of reset %0d, first store taken at edge %0d", edge_released + 1, last_accept_edge);
+      reg_finish(rdata);
+      reg_access(1'b0, 4'd0, 8'd0, rdata);
+      if (rdata != 8'(5 + round))
+        fail($sformatf("WATERMARK %0d after reset, expected the write in flight (%0d)", rdata, 5 + round));
+      mixed_traffic();
+      wait_cycles(60);
+      quiesce();
+      case_end("reset_core_mid_traffic");
+    end
+
+    // A read raised during reset returns the reset value
+    case_start("reset_core_register_read");
+    write_watermark(9);
+    mixed_traffic();
+    wait_cycles(50);
+    core_reset_request = 1'b1;
+    wait_cycles(3);
+    reg_start(1'b0, 4'd0, 8'd0);
+    wait_cycles(60);
+    core_reset_request = 1'b0;
+    reg_finish(rdata);
+    if (rdata != 8'(watermark_reset_value()))
+      fail($sformatf("WATERMARK %0d after reset, expected %0d", rdata, watermark_reset_value()));
+    wait_cycles(80);
+    quiesce();
+    case_end("reset_core_register_read");
+
+    // Both resets together
+    case_start("reset_both");
+    mixed_traffic();
+    wait_cycles(100);
+    core_reset_request = 1'b1;
+    reg_reset_request = 1'b1;
+    wait_cycles(20);
+    reg_reset_request = 1'b0;
+    core_reset_request = 1'b0;
+    reg_access(1'b0, 4'd0, 8'd0, rdata);
+    wait_cycles(100);
+    quiesce();
+    case_end("reset_both");
+  endtask
+
+  // reg_rst_n alone while the core keeps running
+  task automatic test_reset_reg();
+    logic [7:0] rdata;
+    logic [7:0] value;
+    int start_edge;
+    case_start("reset_reg_idle");
+    mixed_traffic();
+    wait_cycles(80);
+    reg_reset_request = 1'b1;
+    wait_reg_edges(3);
+    reg_start(1'b0, 4'd1, 8'd0);
+    reg_reset_request = 1'b0;
+    reg_finish(rdata);
+    reg_access(1'b0, 4'd0, 8'd0, rdata);
+    case_end("reset_reg_idle");
+
+    // Sweep the reset over the handshake of a write
+    for (int offset = 0; offset < 8; offset++) begin
+      case_start($sformatf("reset_reg_in_flight_%0d", offset));
+      value = 8'(3 + offset);
+      reg_start(1'b1, 4'd0, value);
+      while (!reg_busy && !reg_command_done)
+        @(cycle_done);
+      start_edge = reg_edge_count;
+      while (reg_edge_count < start_edge + offset && !reg_command_done)
+        @(cycle_done);
+      if (reg_command_done)
+        $display("  write acknowledged before the reset");
+      reg_reset_request = 1'b1;
+      wait_reg_edges(2 + offset % 3);
+      reg_start(1'b0, 4'd0, 8'd0);
+      reg_reset_request = 1'b0;
+      reg_finish(rdata);
+      $display("  WATERMARK after reset %0d (written %0d)", rdata, value);
+      reg_access(1'b0, 4'd0, 8'd0, rdata);
+      reg_access(1'b1, 4'd1, 8'd7, rdata);
+      reg_access(1'b0, 4'd1, 8'd0, rdata);
+      reg_access(1'b1, 4'(2 + offset), 8'hff, rdata);
+      reg_access(1'b0, 4'(2 + offset), 8'd0, rdata);
+      reg_access(1'b0, 4'd0, 8'd0, rdata);
+      case_end("reset_reg_in_flight");
+    end
+
+    // Traffic keeps its checks through a long register reset
+    case_start("reset_reg_long");
+    reg_reset_request = 1'b1;
+    wait_cycles(300);
+    reg_start(1'b1, 4'd0, 8'(watermark_reset_value()));
+    reg_reset_request = 1'b0;
+    reg_finish(rdata);
+    reg_access(1'b0, 4'd0, 8'd0, rdata);
+    quiesce();
+    case_end("reset_reg_long");
+  endtask
+
+  task automatic fill_level_two(int target, int timeout);
+    int guard;
+    int idle;
+    int accepted;
+    guard = 0;
+    idle = 0;
+    accepted = stores_accepted;
+    while (drain_order.size() < target && guard < timeout && idle < 40) begin
+      @(cycle_done);
+      guard++;
+      idle = stores_accepted == accepted ? idle + 1 : 0;
+      accepted = stores_accepted;
+    end
+  endtask
+
+  task automatic test_squash();
+    logic [43:3] old_addr [$];
+    int id;
+    int keep;
+    int watermark;
+    watermark = watermark_value;
+
+    // Inside level one
+    case_start("squash_level_one");
+    for (int round = 0; round < 4; round++) begin
+      store_address_mode = ADDRESS_POOL;
+      pool_size = 6;
+      for (int index = 0; index < 6; index++)
+        pool_addr[index] = random_address();
+      store_rate = 100;
+      data_mode = DATA_RANDOM;
+      data_rate = 60;
+      load_rate = 100;
+      load_pool_percent = 50;
+      fill_level_two(watermark / 2, 200);
+      squash_keep(1 + round);
+      wait_cycles(12);
+      drain_all();
+    end
+    quiesce();
+    case_end("squash_level_one");
+
+    // At the level-two boundary, swept across the spill edge
+    case_start("squash_at_spill");
+    for (int offset = 0; offset < 8; offset++) begin
+      store_address_mode = ADDRESS_SEQUENTIAL;
+      store_rate = 100;
+      data_mode = DATA_IMMEDIATE;
+      load_rate = 100;
+      load_level_two_percent = 40;
+      load_recent_percent = 50;
+      fill_level_two(watermark + 8, 300);
+      keep = uncommitted.size() - (watermark - 3 + offset);
+      squash_keep(keep < 0 ? 0 : keep);
+      wait_cycles(20);
+      drain_all();
+    end
+    quiesce();
+    case_end("squash_at_spill");
+
+    // In the cycle of an allocate, with and without level two in use
+    case_start("squash_at_allocate");
+    for (int round = 0; round < 6; round++) begin
+      store_address_mode = ADDRESS_RANDOM;
+      store_rate = 100;
+      data_mode = DATA_IMMEDIATE;
+      load_rate = 100;
+      load_recent_percent = 60;
+      load_level_two_percent = 30;
+      fill_level_two(4 + round * 6, 300);
+      squash_on_accept = 1'b1;
+      while (squash_on_accept)
+        @(cycle_done);
+      wait_cycles(15);
+      drain_all();
+    end
+    quiesce();
+    case_end("squash_at_allocate");
+
+    // Deep into a full level two, while new stores reuse the ages
+    case_start("squash_deep");
+    store_address_mode = ADDRESS_SEQUENTIAL;
+    store_rate = 100;
+    data_mode = DATA_IMMEDIATE;
+    load_rate = 50;
+    load_level_two_percent = 50;
+    fill_level_two(depth_value + 150, 600);
+    $display("  %0d stores held before the squash", drain_order.size());
+    store_rate = 0;
+    retire_count(10);
+    wait_cycles(2);
+    old_addr.delete();
+    foreach (uncommitted[index])
+      old_addr.push_back(store_addr[uncommitted[index]]);
+    for (int index = 0; index < 16; index++)
+      pool_addr[index] = old_addr[2 + random_below(old_addr.size() - 2)];
+    pool_size = 16;
+
+    // Half the new stores take the address that the squashed store of their age had
+    for (int index = 2; index < old_addr.size(); index++)
+      address_script.push_back(chance(50) ? old_addr[index] : random_address());
+    load_rate = 100;
+    load_pool_percent = 50;
+    load_recent_percent = 40;
+    load_level_two_percent = 20;
+    squash_keep(2);
+    $display("  squash at edge %0d removes %0d stores", last_squash_edge, old_addr.size() - 2);
+    store_rate = 100;
+    retire_mode = RETIRE_LAG;
+    retire_lag = 40;
+    wait_cycles(400);
+    quiesce();
+    filter_cross_sweep();
+    case_end("squash_deep");
+
+    // Random squashes over mixed traffic
+    case_start("squash_random");
+    mixed_traffic();
+    squash_per_mille = 30;
+    wait_cycles(800);
+    quiesce();
+    filter_cross_sweep();
+    case_end("squash_random");
+  endtask
+
+  // Fill one level-two set and its level one, then drain, and return the peak number held
+  task automatic fill_one_set(logic [8:3] set_index, int idle_limit, output int peak, output bit fell);
+    int idle;
+    int accepted;
+    store_address_mode = ADDRESS_ONE_SET;
+    one_set_index = set_index;
+    store_rate = 100;
+    data_mode = DATA_IMMEDIATE;
+    peak = 0;
+    idle = 0;
+    accepted = stores_accepted;
+    for (int cycle = 0; cycle < 400 && idle < idle_limit; cycle++) begin
+      @(cycle_done);
+      idle = stores_accepted == accepted ? idle + 1 : 0;
+      accepted = stores_accepted;
+      if (drain_order.size() > peak)
+        peak = drain_order.size();
+    end
+    fell = idle >= idle_limit;
+  endtask
+
+  task automatic test_set_full();
+    int peak;
+    bit fell;
+    int short_sets;
+    int keep;
+
+    // Long fill of one set, then recovery with the drain toggling
+    for (int round = 0; round < 2; round++) begin
+      case_start($sformatf("set_full_%0d", round));
+      load_rate = 100;
+      load_recent_percent = 50;
+      load_level_two_percent = 50;
+      fill_one_set(6'(random_below(64)), 30, peak, fell);
+      $display("  set %0d: %0d stores held when st_ready stayed low, level one holds %0d", one_set_index, peak,
+               depth_value);
+      if (!fell)
+        fail("st_ready did not fall with one level-two set full");
+      if (peak != depth_value + 3)
+        fail($sformatf("%0d stores held for one set, level one and three ways hold %0d", peak, depth_value + 3));
+      retire_mode = RETIRE_ALL;
+      wait_cycles(200);
+      if (round == 1)
+        drain_mode = DRAIN_TOGGLE;
+      wait_cycles(100);
+      quiesce();
+      case_end("set_full");
+    end
+
+    // Every bank and set takes exactly three ways
+    case_start("set_full_every_set");
+    short_sets = 0;
+    load_rate = 50;
+    load_recent_percent = 50;
+    load_level_two_percent = 50;
+    for (int set_index = 0; set_index < 64; set_index++) begin
+      fill_one_set(6'(set_index), 8, peak, fell);
+      if (!fell || peak != depth_value + 3) begin
+        short_sets++;
+        fail($sformatf("bank %0d set %0d held %0d stores, expected %0d", set_index % 2, set_index / 2, peak,
+                       depth_value + 3));
+      end
+      drain_all();
+    end
+    $display("  %0d of 64 sets held level one and three ways", 64 - short_sets);
+    quiesce();
+    case_end("set_full_every_set");
+
+    // Squash within every set while its oldest store drains, with every store on one filter index
+    case_start("set_squash_every_set");
+    for (int set_index = 0; set_index < 64; set_index++) begin
+      logic [43:3] base;
+      logic [43:3] squashed [2];
+      base = random_address();
+      base[8:3] = 6'(set_index);
+      for (int index = 0; index < depth_value + 8; index++) begin
+        logic [43:3] addr;
+        addr = random_address();
+        addr[17:3] = base[17:3];
+        address_script.push_back(addr);
+      end
+      store_rate = 100;
+      data_mode = DATA_IMMEDIATE;
+      load_rate = 0;
+      fill_one_set(6'(set_index), 8, peak, fell);
+      if (!fell || peak != depth_value + 3)
+        fail($sformatf("bank %0d set %0d held %0d stores before the squash, expected %0d", set_index % 2,
+                       set_index / 2, peak, depth_value + 3));
+      store_rate = 0;
+      address_script.delete();
+      squashed[0] = store_addr[drain_order[1]];
+      squashed[1] = store_addr[drain_order[2]];
+      keep = 1;
+      if (set_index % 2 == 0) begin
+        retire_count(1);
+        wait_cycles(set_index % 5);
+        keep = 0;
+      end
+      directed_squash_keep = keep;
+      directed_squash_valid = 1'b1;
+
+      // Run the loads ahead of the reused ages, so that a squashed way still valid would look older
+      for (int cycle = 0; cycle < 24; cycle++) begin
+        issue_load(0, squashed[cycle % 2], 8'hff, next_age + 10'(3 + cycle % 6));
+        issue_load(1, cycle % 3 == 0 ? store_addr[drain_order[0]] : squashed[1 - cycle % 2], 8'hff,
+                   next_age + 10'(3 + cycle % 4));
+        @(cycle_done);
+      end
+      drain_all();
+
+      // Refill to show that the walk freed every way
+      for (int index = 0; index < depth_value + 8; index++) begin
+        logic [43:3] addr;
+        addr = random_address();
+        addr[17:3] = base[17:3];
+        address_script.push_back(addr);
+      end
+      fill_one_set(6'(set_index), 8, peak, fell);
+      if (!fell || peak != depth_value + 3)
+        fail($sformatf("bank %0d set %0d held %0d stores after the squash, expected %0d", set_index % 2,
+                       set_index / 2, peak, depth_value + 3));
+      store_rate = 0;
+      address_script.delete();
+      drain_all();
+    end
+    quiesce();
+    filter_cross_sweep();
+    case_end("set_squash_every_set");
+
+    // Pass a store of every filter index through level two, then search every index with level two empty
+    case_start("filter_sweep");
+    write_watermark(0);
+    for (int round = 0; round < 2; round++) begin
+      for (int index = 0; index < 128; index++) begin
+        logic [43:3] addr;
+        addr = random_address();
+        addr[10:4] = 7'(index);
+        if (round == 0)
+          addr[17:11] = '0;
+        address_script.push_back(addr);
+      end
+      store_rate = 100;
+      data_mode = DATA_IMMEDIATE;
+      retire_mode = RETIRE_LAG;
+      retire_lag = 12;
+      load_rate = 100;
+      load_recent_percent = 40;
+      load_level_two_percent = 40;
+      while (address_script.size() > 0)
+        @(cycle_done);
+      quiesce();
+      wait_cycles(12);
+      for (int index = 0; index < 128; index++) begin
+        for (int pipe = 0; pipe < 2; pipe++) begin
+          logic [43:3] addr;
+          addr = random_address();
+          addr[10:4] = 7'(index);
+          if (pipe == 0)
+            addr[17:11] = '0;
+          issue_load(pipe, addr, random_mask(), next_age);
+        end
+        @(cycle_done);
+      end
+      wait_cycles(8);
+    end
+    write_watermark(watermark_reset_value());
+    filter_cross_sweep();
+    case_end("filter_sweep");
+  endtask
+
+  task automatic test_backpressure();
+    case_start("backpressure_toggle");
+    store_address_mode = ADDRESS_SEQUENTIAL;
+    store_rate = 100;
+    data_mode = DATA_IMMEDIATE;
+    retire_mode = RETIRE_LAG;
+    retire_lag = watermark_value + 8;
+    load_rate = 60;
+    load_level_two_percent = 30;
+    drain_mode = DRAIN_TOGGLE;
+    wait_cycles(600);
+    case_end("backpressure_toggle");
+
+    case_start("backpressure_random");
+    drain_mode = DRAIN_RANDOM;
+    for (int round = 0; round < 4; round++) begin
+      drain_rate = 20 + 25 * round;
+      wait_cycles(250);
+    end
+    case_end("backpressure_random");
+
+    case_start("backpressure_stopped");
+    drain_mode = DRAIN_NEVER;
+    wait_cycles(200);
+    drain_mode = DRAIN_ALWAYS;
+    wait_cycles(200);
+    quiesce();
+    case_end("backpressure_stopped");
+  endtask
+
+  task automatic test_watermark();
+    logic [7:0] rdata;
+    int values [8];
+    int idle;
+    int accepted;
+
+    case_start("watermark_zero");
+    write_watermark(0);
+    mixed_traffic();
+    retire_lag = 12;
+    wait_cycles(400);
+    quiesce();
+    case_end("watermark_zero");
+
+    case_start("watermark_above_depth");
+    write_watermark(255);
+    wait_level_two_empty();
+    if (level_two_possible)
+      fail("level two did not empty");
+    store_address_mode = ADDRESS_RANDOM;
+    store_rate = 100;
+    data_mode = DATA_IMMEDIATE;
+    load_rate = 100;
+    load_recent_percent = 70;
+    idle = 0;
+    accepted = stores_accepted;
+    for (int cycle = 0; cycle < 300 && idle < 30; cycle++) begin
+      @(cycle_done);
+      idle = stores_accepted == accepted ? idle + 1 : 0;
+      accepted = stores_accepted;
+    end
+    $display("  %0d stores held with no spills, level one holds %0d", drain_order.size(), depth_value);
+    if (idle < 30)
+      fail("st_ready did not fall with WATERMARK above the depth");
+    retire_mode = RETIRE_LAG;
+    retire_lag = depth_value - 4;
+    wait_cycles(300);
+    quiesce();
+    case_end("watermark_above_depth");
+
+    // Change WATERMARK under traffic
+    case_start("watermark_mid_traffic");
+    values = '{3, depth_value / 2, 0, depth_value - 1, depth_value, 40, 1, watermark_reset_value()};
+    mixed_traffic();
+    foreach (values[index]) begin
+      reg_access(1'b1, 4'd0, 8'(values[index]), rdata);
+      retire_lag = values[index] + 4 + random_below(20);
+      wait_cycles(150);
+    end
+    reg_access(1'b0, 4'd0, 8'd0, rdata);
+    quiesce();
+    filter_cross_sweep();
+    case_end("watermark_mid_traffic");
+
+    // Retire burst while WATERMARK is lowered, swept against the write
+    case_start("watermark_retire_burst");
+    for (int offset = 0; offset < 8; offset++) begin
+      write_watermark(depth_value - 2);
+      store_address_mode = ADDRESS_RANDOM;
+      store_rate = 100;
+      data_mode = DATA_IMMEDIATE;
+      load_rate = 100;
+      load_recent_percent = 60;
+      fill_level_two(depth_value - 4, 200);
+      store_rate = 0;
+      wait_cycles(6);
+      reg_start(1'b1, 4'd0, 8'd1);
+      wait_cycles(2 * offset);
+      retire_count(1000);
+      reg_finish(rdata);
+      wait_cycles(30);
+      quiesce();
+    end
+    write_watermark(watermark_reset_value());
+    case_end("watermark_retire_burst");
+  endtask
+
+  task automatic test_collisions();
+    logic [43:3] place;
+    logic [43:3] neighbour;
+    logic [43:3] other;
+    int id;
+    int first_id;
+    int watermark;
+    watermark = watermark_value;
+
+    // Search against allocate and data write
+    case_start("collision_allocate_data");
+    for (int delay = 0; delay < 4; delay++) begin
+      place = random_address();
+      focus_loads(place, 100);
+      load_rate = 100;
+      load_age_spread = 1;
+      data_mode = DATA_WITHHOLD;
+      wait_cycles(3);
+      store_one(place, delay[0] ? 8'hff : 8'h3c, id);
+      wait_cycles(delay);
+      data_mode = DATA_IMMEDIATE;
+      wait_cycles(6);
+      quiesce();
+    end
+    case_end("collision_allocate_data");
+
+    // Search against spill
+    case_start("collision_spill");
+    for (int round = 0; round < 3; round++) begin
+      place = random_address();
+      load_rate = 100;
+      focus_loads(place, 60);
+      load_recent_percent = 50;
+      data_mode = DATA_IMMEDIATE;
+      store_one(place, 8'hff, id);
+      store_address_mode = ADDRESS_SEQUENTIAL;
+      store_rate = 100;
+      wait_cycles(watermark + 12);
+      drain_all();
+      quiesce();
+    end
+    case_end("collision_spill");
+
+    // Search against drain, from level one and from level two
+    case_start("collision_drain");
+    for (int round = 0; round < 4; round++) begin
+      place = random_address();
+      load_rate = 100;
+      focus_loads(place, 100);
+      store_one(place, 8'hff, id);
+      store_address_mode = ADDRESS_SEQUENTIAL;
+      store_rate = 100;
+      wait_cycles(round < 2 ? 3 : watermark + 6);
+      store_rate = 0;
+      wait_cycles(4);
+      retire_count(1000);
+      wait_cycles(20);
+      quiesce();
+    end
+    case_end("collision_drain");
+
+    // Search against squash
+    case_start("collision_squash");
+    for (int round = 0; round < 4; round++) begin
+      place = random_address();
+      load_rate = 100;
+      focus_loads(place, 100);
+      store_one(random_address(), 8'hff, id);
+      store_one(place, 8'hff, id);
+      store_address_mode = ADDRESS_SEQUENTIAL;
+      store_rate = 100;
+      wait_cycles(round < 2 ? 2 : watermark + 6);
+      squash_keep(1);
+      wait_cycles(10);
+      quiesce();
+    end
+    case_end("collision_squash");
+
+    // Squash and data write of the squashed store at one edge, then the age comes back
+    case_start("collision_squash_data");
+    for (int round = 0; round < 3; round++) begin
+      place = random_address();
+      load_rate = 100;
+      focus_loads(place, 100);
+      data_mode = DATA_WITHHOLD;
+      store_one(random_address(), 8'hff, first_id);
+      store_one(place, 8'hff, id);
+      wait_cycles(2);
+      directed_data_id = id;
+      squash_keep(1);
+      store_one(place, 8'hff, id);
+      wait_cycles(6);
+      data_mode = DATA_IMMEDIATE;
+      wait_cycles(6);
+      quiesce();
+    end
+    case_end("collision_squash_data");
+
+    // Squash and retire in one cycle
+    case_start("collision_squash_retire");
+    for (int round = 0; round < 3; round++) begin
+      store_address_mode = ADDRESS_POOL;
+      pool_size = 4;
+      for (int index = 0; index < 4; index++)
+        pool_addr[index] = random_address();
+      load_rate = 100;
+      load_pool_percent = 70;
+      store_rate = 100;
+      fill_level_two(6 + round * (watermark + 2), 300);
+      store_rate = 0;
+      wait_cycles(3);
+      retire_with_squash = 1'b1;
+      while (retire_with_squash)
+        @(cycle_done);
+      wait_cycles(20);
+      quiesce();
+    end
+    case_end("collision_squash_retire");
+
+    // A load one cycle before the drain of its only older matching level-two store
+    case_start("collision_drain_probe");
+    write_watermark(0);
+    for (int phase = 0; phase < 4; phase++) begin
+      place = random_address();
+      store_one(place, 8'hff, id);
+      store_address_mode = ADDRESS_SEQUENTIAL;
+      for (int index = 0; index < 4; index++)
+        store_one(next_store_address(), 8'hff, first_id);
+      wait_cycles(10);
+      for (int cycle = 0; cycle < 40; cycle++) begin
+        if ((cycle + phase) % 2 == 0)
+          issue_load(phase % 2, place, 8'hff, next_age);
+        if (cycle == 8 + phase)
+          directed_retire_count = 1000;
+        @(cycle_done);
+      end
+      quiesce();
+    end
+    case_end("collision_drain_probe");
+
+    // A spill into the probed set at the read edge, over a freed way that still holds the load's address
+    case_start("collision_stale_way");
+    for (int round = 0; round < 6; round++) begin
+      place = random_address();
+      neighbour = place;
+      neighbour[19] = ~neighbour[19];
+      other = place;
+      other[20] = ~other[20];
+      store_one(place, 8'hff, first_id);
+      store_one(neighbour, 8'hff, id);
+      wait_cycles(8);
+      retire_count(1);
+      wait_cycles(16);
+      for (int cycle = 0; cycle < 30; cycle++) begin
+        issue_load(round % 2, place, 8'hff, next_age);
+        if (cycle % 3 == 1)
+          issue_load(1 - round % 2, place, 8'h0f, next_age);
+        if (cycle == 4 + round)
+          present_store(other, 8'hff);
+        else
+          @(cycle_done);
+      end
+      quiesce();
+    end
+    write_watermark(watermark);
+    case_end("collision_stale_way");
+
+    // Drain passing from level two to level one with a younger store of the same address
+    case_start("collision_level_two_to_level_one");
+    for (int extra = -2; extra <= 1; extra++) begin
+      place = random_address();
+      store_one(place, 8'hff, first_id);
+      store_one(place, 8'hff, id);
+      store_address_mode = ADDRESS_SEQUENTIAL;
+      for (int index = 0; index < watermark - 1 + extra; index++)
+        store_one(next_store_address(), 8'hff, id);
+      wait_cycles(20);
+      for (int cycle = 0; cycle < 60; cycle++) begin
+        issue_load(1, place, 8'hff, next_age);
+        if (cycle == 3)
+          directed_retire_count = 1000;
+        @(cycle_done);
+      end
+      quiesce();
+    end
+    case_end("collision_level_two_to_level_one");
+  endtask
+
+  task automatic test_arbitration();
+    int start_drained;
+    int start_edge;
+    int attempts;
+    int slot;
+    int target;
+    int pipe_one_edge;
+    bit answered;
+    int most_attempts;
+    logic [9:0] old_age;
+    logic [43:3] old_addr;
+
+    // Both pipes and the drain on bank 0
+    case_start("arbitration_one_bank");
+    write_watermark(2);
+    store_address_mode = ADDRESS_BANK_ZERO;
+    store_rate = 100;
+    data_mode = DATA_IMMEDIATE;
+    retire_mode = RETIRE_LAG;
+    retire_lag = 30;
+    load_rate = 100;
+    load_level_two_percent = 80;
+    load_recent_percent = 50;
+    drain_mode = DRAIN_ALWAYS;
+    wait_cycles(200);
+    start_drained = stores_drained;
+    start_edge = edge_count;
+    wait_cycles(600);
+    $display("  drain progress on a shared bank: %0d stores in %0d cycles", stores_drained - start_drained,
+             edge_count - start_edge);
+    if ((stores_drained - start_drained) * 2 < edge_count - start_edge)
+      fail("drain slower than one store in two cycles against probes on its bank");
+    quiesce();
+    case_end("arbitration_one_bank");
+
+    // An older load on pipe 1 against younger replaying loads on pipe 0
+    case_start("arbitration_old_load");
+    write_watermark(0);
+    store_address_mode = ADDRESS_BANK_ZERO;
+    for (int index = 0; index < 40; index++)
+      store_one(next_store_address(), 8'hff, target);
+    wait_cycles(20);
+    most_attempts = 0;
+    for (int round = 0; round < 20; round++) begin
+      target = drain_order[random_below(drain_order.size())];
+      old_addr = store_addr[target];
+      old_age = next_age;
+      attempts = 0;
+      answered = 1'b0;
+      while (!answered && attempts < 8) begin
+        attempts++;
+        issue_load(1, old_addr, 8'hff, old_age);
+        for (int cycle = 0; cycle < 7; cycle++) begin
+          issue_load(0, store_addr[drain_order[random_below(drain_order.size())]], 8'hff, old_age + 10'd3);
+          if (cycle == 0)
+            pipe_one_edge = edge_count + 2;
+          @(cycle_done);
+        end
+        slot = pipe_one_edge % LOAD_SLOTS;
+        if (load_record_edge[1][slot] == pipe_one_edge && load_record_status[1][slot] == 3
+            && load_record_level_two_status[1][slot] == 2)
+          continue;
+        answered = 1'b1;
+      end
+      if (!answered)
+        fail($sformatf("older load on pipe 1 replayed %0d times against younger loads", attempts));
+      if (attempts > most_attempts)
+        most_attempts = attempts;
+    end
+    $display("  older load answered within %0d attempts in every round", most_attempts);
+    quiesce();
+    write_watermark(watermark_reset_value());
+    case_end("arbitration_old_load");
+  endtask
+
+  task automatic test_ages();
+    int guard;
+    int idle;
+    int accepted;
+    int target;
+    int ahead [6];
+    logic [63:0] word;
+    case_start("ages_wrap");
+
+    // Move the ages close to the wrap
+    store_address_mode = ADDRESS_SEQUENTIAL;
+    store_rate = 100;
+    data_mode = DATA_IMMEDIATE;
+    retire_mode = RETIRE_LAG;
+    retire_lag = 8;
+    load_rate = 30;
+    guard = 0;
+    while (next_age != 10'(1024 - 100) && guard < 3000) begin
+      @(cycle_done);
+      guard++;
+    end
+    $display("  next age %0d at edge %0d", next_age, edge_count);
+
+    // Fill the queue so that st_ready falls
+    retire_mode = RETIRE_NONE;
+    load_rate = 100;
+    load_level_two_percent = 50;
+    idle = 0;
+    accepted = stores_accepted;
+    for (int cycle = 0; cycle < 800 && idle < 30; cycle++) begin
+      @(cycle_done);
+      idle = stores_accepted == accepted ? idle + 1 : 0;
+      accepted = stores_accepted;
+    end
+    $display("  %0d stores held, ages %0d to %0d, store of age %0d waiting", drain_order.size(),
+             store_age[drain_order[0]], store_age[drain_order[drain_order.size() - 1]], next_age);
+
+    // Loads up to 283 stores ahead of the queue
+    load_rate = 0;
+    ahead = '{0, 1, 50, 150, 282, 283};
+    for (int cycle = 0; cycle < 300; cycle++) begin
+      for (int pipe = 0; pipe < 2; pipe++) begin
+        target = drain_order[random_below(drain_order.size())];
+        word = random_word();
+        issue_load(pipe, store_addr[target], store_mask[target] & word[7:0] | 8'h01,
+                   chance(20) ? store_age[target] + 10'(random_below(2)) : next_age + 10'(ahead[random_below(6)]));
+      end
+      @(cycle_done);
+    end
+    load_rate = 100;
+    retire_mode = RETIRE_LAG;
+    retire_lag = 20;
+    wait_cycles(300);
+    quiesce();
+    case_end("ages_wrap");
+  endtask
+
+  task automatic test_random();
+    logic [7:0] rdata;
+    int reset_phase;
+    int register_reset_phase;
+    case_start("random");
+    reset_phase = 3 + random_below(4);
+    register_reset_phase = 7 + random_below(3);
+    pool_size = 8;
+    for (int index = 0; index < 8; index++) begin
+      pool_addr[index] = random_address();
+      pool_addr[index][8:3] = index < 4 ? 6'd9 : 6'd40;
+    end
+    for (int phase = 0; phase < 16; phase++) begin
+      store_rate = 20 + random_below(81);
+      store_address_mode = random_below(4);
+      one_set_index = 6'(random_below(64));
+      data_mode = chance(70) ? DATA_RANDOM : DATA_IMMEDIATE;
+      data_rate = 30 + random_below(61);
+      retire_mode = chance(60) ? RETIRE_LAG : RETIRE_RANDOM;
+      retire_lag = random_below(40);
+      retire_rate = 20 + random_below(60);
+      retire_burst = 1 + random_below(6);
+      retire_needs_data = chance(80);
+      squash_per_mille = random_below(25);
+      load_rate = 30 + random_below(71);
+      load_level_two_percent = random_below(50);
+      load_recent_percent = 20 + random_below(41);
+      load_pool_percent = 20 + random_below(41);
+      load_inside_percent = 10 + random_below(21);
+      drain_mode = random_below(3);
+      drain_rate = 30 + random_below(61);
+      $display("  phase %0d at edge %0d: stores %0d%% mode %0d, retire mode %0d lag %0d, squash %0d/1000, loads %0d%%, drain mode %0d",
+               phase, edge_count, store_rate, store_address_mode, retire_mode, retire_lag, squash_per_mille,
+               load_rate, drain_mode);
+      if (phase % 4 == 1)
+        reg_start(1'b1, 4'd0, 8'(random_below(40)));
+      if (phase == reset_phase) begin
+        wait_cycles(100 + random_below(100));
+        while (reg_busy || reg_command_valid)
+          @(cycle_done);
+        $display("  rst_n asserted at edge %0d", edge_count);
+        core_reset_request = 1'b1;
+        wait_cycles(5 + random_below(20));
+        core_reset_request = 1'b0;
+      end
+      if (phase == register_reset_phase) begin
+        wait_cycles(random_below(200));
+        $display("  reg_rst_n asserted at edge %0d", edge_count);
+        reg_reset_request = 1'b1;
+        wait_reg_edges(1 + random_below(3));
+        reg_reset_request = 1'b0;
+        reg_access(1'b0, 4'd0, 8'd0, rdata);
+      end
+      wait_cycles(400);
+      if (reg_command_valid || reg_busy)
+        reg_finish(rdata);
+    end
+    quiesce();
+    filter_cross_sweep();
+    case_end("random");
+  endtask
+
+  task automatic run_test();
+    start_bench();
+    case (test_name)
+      "workload": test_workload();
+      "reset_core": test_reset_core();
+      "reset_reg": test_reset_reg();
+      "squash": test_squash();
+      "set_full": test_set_full();
+      "backpressure": test_backpressure();
+      "watermark": test_watermark();
+      "collisions": test_collisions();
+      "arbitration": test_arbitration();
+      "ages": test_ages();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  task automatic finish_bench();
+    $display("totals: %0d stores, %0d drained, %0d squashed, %0d loads, %0d register acks", stores_accepted,
+             stores_drained, stores_squashed, loads_issued, reg_acks);
+    $display("longest drain wait with dc_ready 1: %0d cycles", longest_drain_wait);
+    $display("level one answers: %0d MISS, %0d HIT, %0d REPLAY, %0d PROBE", level_one_answers[0],
+             level_one_answers[1], level_one_answers[2], level_one_answers[3]);
+    $display("level two answers: %0d MISS, %0d HIT, %0d REPLAY", level_two_answers[0], level_two_answers[1],
+             level_two_answers[2]);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
