@@ -3,12 +3,13 @@ Store queue design review
 =========================
 
 Before design work began, the plan of the store queue was reviewed against the
-requirements by reviewers who had no part in it. Each finding was shown with a failing case
-worked through the plan step by step, and the plan was then fixed. A second review of the
-fixed plan found five more cases, which are fixed in the specification as it stands.
+requirements. Each finding was shown with a failing case worked through the plan step by
+step, and the plan was then fixed. A second review of the fixed plan found five more cases,
+which are fixed in the specification as it stands. Figures in the failing cases are those of
+the plan, which had a depth of 24 (WATERMARK 16). This implementation uses depth 16.
 
 Tests are named as testbench runs (``+test=NAME``) and, for directed cases inside a run, by
-the ``CASE`` name that the run prints.
+the ``CASE`` name that the run prints. A finding that no run covers yet says so.
 
 
 First review
@@ -31,8 +32,9 @@ First review
      - serious
      - ``dc_ready`` is the one input not registered at the port. It enables the drain
        output register and the read-ahead pop directly.
-     - ``backpressure`` (``backpressure/ready_toggle``, ``backpressure/ready_random``),
-       and ``workload`` with ``stores_per_cycle`` at 1.0
+     - ``backpressure`` (``backpressure_toggle``, ``backpressure_random``,
+       ``backpressure_stopped``), and ``workload`` (``workload``), which fails below one
+       store drained per cycle and prints ``stores_per_cycle``
    * - 2
      - Migration and the level-one drain both took the head. With WATERMARK at 16, level two
        empty and stores 100 to 103 committed, the drain reads 100 and 101 ahead while
@@ -40,8 +42,8 @@ First review
      - serious
      - Migration moves only uncommitted entries. A committed head stops migration and
        drains from level one once level two is empty.
-     - ``watermark`` (``watermark/retire_burst_lowered``), and the pipeline model of
-       ``make model`` for drain order
+     - ``watermark`` (``watermark_retire_burst``), and the drain order check of the
+       pipeline model (``make model``)
    * - 3
      - Ages were compared against the oldest store. Store 99 drains at edge E and the oldest
        age becomes 100. A load of age 100 registered at E-1 probes in cycle 3, finds the
@@ -49,7 +51,7 @@ First review
      - serious
      - Ages are compared against the load's own age, with the older window fixed by the
        age width.
-     - ``collisions`` (``collisions/drain_handshake_load``)
+     - ``collisions`` (``collision_drain_probe``, ``collision_drain``)
    * - 4
      - A spill into the probed set at the read edge. The macro returns the old word, but
        the new way's valid bit is already set, so the load forwards a stale store's data.
@@ -57,7 +59,7 @@ First review
      - The way valid bits are sampled at the same edge as the read address, so a way
        written at that edge reads as empty. Its store was still in level one when the load
        searched.
-     - ``collisions`` (``collisions/spill_probe_read_edge``)
+     - ``collisions`` (``collision_stale_way``)
    * - 5
      - Level-two read bandwidth. Two probes and the drain on one bank cannot all be read
        in a cycle, and a one-cycle wait left no cycle for the answer path. With level two
@@ -66,8 +68,8 @@ First review
      - The answer path after the read is two cycles, so a probe can retry once in cycle 3.
        The drain takes its bank first only while its read-ahead queue holds fewer than two
        stores. A probe read in neither cycle answers REPLAY.
-     - ``arbitration`` (``arbitration/one_bank_both_pipes_drain``), and ``workload`` with
-       at least one load in four probing
+     - ``arbitration`` (``arbitration_one_bank``), and ``workload`` (``workload``), which
+       fails when fewer than one load in four probes
    * - 6
      - A squash and a spill at one edge. With level two holding 100 to 139 and a squash at
        140, migration is not paused and spills 140 at the squash edge, after which the
@@ -75,7 +77,7 @@ First review
      - serious
      - At the edge where a squash is applied, a spill or allocate of an age at or after the
        squash age is dropped.
-     - ``squash`` (``squash/boundary_spill_edge``, ``squash/boundary_allocate_edge``)
+     - ``squash`` (``squash_at_spill``, ``squash_at_allocate``)
    * - 7
      - Squashed level-two ways stayed live during the walk. After a squash at age 50 into a
        full level two the walk takes about 180 cycles, and meanwhile store 51 still
@@ -83,49 +85,57 @@ First review
      - serious
      - The order tail moves back at once, the squash age is held as a boundary, and probes
        and the drain treat ways at or after it as empty until the walk has freed them.
-     - ``squash`` (``squash/deep_walk``)
+     - ``squash`` (``squash_deep``)
    * - 8
      - The level-one region was the middle third of the south half, 2,821 µm². The entry
        array and both search units need about 1,613 µm² before select, update, gates and
        buffers, or about 4,100 µm² at 45% density.
      - serious
-     - The array and search units take the middle 90 µm of the south half (120 µm at depth
-       32), with the port and result registers in the rows along the south edge.
-     - First placement run record (density map and layout picture of the region)
+     - The array and search units take the middle of the south half, 90 µm wide up to
+       depth 24 and 120 µm at depth 32, widened further where their synthesized cells would
+       fill more than 55%. The port and result registers take the rows along the south
+       edge.
+     - First placement run record (density map and layout picture of the region), not yet
+       run. At depth 16 the first synthesis gives these units about 2,300 µm² of cells.
    * - 9
      - The one-cycle budget is about 940 ps and not 1,000 ps, because the scan flop's clock
        to output is about 100 ps at SS. The search estimates at 955 ps in RVT.
      - minor
-     - The specification states 940 ps, and the search cone uses SLVT cells.
-     - Placed timing at SS within 5% of the period, and the SLVT share at most 35%
+     - The specification states 940 ps, and the search units use SLVT cells.
+     - Placed timing at SS within 5% of the period, not yet run. The SLVT share at most 35%,
+       15.9% in the first synthesis (``runs/01_first_synthesis.rst``).
    * - 10
      - One entry is about 350 cells, so the depth moves the count by only about 6% either
        way, and the outline was sized before the depth was set.
      - minor
      - The depth is chosen from the first synthesis, and the outline is sized from the
        synthesis at that depth.
-     - First synthesis run record (counts at depths 16, 24 and 32 and the depth chosen)
+     - First synthesis run record (``runs/01_first_synthesis.rst``), with counts at depths
+       16 and 24 and the depth chosen. Depth 32 was not synthesized. An entry costs about
+       945 cells, not 350, so the depth moves the count far more than estimated.
    * - 11
      - The cell limit of 96,000 is twice the 48,000 of the requirements and lets the design
        grow to twice its planned size unnoticed.
      - minor
      - None. The limit is a ceiling at twice the estimate, because synthesis settings alone
        move a count by half. The count against 48,000 is reported separately.
-     - Counts of the first synthesis and of the placed design in the README
+     - Count of the first synthesis (49,318 at depth 16, ``runs/01_first_synthesis.rst``).
+       The placed count is not yet available.
    * - 12
      - A clock gate of a filter counter group that is off during reset leaves the counters
        at their scan-shift values. A counter at 255 wraps to 0 on the next spill, and the
        filter misses a store.
      - minor
      - All clock gates are enabled while their domain is in reset.
-     - Gate-level testbench runs from random starts, and the four-state reset simulation
+     - Four-state reset check of the RTL (``tests/xcheck/run_xcheck.py``), in which flops
+       start unknown. Gate-level runs from random starts are not yet run.
    * - 13
      - A macro input driven straight from a flop is about 13 ps short of the macro's 50 ps
        hold at FF.
      - minor
-     - None in the plan. Hold repair at FF fixes it, and the halos leave room for about
-       five buffers per macro input.
-     - Hold at FF after the clock tree
+     - None in the plan. Hold repair at FF fixes it, and a channel in front of each macro's
+       pin edge leaves room for about five buffers per macro input.
+     - Hold at FF after the clock tree, not yet run
 
 
 Second review
@@ -148,14 +158,14 @@ Second review
      - serious
      - A drained level-one entry stays visible to searches until four cycles after its
        drain handshake, like a level-two way, and is neither drained again nor migrated.
-     - ``collisions`` (``collisions/drain_l2_to_l1_load``)
+     - ``collisions`` (``collision_level_two_to_level_one``)
    * - 2
      - 9-bit ages fail for loads that run ahead of stores not yet accepted. With both levels
-       full at depth 24, 45 unaccepted older stores give a distance of 261, outside the
-       older window of 1 to 255.
+       full at the plan's depth of 24, 45 unaccepted older stores give a distance of 261,
+       outside the older window of 1 to 255.
      - serious
      - Ages are 10 bits. The interface bounds the unaccepted older stores at 283.
-     - ``ages`` (``ages/unaccepted_283``)
+     - ``ages`` (``ages_wrap``)
    * - 3
      - A probe forwards a squashed store as the squash walk ends. The probe samples the way
        valid bit at its read edge, which is also the edge that frees the last way and
@@ -163,14 +173,14 @@ Second review
      - serious
      - The boundary and the migration pause are held for one more ``clk`` cycle after the
        last way is freed.
-     - ``squash`` (``squash/walk_end_probe``)
+     - ``set_full`` (``set_squash_every_set``) and ``squash`` (``squash_deep``)
    * - 4
      - Bank arbitration had no progress rule. An older load that loses to a stream of
        younger replaying loads on the other pipe can replay for ever.
      - serious
      - The oldest load by age wins among new and retried probes, pipe 0 at equal age. The
        drain keeps its priority rule.
-     - ``arbitration`` (``arbitration/older_load_progress``)
+     - ``arbitration`` (``arbitration_old_load``)
    * - 5
      - A reset of one clock domain alone was not specified. The domain of WATERMARK and the
        outcome of an interrupted register request were open.
@@ -178,5 +188,8 @@ Second review
      - WATERMARK is in the ``clk`` domain and reset by ``rst_n``. The bridge is a four-phase
        handshake with each domain's reset state synchronized, and the interface states the
        outcome of each reset.
-     - ``reset_core`` (``reset_core/mid_request``, ``reset_core/first_cycle``) and
-       ``reset_reg`` (``reset_reg/mid_request``, ``reset_reg/first_cycle``)
+     - ``reset_core`` (``reset_core_mid_traffic_0`` to ``reset_core_mid_traffic_2``,
+       ``reset_core_register_read``) and ``reset_reg`` (``reset_reg_idle``,
+       ``reset_reg_in_flight_0`` to ``reset_reg_in_flight_7``, ``reset_reg_long``). The
+       bridge testbench (``make unit``) asserts each reset at every offset through an access
+       (``core_reset_mid_write``, ``core_reset_mid_read``, ``reg_reset_mid_write``).

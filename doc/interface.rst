@@ -367,7 +367,8 @@ Registers
      - 0
      - Read 0, writes ignored
 
-WATERMARK is 8 bits, and any value is legal. At 0 each eligible store spills, and a
+WATERMARK is 8 bits, and any value is legal. Its reset value is two thirds of
+``L1_DEPTH``, rounded down, which is 10 at depth 16. At 0 each eligible store spills, and a
 value at or above ``L1_DEPTH`` stops migration, so that all stores stay in level one.
 WATERMARK is reset by ``rst_n``, not by ``reg_rst_n``. A write takes effect for spill
 decisions from the edge after it is applied in the ``clk`` domain.
@@ -497,7 +498,9 @@ four until the cycle in which ``reg_ack`` is 1, which lasts one ``reg_clk`` cycl
 after that. ``reg_rdata`` carries the read data in the ``reg_ack`` cycle of a read and is 0
 for writes and in all other cycles. The acknowledge comes within 10 ``reg_clk`` cycles of
 the request while ``clk`` runs at its nominal rate and neither domain is in reset. No
-request is acknowledged while either domain is in reset.
+request is acknowledged while ``reg_rst_n`` is low. While ``rst_n`` is low, the only
+acknowledge that can come is the one of an access done just before the reset, as described
+under *Reset*.
 
 
 Reset
@@ -513,17 +516,52 @@ of the reset are not given.
 Let E be the first edge at which ``rst_n`` is sampled high. The ``ld*`` and ``rob_*``
 inputs are registered normally at E, and a load registered at E answers MISS. ``st_ready``
 and ``sd_ready`` are 1 from the cycle after E, so the first store and data handshakes can
-be at E+1. A register request in flight when ``rst_n`` falls, or raised while the ``clk``
-domain is in reset, is held and completed after the reset ends. A write then takes effect
-after the reset value was loaded, a read returns the value after reset, and exactly one
-acknowledge is given.
+be at E+1. The register port serves no request in the first 24 ``clk`` cycles from E.
+
+A register request in flight when ``rst_n`` falls, or raised while the ``clk`` domain is in
+reset, is held and completed after the reset ends, with exactly one acknowledge. The
+exception is an access that the ``clk`` side served just before the reset. Its acknowledge
+can still reach the host, and then the access counts as done before the reset. You can tell
+the two cases apart by the time of ``reg_ack``. Let R be the first ``clk`` edge that samples
+``rst_n`` low. A ``reg_ack`` that rises no later than two ``reg_clk`` cycles after R
+completes an access done before the reset, and it can come while ``clk`` is still in reset.
+Every later ``reg_ack`` completes an access served after the reset.
 
 ``reg_rst_n`` sampled low at a ``reg_clk`` edge clears the requester side of the register
-port, and ``reg_ack`` stays 0. A request in flight is not acknowledged, and its write has
-been applied either once or not at all. The ``clk`` domain and all other ports are not
-affected. From the first ``reg_clk`` edge at which ``reg_rst_n`` is sampled high the host may
-raise a new request. The bridge takes it once the ``clk`` side has dropped its acknowledge
-of the interrupted request, within the 10-cycle bound.
+port, and ``reg_ack`` stays 0. The ``clk`` domain and all other ports are not affected. From
+the first ``reg_clk`` edge at which ``reg_rst_n`` is sampled high the host may raise a new
+request. The bridge takes it once the ``clk`` side has dropped its acknowledge of the
+interrupted request, within the 10-cycle bound.
+
+Each reset alone has these outcomes for a register access:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 52
+
+   * - Reset
+     - Register access
+     - Outcome
+   * - ``rst_n``
+     - None in flight
+     - WATERMARK returns to its reset value.
+   * - ``rst_n``
+     - In flight and not yet acknowledged by two ``reg_clk`` cycles after R, or raised
+       during the reset
+     - Served once after the reset and the 24-cycle wait. A write takes effect on top of the
+       reset value, and a read returns the value after the reset. One acknowledge.
+   * - ``rst_n``
+     - Acknowledged no later than two ``reg_clk`` cycles after R
+     - Done before the reset. A written WATERMARK value is replaced by the reset value, and a
+       read returns the value before the reset. One acknowledge, possibly while ``clk`` is
+       in reset.
+   * - ``reg_rst_n``
+     - None in flight
+     - WATERMARK keeps its value. New requests are taken after the reset.
+   * - ``reg_rst_n``
+     - In flight
+     - Not acknowledged. A write has been applied either once or not at all, and WATERMARK
+       otherwise keeps its value.
 
 
 Rules for the core
@@ -591,6 +629,8 @@ either outcome is correct, the table says that the order is free.
    * - Register write and migration
      - The spill decision at an edge uses WATERMARK as held before that edge.
    * - Register request and ``rst_n``
-     - The request is held and completed once after the reset ends, on the reset value.
+     - The request is held and completed once after the reset ends, on the reset value,
+       unless its acknowledge rises no later than two ``reg_clk`` cycles after the reset
+       began. Then it was done before the reset, and a write is lost to the reset value.
    * - Register request and ``reg_rst_n``
      - The request is not acknowledged, and its write is applied once or not at all.

@@ -5,8 +5,8 @@ Store queue specification
 The store queue holds the stores of one core between address generation and the data
 cache. It forwards store data to younger loads, keeps the stores in program order, and
 writes committed stores to the data cache at one store per cycle. The block is
-``store_queue``, implemented flat on ASAP7 at 850 MHz (period 1.176 ns), with about 48,000
-standard-cell instances and 19 SRAM macros.
+``store_queue``, implemented flat on ASAP7 at 850 MHz (period 1.176 ns), with 19 SRAM
+macros and about 49,000 standard cells at synthesis.
 
 Stores enter level one, a buffer of ``L1_DEPTH`` entries in flops that both load pipes
 search in each cycle. When level one fills past a programmable watermark, the oldest store
@@ -15,10 +15,14 @@ counters tells a load whether level two may hold a store to its doubleword, and 
 loads probe level two. The drain sends committed stores to the data cache in age order,
 from level two first and from level one once level two is empty.
 
-``L1_DEPTH`` is a parameter with a legal range of 16 to 32 (plan 24). It is chosen after
-the first synthesis as the depth whose instance count comes nearest 48,000, and the outline
-is then sized from the synthesis at that depth. This implementation uses ``L1_DEPTH`` = 24.
-You can read the depth of a built block from its DEPTH register.
+``L1_DEPTH`` is a parameter with a legal range of 16 to 32. It is set to the depth whose
+instance count comes nearest 48,000, and the outline is sized from the synthesis at that
+depth. The first synthesis gave 49,318 standard cells at depth 16 and 56,874 at depth 24,
+which is about 945 cells for each entry, against the 350 that were first estimated. Placement
+only adds cells to these counts, so depth 16 is the nearest, and this implementation uses
+``L1_DEPTH`` = 16, the default of the RTL. The run is recorded in
+``runs/01_first_synthesis.rst``. You can read the depth of a built block from its DEPTH
+register.
 
 The rules seen at the ports, which the testbench checks, are given in *Store queue
 interface*.
@@ -45,9 +49,9 @@ load are all uncommitted, because none can retire before the load, so they are a
 227 ages ahead of it. Their distance is then 0 or at least 1024 - 227 = 797, outside the older
 window.
 
-Ages are 10 bits and not 9 for this reason. With 9 bits the older window is 1 to 255, and at
-depth 24 a full queue of 24 + 192 = 216 stores with 45 unaccepted older stores already gives
-a distance of 261.
+Ages are 10 bits and not 9 for this reason. With 9 bits the older window is 1 to 255, which
+would leave room for only 255 - 228 = 27 unaccepted older stores over the legal range, and
+for 255 - 212 = 43 at depth 16.
 
 Addresses are doubleword addresses (bits 43:3). Each access covers the bytes of its 8-bit
 mask within one doubleword, and the core does not send an access that crosses a doubleword.
@@ -298,8 +302,17 @@ write flag, address and write data stable from raising the request until it sees
 acknowledge, and the ``clk`` side captures them only when it sees the synchronized request.
 The read data is held stable by the ``clk`` side while its acknowledge is high and captured
 on the synchronized acknowledge. All multi-bit fields therefore cross qualified by a
-synchronized control bit. The reset state of the ``clk`` side
-also crosses into ``reg_clk`` through a synchronizer.
+synchronized control bit. The reset state of the ``clk`` side also crosses into ``reg_clk``
+through a synchronizer, and the ``reg_clk`` side takes a new request only while it sees the
+``clk`` side out of reset with its acknowledge low.
+
+After ``rst_n`` is released, the ``clk`` side serves no request for 24 ``clk`` cycles
+(28 ns) to avoid serving one access twice. An acknowledge raised just before the reset
+crosses into ``reg_clk`` in two to three edges, and so does the reset state, so the
+``reg_clk`` side can still complete that access up to two ``reg_clk`` cycles after the reset
+and sample the read data register then. The read data register and the request fields have
+no reset, so the reset does not change them while they are sampled. By the end of the wait
+the request level of a completed access has dropped.
 
 WATERMARK (address 0) lives in the ``clk`` domain and is reset by ``rst_n`` to
 (2 * ``L1_DEPTH``) / 3. DEPTH (address 1) reads ``L1_DEPTH``. The register map is in the
@@ -310,7 +323,9 @@ edges of the destination clock. The worst case is a request raised right after t
 acknowledge, which first waits for the return to zero, so it needs four crossings. The two
 crossings into ``clk`` and the action there take under half a ``reg_clk`` cycle each, which
 gives about 2 x (3 + 0.5) + 1 = 8 ``reg_clk`` cycles, including the edge that drives
-``reg_ack``.
+``reg_ack``. The 24-cycle wait after ``rst_n`` runs while the reset state crosses into
+``reg_clk``, so a request raised in the first ``reg_clk`` cycle after the reset also stays
+within 10 cycles (case ``first_after_core_reset`` of the bridge testbench).
 
 
 Clocks, resets and modes
@@ -332,7 +347,11 @@ A reset of ``clk`` alone empties the queue. Level one and the drain queue empty,
 level-two valid bits, filter counters and order pointers clear, the squash boundary turns
 off and WATERMARK returns to its reset value. A register request in flight, or one raised
 during the reset, is held by the bridge and completed once after the reset ends. The
-``reg_clk`` side keeps running and acknowledges nothing while the ``clk`` side is in reset.
+exception is an access that the ``clk`` side had already served when the reset came. If
+its acknowledge reaches the ``reg_clk`` side before the reset state does, the access
+completes as one done before the reset, and the acknowledge can arrive while ``clk`` is
+still in reset. Apart from that, the ``reg_clk`` side acknowledges nothing while the ``clk``
+side is in reset.
 
 A reset of ``reg_clk`` alone clears the requester side of the bridge. A request in flight
 is not acknowledged, and its write has been applied once or not at all. The ``clk`` domain
@@ -343,9 +362,10 @@ The two modes are ``func`` (``scan_en`` at 0) and ``shift`` (``scan_en`` at 1, b
 100 MHz). All flops are scan flops, and no chain mixes the two clocks. There are 16 ``clk`` chains
 (``scan_in[15:0]``, ``scan_out[15:0]``) and one ``reg_clk`` chain (``scan_in[16]``,
 ``scan_out[16]``), stitched by location after placement. ``scan_en`` is also the test
-enable of all clock gates, so shift reaches all flops. The gates sit on each level-one
-entry's payload, on each group of 16 filter counters, and on the drain read-ahead queue,
-which makes ``L1_DEPTH`` + 16 + 1 gates in all.
+enable of all clock gates, so shift reaches all flops. Each level-one entry has two gates,
+one for its address, mask and age and one for its data. One more gate sits on each group of
+16 filter counters and one on the drain read-ahead queue, which makes 2 x ``L1_DEPTH`` + 17
+gates in all (49 at depth 16, as counted by the first synthesis).
 
 
 Sizes and margins
@@ -360,7 +380,7 @@ Sizes and margins
      - Derivation
    * - Level-one entries
      - ``L1_DEPTH``
-     - 16 to 32 (plan 24). An entry index of 5 bits covers 32.
+     - 16 in this implementation, legal from 16 to 32. An entry index of 5 bits covers 32.
    * - Level-two capacity
      - 192
      - 2 banks x 32 sets x 3 ways.
@@ -431,8 +451,9 @@ select. Figures that rest on the macro's typical-only view are estimates.
 
 The one-cycle paths are the level-one search, the entry-state update (allocate, data write,
 spill pick, squash), the spill write into the macros, and the drain pop on ``dc_ready``. The
-search estimates at about 955 ps in RVT, so its cone (about 5,700 cells) uses SLVT cells.
-SLVT cells must stay at or below 35% of all cells.
+search is estimated at about 955 ps in RVT, so both search units are mapped to SLVT cells.
+SLVT cells must stay at or below 35% of all cells. In the first synthesis at depth 16 they
+are 7,827 cells, 15.9% of the total.
 
 Port budgets are counted from the mean clock arrival at the port registers. The outside
 share of each budget is set by the neighbour, and the block keeps the rest of the period
@@ -489,9 +510,9 @@ the register. ``dc_ready`` is the tightest input path. After the flop's setup it
 port, because reset must act at the edge where it is sampled, so its tree to all ``clk``
 flops must fit in about 510 ps after setup.
 
-A macro input driven straight from a flop is about 13 ps short of the macro's 50 ps hold at
-FF. Hold repair at FF adds buffers, and the floorplan leaves room for them beside the macro
-pins.
+A macro input driven straight from a flop is estimated to be about 13 ps short of the
+macro's 50 ps hold at FF, a figure that rests on the typical macro view. Hold repair at FF
+adds buffers, and the floorplan leaves room for them beside the macro pins.
 
 
 Floorplan
@@ -500,30 +521,46 @@ Floorplan
 The outline is a 2:1 rectangle with its long side on the south edge, against the data
 cache. It is sized so that cells and macros fill 50% of the core. With a core height H and
 width 2H, the core area 2H² equals twice the cell and macro area, so H is the square root of
-that area in square micrometres. The macros take 18 x 6.08 x 16.8 + 8.36 x 28.0 = 2,073 µm².
-With the plan's estimate of 6,400 µm² of cells this gives H = 92 µm and a core of about
-184 x 92 µm. The floorplan stage sizes the final outline from the synthesized area at the
-chosen depth.
+that area in square micrometres. The floorplan script (``flow/floorplan.tcl``) sums the
+area of the synthesized netlist, rounds H up to a pair of cell rows and sets the width to
+twice that. It takes each macro at its LEF outline, so the macros count
+18 x 6.08 x 16.8 + 8.36 x 28.0 = 2,073 µm², although the synthesis report gives their
+Liberty area of 1,713 µm². With the 6,065 µm² of standard cells of the depth-16 synthesis
+this gives H of about 90 µm and a core of about 181 x 91 µm. The floorplan log prints the
+exact outline.
 
 Regions
 -------
 
-The south half holds the level-one entry array and both search units in its middle 90 µm,
-widened by 3.75 µm for each entry above 24 (120 µm at depth 32). At depth 24 that is about
-4,100 µm², which keeps the region near 45% density and leaves room for the wait-on-store
-logic of the next stepping. The port and result registers sit in the rows along the south
-edge below the array. The filter and migration sit between the two halves, the drain and
-its order macro at the north centre, and commit control near the east edge.
+The south half holds the level-one entry array and both search units in a region at its
+middle. The port and result registers sit in a strip of at least eight rows along the south
+edge below it. The region is 90 µm wide at depths up to 24, and 3.75 µm wider for each entry
+above 24 (120 µm at depth 32). The script widens it further when the cells of these units,
+taken 10% larger for the scan swap, would fill more than 55% of it. At depth 16 these units
+have about 2,300 µm² of cells in the synthesis, so the region is expected to be widened to
+about 105 µm. The filter and migration sit between the two halves, the drain and its order
+macro at the north centre, and commit control near the east edge.
+
+Note that 55% is above the average cell density of the core outside the macros, which is
+about 46% after the scan swap. The region should be placed below the average, to leave room
+for the wait-on-store logic of the next stepping, so its density must be checked in the
+first placement.
 
 Macros
 ------
 
 Bank 0's nine macros are placed in the north-west and bank 1's in the north-east, with
 their pins facing the probe logic in the centre. The fakeregfile signal pins all lie on one
-vertical edge on M4 (the west edge in R0), so bank 0 is placed MY and bank 1 R0. The order macro sits at the north centre beside the drain.
-Macros stay in R0 or MY. A bank's nine macros take 919 µm², about 22% of its 92 x 46 µm
-quarter at the planned size, and two macro rows of 16.8 µm fit in the 46 µm half height with
-room for halos. The halos leave space for about five hold buffers per macro input.
+vertical edge on M4 (the west edge in R0), so bank 0 is placed MY and bank 1 R0. Macros stay
+in R0 or MY. The order macro sits at the north centre beside the drain.
+
+Each bank is placed as three columns, one for each way, of three macros stacked from the
+north edge. A bank is therefore 50.4 µm tall, a few micrometres more than the north half,
+and about 33 µm wide, which keeps it clear of the level-one region. The nine macros take
+919 µm², about 22% of the bank's quarter of the core. Each macro has a 1.08 µm halo and, in
+front of its pin edge, a channel that global placement keeps free. The channel is sized for
+five hold buffers (``BUFx2``) per macro input at 60% density over the macro's height, which
+is about 3.8 µm for the 104 inputs of a ``fakeregfile_32x46``.
 
 Pins
 ----
@@ -543,8 +580,9 @@ slices, for each address bit from 3 to 43 the bits of ``ld0_addr``, ``ld1_addr``
 bits (``ld0``, ``ld1``, ``st``, ``dc``) and then, for each of its eight data bits,
 ``fw0_data``, ``fw0_l2_data``, ``fw1_data``, ``fw1_l2_data``, ``sd_data`` and ``dc_data``.
 The control pins come last, port by port in the order ``ld0``, ``ld1``, ``fw0``, ``fw1``,
-``st``, ``sd``, ``dc``, with ``fwN_wait`` and ``fwN_wait_index`` in their places. The order is generated by ``flow/pin_order.py`` into ``flow/south_pins.txt``. The
-652 pins on 184 µm give a pin pitch of 0.28 µm, about one track in six on M5 (48 nm pitch).
+``st``, ``sd``, ``dc``, with ``fwN_wait`` and ``fwN_wait_index`` in their places. The
+order is generated by ``flow/pin_order.py`` into ``flow/south_pins.txt``. The 652 pins on
+about 181 µm give a pin pitch of about 0.28 µm, near one track in six on M5 (48 nm pitch).
 The order interleaves load and store bits without regard to the bank split on address
 bit 3, so neither bank can sit behind its own pins. The macros therefore go to the north
 half, and the search array and the port registers share the south strip.
@@ -564,6 +602,9 @@ Verification
 A Python reference model (``model/store_queue_model.py``) gives, for each load, the set of
 correct answers by the interface rules and the exact drain sequence. The self-checking
 testbench (``tb/store_queue_tb.sv``) is written from the interface document alone, and its
-runs are listed with the review findings they cover in *Store queue design review*. Two
-Murphi models check the message protocol and the cycle-by-cycle pipeline for ownership,
-data, order and deadlock, and ``make model`` runs them.
+runs are listed with the review findings they cover in *Store queue design review*. The
+register port bridge has a testbench of its own (``tests/sq_reg_port_tb.sv``, run by
+``make unit``), which asserts each reset at every offset through an access and checks the
+outcomes stated in the interface document. Two Murphi models check the message protocol and
+the cycle-by-cycle pipeline for ownership, data, order and deadlock, and ``make model`` runs
+them.

@@ -3,7 +3,7 @@
 module sq_l1_search
   import sq_pkg::*;
 #(
-  parameter int L1_DEPTH = 24,
+  parameter int L1_DEPTH = 16,
   localparam int INDEX_WIDTH = 5
 ) (
   input  logic clk,

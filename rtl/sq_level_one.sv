@@ -3,7 +3,7 @@
 module sq_level_one
   import sq_pkg::*;
 #(
-  parameter int L1_DEPTH = 24,
+  parameter int L1_DEPTH = 16,
   localparam int INDEX_WIDTH = 5,
   localparam int COUNT_WIDTH = 6
 ) (

@@ -1,7 +1,7 @@
 // Register port bridge
 
 module sq_reg_port #(
-  parameter int L1_DEPTH = 24
+  parameter int L1_DEPTH = 16
 ) (
   input  logic       clk,
   input  logic       rst_n,

@@ -3,7 +3,7 @@
 module store_queue
   import sq_pkg::*;
 #(
-  parameter int L1_DEPTH = 24
+  parameter int L1_DEPTH = 16
 ) (
   input  logic clk,
   input  logic rst_n,
