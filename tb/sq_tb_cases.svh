@@ -160,6 +160,86 @@
     return addr;
   endfunction
 
+  // Make an address whose indexes are index_zero in table 0 and index_one in table 1
+  function automatic logic [43:3] address_with_indexes(logic [6:0] index_zero, logic [6:0] index_one);
+    logic [6:0] field;
+    field = index_zero ^ index_one;
+    return filter_address(field, index_zero ^ (field & 7'h55));
+  endfunction
+
+  // Adjust the field bits of an address so that its table 0 index is index, keeping bits 4, 6 and 8
+  function automatic logic [43:3] with_index_zero(logic [43:3] addr, logic [6:0] index);
+    addr[5] = index[1];
+    addr[7] = index[3];
+    addr[9] = index[5];
+    addr[17] = index[0] ^ addr[4];
+    addr[15] = index[2] ^ addr[6];
+    addr[13] = index[4] ^ addr[8];
+    addr[11] = index[6] ^ addr[10];
+    return addr;
+  endfunction
+
+  // Adjust the field bits of an address so that its table 1 index is index, keeping bits 5 and 7
+  function automatic logic [43:3] with_index_one(logic [43:3] addr, logic [6:0] index);
+    addr[4] = index[0];
+    addr[6] = index[2];
+    addr[8] = index[4];
+    addr[10] = index[6];
+    addr[16] = index[1] ^ addr[5];
+    addr[14] = index[3] ^ addr[7];
+    addr[12] = index[5] ^ addr[9];
+    return addr;
+  endfunction
+
+  // Fill level two with stores that share one counter, 48 in table 0 and 24 in table 1, then drain them
+  task automatic fill_filter_index(int table_number, logic [6:0] index);
+    logic [43:3] addr;
+    logic [6:0] other;
+    int held_id;
+    for (int group = 0; group < (table_number == 0 ? 16 : 8); group++)
+      for (int way = 0; way < 3; way++) begin
+        addr = random_address();
+        addr[3] = group[0];
+        if (table_number == 0) begin
+          addr[4] = group[1];
+          addr[6] = group[2];
+          addr[8] = group[3];
+          addr = with_index_zero(addr, index);
+          if (filter_index_zero(addr) != index)
+            fail($sformatf("address %h has table 0 index %0d, not %0d", addr, filter_index_zero(addr), index));
+        end else begin
+          addr[5] = group[1];
+          addr[7] = group[2];
+          addr = with_index_one(addr, index);
+          if (filter_index_one(addr) != index)
+            fail($sformatf("address %h has table 1 index %0d, not %0d", addr, filter_index_one(addr), index));
+        end
+        address_script.push_back(addr);
+      end
+    store_rate = 100;
+    data_mode = DATA_IMMEDIATE;
+    while (address_script.size() > 0)
+      @(cycle_done);
+    store_rate = 0;
+    wait_cycles(16);
+
+    // Search a held store, and the previous counter of this table against a counter of the other table in use
+    for (int cycle = 0; cycle < 4; cycle++) begin
+      held_id = drain_order[random_below(drain_order.size())];
+      issue_load(cycle % 2, store_addr[held_id], store_mask[held_id], next_age);
+      if (table_number == 0) begin
+        other = filter_index_one(store_addr[held_id]);
+        addr = address_with_indexes(index - 7'd1, other);
+      end else begin
+        other = filter_index_zero(store_addr[held_id]);
+        addr = address_with_indexes(other, index - 7'd1);
+      end
+      issue_load(1 - cycle % 2, addr, random_mask(), next_age);
+      @(cycle_done);
+    end
+    drain_all();
+  endtask
+
   // Hold one store in level two and search every counter of each table against its counter in the other
   task automatic filter_cross_sweep();
     int id;
@@ -255,10 +335,14 @@
   // rst_n alone in mid-traffic
   task automatic test_reset_core();
     logic [7:0] rdata;
+    logic [7:0] value;
     logic [43:3] old_addr [2];
     int id;
     int edge_released;
     int guard;
+    int acks_before;
+    int acks_across;
+    int acks_held;
     for (int round = 0; round < 3; round++) begin
       case_start($sformatf("reset_core_mid_traffic_%0d", round));
       mixed_traffic();
@@ -323,6 +407,56 @@
     wait_cycles(80);
     quiesce();
     case_end("reset_core_register_read");
+
+    // Sweep rst_n over the crossing of a WATERMARK access, under traffic
+    case_start("reset_core_register_sweep");
+    mixed_traffic();
+    acks_before = 0;
+    acks_across = 0;
+    acks_held = 0;
+    for (int offset = 0; offset < 88; offset++) begin
+      bit write;
+      bit done_before;
+      int start_crossed;
+      write = offset < 64;
+      value = 8'(3 + offset % 4);
+      if (!write)
+        write_watermark(value);
+      start_crossed = reg_acks_across_reset;
+      reg_start(write, 4'd0, value);
+      guard = 0;
+      while (!reg_busy && guard < 40) begin
+        @(cycle_done);
+        guard++;
+      end
+
+      // The request is raised at the next reg_clk edge, about four cycles on
+      wait_cycles(write ? offset : 2 * (offset - 64));
+      done_before = reg_command_done;
+      core_reset_request = 1'b1;
+      wait_cycles(offset % 3 == 0 ? 30 : 2 + offset % 5);
+      core_reset_request = 1'b0;
+      reg_finish(rdata);
+      if (done_before)
+        acks_before++;
+      else if (reg_acks_across_reset != start_crossed)
+        acks_across++;
+      else
+        acks_held++;
+
+      // Read back through the model, which applies the write after the reset unless its ack crossed rst_n
+      reg_access(1'b0, 4'd0, 8'd0, rdata);
+      if (reg_acks_across_reset != start_crossed)
+        $display("  %s of %0d with rst_n %0d cycles after the request: ack crossed the reset, WATERMARK %0d",
+                 write ? "write" : "read", value, write ? offset : 2 * (offset - 64), rdata);
+    end
+    $display("  %0d accesses acknowledged before rst_n, %0d while rst_n crossed, %0d held over the reset",
+             acks_before, acks_across, acks_held);
+    if (acks_held < 24 || acks_across < 8 || acks_before < 8)
+      fail("rst_n sweep missed the register handshake");
+    write_watermark(watermark_reset_value());
+    quiesce();
+    case_end("reset_core_register_sweep");
 
     // Both resets together
     case_start("reset_both");
@@ -509,6 +643,49 @@
     filter_cross_sweep();
     case_end("squash_deep");
 
+    // Probe both banks in every cycle up to and past the end of a level-two squash walk
+    case_start("squash_walk_end");
+    write_watermark(0);
+    for (int fillers = 0; fillers < 12; fillers++) begin
+      logic [43:3] anchor;
+      logic [43:3] target [2];
+      logic [9:0] load_age_value;
+
+      // The targets share the anchor's set and filter indexes, so the anchor keeps the filter hitting
+      anchor = random_address();
+      for (int bank = 0; bank < 2; bank++) begin
+        target[bank] = random_address();
+        target[bank][17:4] = anchor[17:4];
+        target[bank][3] = 1'(bank);
+      end
+      data_mode = DATA_IMMEDIATE;
+      store_one(anchor, 8'hff, id);
+      store_one(target[0], 8'hff, id);
+      store_one(target[1], 8'hff, id);
+      for (int index = 0; index < fillers; index++)
+        store_one(random_address(), 8'hff, id);
+      wait_cycles(12);
+
+      // The walk frees the youngest record first, so the targets are freed last
+      squash_keep(1);
+      load_age_value = next_age + 10'(fillers + 4);
+      for (int cycle = 0; cycle < fillers + 24; cycle++) begin
+        issue_load(0, target[0], 8'hff, load_age_value);
+        issue_load(1, target[1], cycle[0] ? 8'hff : 8'h81, load_age_value);
+
+        // A new store takes a squashed age during the walk and must stay visible
+        if (fillers % 2 == 1 && cycle == 1) begin
+          directed_store_addr = target[fillers % 4 == 1 ? 0 : 1];
+          directed_store_mask = 8'hff;
+          directed_store_valid = 1'b1;
+        end
+        @(cycle_done);
+      end
+      drain_all();
+    end
+    write_watermark(watermark);
+    case_end("squash_walk_end");
+
     // Random squashes over mixed traffic
     case_start("squash_random");
     mixed_traffic();
@@ -647,6 +824,40 @@
     quiesce();
     filter_cross_sweep();
     case_end("set_squash_every_set");
+
+    // Spill into a set whose freed ways still hold older stores with the same filter indexes
+    case_start("stale_ways_every_set");
+    write_watermark(0);
+    for (int set_index = 0; set_index < 64; set_index++) begin
+      logic [43:3] base;
+      logic [43:3] place [5];
+      int id;
+      base = random_address();
+      base[8:3] = 6'(set_index);
+      for (int index = 0; index < 5; index++) begin
+        place[index] = random_address();
+        place[index][17:3] = base[17:3];
+      end
+
+      // Fill the three ways and drain them, which leaves the old stores in the macros
+      for (int index = 0; index < 3; index++)
+        store_one(place[index], 8'hff, id);
+      drain_all();
+
+      // Spill into way 0 and then way 1, and search the freed stores after each
+      for (int index = 3; index < 5; index++) begin
+        store_one(place[index], 8'hff, id);
+        wait_cycles(6);
+        for (int cycle = 0; cycle < 6; cycle++) begin
+          issue_load(cycle % 2, place[cycle % 3], 8'hff, next_age);
+          @(cycle_done);
+        end
+      end
+      wait_cycles(8);
+      drain_all();
+    end
+    write_watermark(watermark_reset_value());
+    case_end("stale_ways_every_set");
 
     // Pass a store of every filter index through level two, then search every index with level two empty
     case_start("filter_sweep");
@@ -794,9 +1005,20 @@
     end
     write_watermark(watermark_reset_value());
     case_end("watermark_retire_burst");
+
+    // Count every filter counter up to its largest possible value and back to 0
+    case_start("filter_deep_counts");
+    write_watermark(0);
+    for (int table_number = 0; table_number < 2; table_number++)
+      for (int index = 0; index < 128; index++)
+        fill_filter_index(table_number, 7'(index));
+    filter_cross_sweep();
+    write_watermark(watermark_reset_value());
+    case_end("filter_deep_counts");
   endtask
 
   task automatic test_collisions();
+    int adjacent;
     logic [43:3] place;
     logic [43:3] neighbour;
     logic [43:3] other;
@@ -965,22 +1187,33 @@
 
     // Drain passing from level two to level one with a younger store of the same address
     case_start("collision_level_two_to_level_one");
-    for (int extra = -2; extra <= 1; extra++) begin
+    adjacent = 0;
+    for (int round = 0; round < 8; round++) begin
+      int extra;
+      int second_id;
+      extra = round < 4 ? round - 2 : 0;
       place = random_address();
       store_one(place, 8'hff, first_id);
-      store_one(place, 8'hff, id);
+      store_one(place, 8'hff, second_id);
       store_address_mode = ADDRESS_SEQUENTIAL;
       for (int index = 0; index < watermark - 1 + extra; index++)
         store_one(next_store_address(), 8'hff, id);
       wait_cycles(20);
       for (int cycle = 0; cycle < 60; cycle++) begin
         issue_load(1, place, 8'hff, next_age);
+        issue_load(0, place, round[0] ? 8'h0f : 8'h18, next_age);
         if (cycle == 3)
           directed_retire_count = 1000;
         @(cycle_done);
       end
+      $display("  round %0d: the two stores of %h drained at edges %0d and %0d", round, place,
+               store_drain_edge[first_id], store_drain_edge[second_id]);
+      if (extra == 0 && store_drain_edge[second_id] == store_drain_edge[first_id] + 1)
+        adjacent++;
       quiesce();
     end
+    if (adjacent == 0)
+      fail("no round drained a level-two store and its younger level-one store in consecutive cycles");
     case_end("collision_level_two_to_level_one");
   endtask
 

@@ -477,6 +477,9 @@
     if (!core_in_reset) begin
       core_in_reset = 1'b1;
       core_reset_start_time = $realtime + period_ns / 2.0;
+      watermark_before_reset_known = watermark_known;
+      watermark_before_reset = watermark_value;
+      watermark_before_alternative = watermark_uncertain ? watermark_alternative : watermark_value;
     end
     held.delete();
     drain_order.delete();

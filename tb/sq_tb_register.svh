@@ -7,6 +7,7 @@
 
   // Request in flight
   bit reg_busy = 1'b0;
+  realtime reg_busy_time = 0.0;
   bit reg_busy_write = 1'b0;
   logic [3:0] reg_busy_addr = '0;
   logic [7:0] reg_busy_wdata = '0;
@@ -31,23 +32,52 @@
     return core_in_reset || core_reset_end_time > moment;
   endfunction
 
+  // Tell whether an ack may have been raised on the clk side before rst_n fell and crossed after it
+  function automatic bit ack_crossed_reset(realtime edge_time);
+    return core_reset_start_time > reg_busy_time && edge_time > core_reset_start_time
+           && edge_time - core_reset_start_time <= 30.0;
+  endfunction
+
   // Check a completed access against the register model
-  function automatic void reg_complete(logic [7:0] rdata);
+  function automatic void reg_complete(logic [7:0] rdata, realtime edge_time);
     string what;
+    bit crossed;
+    bit overtaken;
     what = $sformatf("%s of address %0d", reg_busy_write ? "write" : "read", reg_busy_addr);
+    crossed = ack_crossed_reset(edge_time);
+    if (crossed)
+      reg_acks_across_reset++;
+
+    // rst_n can fall between the ack edge and this check half a reg_clk cycle later
+    overtaken = core_reset_start_time > edge_time;
     if (reg_busy_write) begin
       if (rdata != 0)
         fail($sformatf("reg_rdata %h on the ack of a write", rdata));
-      if (reg_busy_addr == 0) begin
+      if (reg_busy_addr == 0 && overtaken) begin
+        watermark_write_outstanding = 1'b0;
+      end else if (reg_busy_addr == 0) begin
         watermark_known = 1'b1;
         watermark_value = reg_busy_wdata;
         watermark_uncertain = 1'b0;
         watermark_write_outstanding = 1'b0;
+
+        // A write acknowledged while rst_n crosses may have been applied before the reset
+        if (crossed && depth_known) begin
+          watermark_uncertain = 1'b1;
+          watermark_alternative = watermark_reset_value();
+        end
       end
     end else begin
       case (reg_busy_addr)
         4'd0: begin
-          if (!watermark_known) begin
+          if (overtaken) begin
+            if (watermark_before_reset_known && rdata != watermark_before_reset[7:0]
+                && rdata != watermark_before_alternative[7:0])
+              fail($sformatf("WATERMARK read %0d just before rst_n, expected %0d", rdata, watermark_before_reset));
+          end else if (crossed && watermark_before_reset_known
+              && (rdata == watermark_before_reset[7:0] || rdata == watermark_before_alternative[7:0])) begin
+            // Read on the clk side before the reset, acknowledged after it
+          end else if (!watermark_known) begin
             watermark_known = 1'b1;
             watermark_value = rdata;
           end else if (watermark_uncertain && (rdata == watermark_value || rdata == watermark_alternative)) begin
@@ -105,7 +135,7 @@
       end else begin
         if (core_reset_at(edge_time) && edge_time - core_reset_start_time > 30.0)
           fail("reg_ack while rst_n holds the clk domain in reset");
-        reg_complete(reg_rdata);
+        reg_complete(reg_rdata, edge_time);
       end
       return;
     end
@@ -152,10 +182,10 @@
       reg_just_acked = 1'b0;
       return;
     end
+    // A waiting request is raised at the first edge that samples reg_rst_n high
     if (reg_rst_n === 1'b0) begin
       reg_rst_n = 1'b1;
       reg_reset_end_time = $realtime + 5.0;
-      return;
     end
     if (reg_busy)
       return;
@@ -167,6 +197,7 @@
     if (reg_command_valid) begin
       reg_command_valid = 1'b0;
       reg_busy = 1'b1;
+      reg_busy_time = $realtime + 5.0;
       reg_busy_write = reg_command_write;
       reg_busy_addr = reg_command_addr;
       reg_busy_wdata = reg_command_wdata;

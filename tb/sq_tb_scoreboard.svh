@@ -63,6 +63,10 @@
   int watermark_alternative = 0;
   bit watermark_write_outstanding = 1'b0;
   int watermark_write_value = 0;
+  bit watermark_before_reset_known = 1'b0;
+  int watermark_before_reset = 0;
+  int watermark_before_alternative = 0;
+  int reg_acks_across_reset = 0;
 
   // Statistics
   int stores_accepted = 0;

@@ -138,7 +138,7 @@ module store_queue_tb;
   string test_name = "workload";
   int seed = 1;
   int error_count = 0;
-  int watchdog_edges = 40000;
+  int watchdog_edges = 100000;
   bit finished = 1'b0;
 
   function automatic void fail(string message);
