@@ -1,10 +1,14 @@
 include = "signoff/store_queue.limits.toml"
 design = "design.json"
 
+# Build folder of the flow, so that a run in another folder can be judged with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/store_queue.v"
-odb = "build/final/store_queue.odb"
-gds = "build/final/store_queue.gds"
+synth = "$build/synth/store_queue.v"
+odb = "$build/final/store_queue.odb"
+gds = "$build/final/store_queue.gds"
 
 # Project's own models of the kit's register files
 [[macro]]

@@ -1,0 +1,79 @@
+# Store queue scan shift mode
+
+# Core clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Register port clock
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 35 [get_clocks reg_clk]
+set_clock_uncertainty -hold 8 [get_clocks reg_clk]
+
+# Hold scan enable high, so every flop shifts and every clock gate is open
+set_case_analysis 1 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the register files by 10% because their Liberty has a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_32x46 */fakeregfile_64x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_32x46 */fakeregfile_64x64}]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port budgets from the mean clock arrival, half the shift period
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set outside_reg [at_mean_arrival reg_clk]
+
+# Ports of the core clock domain
+set core_inputs [get_ports {
+    rst_n scan_en scan_in*
+    ld0_* ld1_* st_valid st_addr* st_mask* st_age* sd_valid sd_age* sd_data*
+    dc_ready rob_*
+}]
+set core_outputs [get_ports {
+    scan_out* fw0_* fw1_* st_ready sd_ready dc_valid dc_addr* dc_mask* dc_data*
+}]
+set_input_delay {*}$outside -max 5000 $core_inputs
+set_input_delay {*}$outside -min 0 $core_inputs
+set_output_delay {*}$outside -max 5000 $core_outputs
+set_output_delay {*}$outside -min 0 $core_outputs
+
+# Ports of the register clock domain
+set register_inputs [get_ports {reg_rst_n reg_req reg_write reg_addr* reg_wdata*}]
+set register_outputs [get_ports {reg_ack reg_rdata*}]
+set_input_delay {*}$outside_reg -max 5000 $register_inputs
+set_input_delay {*}$outside_reg -min 0 $register_inputs
+set_output_delay {*}$outside_reg -max 5000 $register_outputs
+set_output_delay {*}$outside_reg -min 0 $register_outputs
+
+# Register port crossings
+# The clocks stay asynchronous in shift, and chains never cross between them, so the functional
+# crossings keep the bound of the functional mode (one functional clk period, no clock latency)
+# and have no hold check.
+set crossing_bound 1176
+
+# Request level and held request fields into clk
+set into_core [get_pins {
+    u_reg_port.request_synchronizer.first_stage*/D
+    u_reg_port.hold_rdata*/D
+    u_reg_port.watermark*/D
+}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks reg_clk] -to $into_core
+set_false_path -hold -from [get_clocks reg_clk] -to $into_core
+
+# Acknowledge level, core reset state and read data into reg_clk
+set into_register_port [get_pins {
+    u_reg_port.acknowledge_synchronizer.first_stage*/D
+    u_reg_port.core_ready_synchronizer.first_stage*/D
+    u_reg_port.reg_rdata*/D
+}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $into_register_port
+set_false_path -hold -from [get_clocks clk] -to $into_register_port
