@@ -1,0 +1,95 @@
+#!/usr/bin/env python3
+"""Port trace comparison."""
+
+import sys
+
+PORTS_SHOWN = 12
+
+# Exit codes: identical, different, not comparable
+SAME = 0
+DIFFERENT = 1
+BROKEN = 2
+
+
+class TraceError(Exception):
+    pass
+
+
+def read_trace(path):
+    """Return the header fields and the rows, checking every line."""
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise TraceError(f"cannot read {path}: {error.strerror}")
+    if not lines:
+        raise TraceError(f"{path} is empty")
+    header = lines[0].split()
+    if not header or header[0] != "cycle":
+        raise TraceError(f"{path}: the header line does not start with 'cycle'")
+    rows = []
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split()
+        if len(fields) != len(header):
+            raise TraceError(f"{path} line {number}: {len(fields)} fields, header has {len(header)}")
+        if not fields[0].isdigit() or int(fields[0]) != len(rows) + 1:
+            raise TraceError(f"{path} line {number}: cycle '{fields[0]}', expected {len(rows) + 1}")
+        for name, value in zip(header[1:], fields[1:]):
+            if any(digit not in "0123456789abcdef" for digit in value):
+                raise TraceError(f"{path} line {number}: {name} value '{value}' is not hex")
+        rows.append(fields)
+    if not rows:
+        raise TraceError(f"{path} has no cycles")
+    return header, rows
+
+
+def compare(reference_path, current_path):
+    reference_header, reference_rows = read_trace(reference_path)
+    current_header, current_rows = read_trace(current_path)
+    if reference_header != current_header:
+        print("trace-compare: the two traces record different ports")
+        print("  reference: " + " ".join(reference_header))
+        print("  current:   " + " ".join(current_header))
+        return DIFFERENT
+
+    # Find the first cycle where any port differs
+    differing_cycles = 0
+    first = None
+    for reference, current in zip(reference_rows, current_rows):
+        if reference != current:
+            differing_cycles += 1
+            if first is None:
+                first = (reference, current)
+
+    if first is not None:
+        reference, current = first
+        ports = [index for index in range(1, len(reference_header)) if reference[index] != current[index]]
+        print(f"trace-compare: first difference at cycle {reference[0]}, in {len(ports)} of {len(reference_header) - 1} ports")
+        print(f"  {'port':<16} {'reference':>18} {'current':>18}")
+        for index in ports[:PORTS_SHOWN]:
+            print(f"  {reference_header[index]:<16} {reference[index]:>18} {current[index]:>18}")
+        if len(ports) > PORTS_SHOWN:
+            print(f"  ... {len(ports) - PORTS_SHOWN} more ports")
+        print(f"trace-compare: {differing_cycles} of {min(len(reference_rows), len(current_rows))} common cycles differ")
+    if len(reference_rows) != len(current_rows):
+        print(f"trace-compare: reference has {len(reference_rows)} cycles, current {len(current_rows)}")
+    if first is not None or len(reference_rows) != len(current_rows):
+        return DIFFERENT
+
+    print(f"trace-compare: {len(current_rows)} cycles, {len(current_header) - 1} ports, identical")
+    return SAME
+
+
+def main():
+    if len(sys.argv) != 3:
+        print("usage: compare_traces.py REFERENCE_TRACE CURRENT_TRACE")
+        return BROKEN
+    try:
+        return compare(sys.argv[1], sys.argv[2])
+    except TraceError as error:
+        print(f"trace-compare: {error}")
+        return BROKEN
+
+
+if __name__ == "__main__":
+    sys.exit(main())
