@@ -1,0 +1,40 @@
+# Store queue build and test
+
+BUILD ?= build
+THREADS ?= 8
+SIGNOFF_CONFIG := signoff/store_queue.toml
+PYTHON ?= python3
+
+.PHONY: ci bench mutants unit early check-floorplan docs clean
+
+# Run everything that CI runs
+ci: mutants unit xcheck gpl check-floorplan early
+
+# Check the lock, design.json and the testbench
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(THREADS)
+
+# Run the bench with mutants
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants -j $(THREADS)
+
+# Run the unit tests of the models and scripts
+unit:
+	$(PYTHON) -m pytest -q tests
+
+# Judge constraints and taps on the placed database
+early: $(BUILD)/gpl/store_queue.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/gpl/store_queue.odb --out $(BUILD)/signoff/early -j $(THREADS)
+
+# Build the documents, failing on any warning
+docs:
+	mkdir -p $(BUILD)/doc
+	for file in doc/*.rst runs/*.rst; do $(PYTHON) -m docutils --halt=warning $$file $(BUILD)/doc/$$(basename $$file .rst).html || exit 1; done
+
+clean:
+	rm -rf $(BUILD)/*
+
+include flow/synth.mk
+include flow/flow.mk
+include model/model.mk
+include flow/checks.mk

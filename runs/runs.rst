@@ -1,0 +1,50 @@
+Runs
+====
+
+Each row is one run of the flow. Timing is at SS for setup and at FF for hold, in ps, from
+the flow's own reports (ideal clocks before the clock tree). Area is standard-cell area.
+Figures at macro pins rest on the typical-only macro views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells
+     - Area (µm²)
+   * - ``01_first_synthesis`` (depth 16)
+     - ``d7582f6``
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 49,318
+     - 6,065
+   * - ``01_first_synthesis`` (depth 24)
+     - ``d7582f6``
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 56,874
+     - 7,052
+   * - ``02_first_placement``
+     - ``d7582f6``
+     - placement
+     - -28.3
+     - -1,273.5
+     - +10.0
+     - not routed
+     - not routed
+     - 53,996
+     - 6,796

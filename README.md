@@ -1,0 +1,71 @@
+# Store queue
+
+`store_queue` is the two-level store queue of a server core's load-store unit, for ASAP7 at
+850 MHz. Stores enter a 16-entry level one in flops, which both load pipes search every cycle
+for store-to-load forwarding. Past a programmable watermark the oldest stores move into level
+two, two banks of three ways by 32 sets in 18 register-file macros, behind a counting filter.
+Committed stores drain to the data cache in age order, one per cycle, with their order kept in
+a 19th macro. The block is flat, with 19 macros and about 54,000 placed standard cells.
+
+![First placement](runs/02_first_placement.png)
+
+The block is not signed off. The flow reaches placement; clock tree, routing and the full
+sign-off run are the next work.
+
+## Targets and results
+
+| Target | Required | Measured | Run |
+| --- | --- | --- | --- |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | WNS -28.3 ps at placement, ideal clocks (all failing paths start at `rst_n`) | `runs/02_first_placement.rst`, commit `d7582f6` |
+| Hold at FF | met | +10.0 ps at placement | `runs/02_first_placement.rst`, commit `d7582f6` |
+| Standard-cell instances | about 48,000 | 49,318 at synthesis, 53,996 placed (`L1_DEPTH` = 16) | `runs/01_first_synthesis.rst`, `runs/02_first_placement.rst` |
+| Macros | 19 | 19 (18 `fakeregfile_32x46`, 1 `fakeregfile_64x64`) | same |
+| Outline | 2:1, 50% starting utilization | core 181.44 x 90.72 um, 49.4% at floorplan | `runs/02_first_placement.rst` |
+| SLVT share | at most 35% | 15.9% at synthesis | `runs/01_first_synthesis.rst` |
+| Stores drained per cycle (workload) | 1.0 | 1.0 (`FIGURE stores_per_cycle`) | `make bench` |
+| Searches per cycle (workload) | 2.0 | 2.0 (`FIGURE searches_per_cycle`) | `make bench` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `make mutants` |
+| Line and branch coverage | 90% | 100% and 100% (coverage joins CI at RTL freeze) | `signoff run ... --only coverage` |
+| Static IR drop, routing, DRC, LVS, scan, clock tree | see `doc/specification.rst` | not yet run | |
+
+The macro views of the kit are typical only, so every figure at a macro pin is an estimate.
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off: only a
+`SIGNOFF PASS` from `signoff run signoff/store_queue.toml` signs the block off. It also needs
+Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog 13, Python 3 with pytest and
+docutils, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and, for `make model`
+only, the Debian package `rumur`.
+
+## Building and testing
+
+The test command, which CI runs, is
+
+    make ci
+
+It checks the locked limits, `design.json`, the testbench and its mutants with `signoff`, runs
+the unit tests of the reference model and scripts and the four-state reset simulation, takes
+the flow through global placement, holds the placed design to the floorplan and scan targets
+(`scripts/check_floorplan.py`, which is also shown to reject bad inputs), and runs
+`signoff run --early` on the placed database. It takes about 20 minutes on 8 threads.
+
+| Target | What it does |
+| --- | --- |
+| `make bench` | testbench runs through `signoff --only lock,design,bench` |
+| `make mutants` | the same with mutants |
+| `make synth`, `make floorplan`, `make scan`, `make gpl`, `make place` | flow stages, each saving `build/STAGE/store_queue.odb` |
+| `make synth-depths` | synthesis at several `L1_DEPTH` values |
+| `make model` | the Murphi protocol models (outside CI) |
+| `make xcheck` | four-state reset simulation in Icarus |
+| `make trace`, `make trace-compare REF=rev` | port traces of the workload and their comparison |
+| `make docs` | the documents, failing on any warning |
+
+## Documents
+
+* `doc/specification.rst`: the design, floorplan and clocking, with sizes and margins
+* `doc/interface.rst`: ports, registers and the outcome of colliding requests
+* `doc/integration.rst`: notes for chip integration
+* `doc/design_review.rst`: review findings and the tests that cover them
+* `doc/protocol_model.rst`: the Murphi models
+* `runs/runs.rst`: the table of runs, with a record of each run that decided something
