@@ -506,26 +506,37 @@ under *Reset*.
 Reset
 =====
 
-``rst_n`` sampled low at a ``clk`` edge resets the whole ``clk`` domain at that edge. The
-queue empties, the filter and order state clear, the squash boundary turns off and
-WATERMARK returns to its reset value. ``st_ready``, ``sd_ready``, ``dc_valid``,
-``fwN_valid`` and ``fwN_l2_valid`` are 0. Loads, stores, data, retires and squashes presented
-at an edge where ``rst_n`` is low are ignored, and answers still pending at the first edge
-of the reset are not given.
+``rst_n`` is registered at the port like the other inputs, so the ``clk`` domain is reset one
+edge after ``rst_n`` is sampled low. A reset edge is a ``clk`` edge whose preceding edge
+sampled ``rst_n`` low. At every reset edge the whole ``clk`` domain is reset. The queue
+empties, the filter and order state clear, the squash boundary turns off and WATERMARK
+returns to its reset value. From the first reset edge until the last, ``st_ready``,
+``sd_ready``, ``dc_valid``, ``fwN_valid`` and ``fwN_l2_valid`` are 0. Loads, stores, data,
+retires and squashes presented at a reset edge are ignored, and answers still pending at
+the first reset edge are not given.
 
-Let E be the first edge at which ``rst_n`` is sampled high. The ``ld*`` and ``rob_*``
-inputs are registered normally at E, and a load registered at E answers MISS. ``st_ready``
-and ``sd_ready`` are 1 from the cycle after E, so the first store and data handshakes can
-be at E+1. The register port serves no request in the first 24 ``clk`` cycles from E.
+Let R be the first edge that samples ``rst_n`` low. The queue runs normally up to R+1, the
+first reset edge, and transfers at R complete as usual. A store that the data cache takes
+at R+1 has left the queue, so it is not sent again.
+
+Let E be the first edge at which ``rst_n`` is sampled high again. E is the last reset edge.
+The ``ld*`` and ``rob_*`` inputs are registered normally at E+1, and a load registered at
+E+1 answers MISS. ``st_ready`` and ``sd_ready`` are 1 from the cycle after E+1, so the first
+store and data handshakes can be at E+2. The register port serves no request in the first
+24 ``clk`` cycles from E+1, so the first request can be served at E+25.
 
 A register request in flight when ``rst_n`` falls, or raised while the ``clk`` domain is in
 reset, is held and completed after the reset ends, with exactly one acknowledge. The
-exception is an access that the ``clk`` side served just before the reset. Its acknowledge
-can still reach the host, and then the access counts as done before the reset. You can tell
-the two cases apart by the time of ``reg_ack``. Let R be the first ``clk`` edge that samples
-``rst_n`` low. A ``reg_ack`` that rises no later than two ``reg_clk`` cycles after R
-completes an access done before the reset, and it can come while ``clk`` is still in reset.
-Every later ``reg_ack`` completes an access served after the reset.
+exception is an access that the ``clk`` side served at R or earlier. R+1 clears its
+acknowledge, but if the ``reg_clk`` side has already sampled it, the access counts as done
+before the reset. You can tell the two cases apart by the time of ``reg_ack``. A ``reg_ack``
+that rises no later than two ``reg_clk`` cycles (20 ns) after R+1 completes an access done
+before the reset, and it can come while ``clk`` is still in reset. The host samples that
+``reg_ack`` at the next ``reg_clk`` edge, so up to three ``reg_clk`` cycles after R+1. The
+bound holds because the acknowledge and the reset state of the ``clk`` side are cleared
+together at R+1 and cross into ``reg_clk`` through two flops each. Every later ``reg_ack``
+completes an access served after the reset. It rises more than two ``reg_clk`` cycles after
+E+25, the first edge that can serve a request, which is more than 49 ns after R+1.
 
 ``reg_rst_n`` sampled low at a ``reg_clk`` edge clears the requester side of the register
 port, and ``reg_ack`` stays 0. The ``clk`` domain and all other ports are not affected. From
@@ -546,12 +557,12 @@ Each reset alone has these outcomes for a register access:
      - None in flight
      - WATERMARK returns to its reset value.
    * - ``rst_n``
-     - In flight and not yet acknowledged by two ``reg_clk`` cycles after R, or raised
+     - In flight and not yet acknowledged by two ``reg_clk`` cycles after R+1, or raised
        during the reset
      - Served once after the reset and the 24-cycle wait. A write takes effect on top of the
        reset value, and a read returns the value after the reset. One acknowledge.
    * - ``rst_n``
-     - Acknowledged no later than two ``reg_clk`` cycles after R
+     - Acknowledged no later than two ``reg_clk`` cycles after R+1
      - Done before the reset. A written WATERMARK value is replaced by the reset value, and a
        read returns the value before the reset. One acknowledge, possibly while ``clk`` is
        in reset.
@@ -630,7 +641,8 @@ either outcome is correct, the table says that the order is free.
      - The spill decision at an edge uses WATERMARK as held before that edge.
    * - Register request and ``rst_n``
      - The request is held and completed once after the reset ends, on the reset value,
-       unless its acknowledge rises no later than two ``reg_clk`` cycles after the reset
-       began. Then it was done before the reset, and a write is lost to the reset value.
+       unless its acknowledge rises no later than two ``reg_clk`` cycles after R+1, the
+       first reset edge. Then it was done before the reset, and a write is lost to the reset
+       value.
    * - Register request and ``reg_rst_n``
      - The request is not acknowledged, and its write is applied once or not at all.

@@ -213,20 +213,30 @@ false positives, but a store in level two always makes both of its counters nonz
 miss is exact. Each counter keeps a registered nonzero flag so that the lookup is a 128:1
 mux of one bit.
 
-In one cycle a counter can see one increment (a spill) and two decrements (a way freed
-after a drain and a way freed by the squash walk). All of them are applied together. Eight
-bits do not saturate, because no more than 192 stores can share an index.
+In one cycle a counter can see one increment (a spill) and one decrement (a way freed
+after a drain or by the squash walk), and the two cancel. The walk never frees a way at the
+edge at which a drained way is freed (see *Retire, squash and the squash walk*), so the filter
+has one decrement port. Eight bits do not saturate, because no more than 192 stores can share
+an index.
 
 
 Migration
 =========
 
-When level-one occupancy exceeds WATERMARK, migration spills the oldest level-one entry to
-level two, at most one per cycle. It spills only an entry that is uncommitted, has its
-data, and whose set in its bank has a free way. A committed head stops migration, because
+When level-one occupancy exceeds WATERMARK, migration spills the head, the oldest level-one
+entry, to level two, at most one per cycle. It spills only an entry that is uncommitted, has
+its data, and whose set in its bank has a free way. A committed head stops migration, because
 the drain then takes that store from level one once level two is empty, and one store must
 not be moved by two units. Migration also pauses during a level-two squash walk and for one
 cycle after it. The spill decision at an edge uses WATERMARK as held before that edge.
+
+Occupancy counts every level-one entry that is not yet freed, so a drained entry still counts
+during its four visible cycles. In the same way the head is the oldest entry still in level
+one, which can be an entry that the drain has taken into its output register, or one that it
+has drained and that is still visible. Such an entry is committed, so it stops migration like
+any committed head.
+Spilling the entry behind it instead would leave an older store visible in level one and a
+younger one in level two, and a younger load would forward the older store's data.
 
 At the spill edge the three macros of the chosen way are written, the way's valid bit is
 set, both filter counters increment, an order record is appended for the drain, and the
@@ -242,8 +252,13 @@ The drain sends committed stores with data to the data cache in age order, each 
 once, and never a squashed store. Level-two stores drain first, in the order kept in the
 ``ram_64x64`` order macro. Migration appends a 17-bit record for each spill (bank, set,
 way and address bits 17:9), three records to a word, using the write mask so that no read
-is needed. The drain reads records at the head. Once level two is empty, the drain takes
-committed stores directly from the level-one head.
+is needed. The drain reads the records at the head one at a time.
+
+Level two counts as empty for the drain once every order record has been read and the
+read-ahead queue has passed its last store to the output register. Drained ways that still
+wait out their four cycles do not hold the drain back, and neither do squashed ways that the
+walk has not yet freed. From then on the drain takes committed stores with data directly from
+level one, oldest first, starting behind the entries that it has already sent.
 
 A read-ahead queue of four stores is filled from the bank read ports in cycles that no probe
 takes, following the arbitration rule above. The output register drives ``dc_valid``,
@@ -278,11 +293,34 @@ squash cycle.
 When the squash reaches into level two, the order tail moves back at once by the number of
 squashed level-two stores, which is known from the ages because level two holds a
 contiguous range. Age A is held as a boundary, and probes and the drain treat all
-level-two ways at or after it as empty. A walk then reads the removed records one per cycle
-and frees each way and decrements its filter counters. The address bits 17:9 in the record,
-with the set index, supply all hash inputs (bits 4 to 17), so the walk does not read the bank
-macros. A walk over a full level two takes 192 cycles. During the walk, new stores reuse
-the squashed ages in level one and migration is paused.
+level-two ways at or after it as empty. A walk then reads the removed records from the
+order macro, youngest first and one record per read, and frees each way and decrements its
+filter counters at the second edge after the read. The address bits 17:9 in the record, with
+the set index, supply all hash inputs (bits 4 to 17), so the walk does not read the bank
+macros. During the walk, new stores reuse the squashed ages in level one and migration is
+paused.
+
+A second squash during the walk that also reaches level two moves the boundary back to its
+own age, and the ways that it removes join the walk. A squash that removes only level-one
+stores leaves the boundary and the walk as they are.
+
+The walk shares the order macro's read port with the drain, which also reads one record per
+read. While the walk has records left, the drain may read only in a cycle right after a walk
+read, so the two alternate when both need the port. The walk also skips a cycle whose read
+would free its way at the edge at which a drained level-two way is freed, so that the filter
+sees one decrement in a cycle. A walk of n records therefore takes n cycles when the drain
+reads and frees no level-two store meanwhile, which is 192 cycles over a full level two.
+Otherwise each walk read can be followed by one drain read and one skipped cycle. The walk's
+records, the drain's reads and the stores that the drain frees all come from the 192 ways, so
+a walk takes at most 288 cycles.
+
+A later squash age is compared with the boundary, so new ages must not run 512 or more
+ahead of it while it is held. While level two still has order records to read, level one
+neither spills nor drains, so it takes at most 32 new stores. Once level two counts as empty
+for the drain, one store per cycle can be accepted, but the walk then reads one record per
+cycle, apart from at most four cycles skipped for level-two stores that the drain had already
+taken. With the cycle of the last free and the cycle that the boundary is held after it, at
+most 32 + 192 + 6 = 230 new ages are accepted while the boundary is held.
 
 The boundary and the migration pause are held for one ``clk`` cycle after the last way is
 freed. A probe samples a way's valid bit at its read edge but compares the age against the
@@ -306,13 +344,19 @@ synchronized control bit. The reset state of the ``clk`` side also crosses into 
 through a synchronizer, and the ``reg_clk`` side takes a new request only while it sees the
 ``clk`` side out of reset with its acknowledge low.
 
-After ``rst_n`` is released, the ``clk`` side serves no request for 24 ``clk`` cycles
-(28 ns) to avoid serving one access twice. An acknowledge raised just before the reset
-crosses into ``reg_clk`` in two to three edges, and so does the reset state, so the
-``reg_clk`` side can still complete that access up to two ``reg_clk`` cycles after the reset
-and sample the read data register then. The read data register and the request fields have
-no reset, so the reset does not change them while they are sampled. By the end of the wait
-the request level of a completed access has dropped.
+Let R be the first ``clk`` edge that samples ``rst_n`` low, so that R+1 is the first reset
+edge, and let E be the first edge that samples it high again (see *Clocks, resets and
+modes*). From E+1 the ``clk`` side serves no request for 24 ``clk`` cycles (28 ns), so the
+first request after the reset can be served at E+25. The wait keeps one access from being
+served twice. An access served at R or earlier has its acknowledge raised, and R+1 clears
+that acknowledge and, at the same edge, the ``clk`` side's out-of-reset flag. Both cross into
+``reg_clk`` through two flops, and the ``reg_clk`` side completes the access only if it
+sampled both high at the same edge. That edge is at or before R+1, so ``reg_ack`` rises at
+the latest two ``reg_clk`` cycles (20 ns) after R+1, and the read data register is sampled
+then. The request level drops at that edge and reaches the ``clk`` side within three ``clk``
+edges, about 24 ns after R+1, while E+25 is at least 25 ``clk`` cycles (29.4 ns) after R+1.
+The access is therefore not served again. The read data register and the request fields
+have no reset, so the reset does not change them while they are sampled.
 
 WATERMARK (address 0) lives in the ``clk`` domain and is reset by ``rst_n`` to
 (2 * ``L1_DEPTH``) / 3. DEPTH (address 1) reads ``L1_DEPTH``. The register map is in the
@@ -323,7 +367,7 @@ edges of the destination clock. The worst case is a request raised right after t
 acknowledge, which first waits for the return to zero, so it needs four crossings. The two
 crossings into ``clk`` and the action there take under half a ``reg_clk`` cycle each, which
 gives about 2 x (3 + 0.5) + 1 = 8 ``reg_clk`` cycles, including the edge that drives
-``reg_ack``. The 24-cycle wait after ``rst_n`` runs while the reset state crosses into
+``reg_ack``. The 24-cycle wait from E+1 runs while the reset state crosses into
 ``reg_clk``, so a request raised in the first ``reg_clk`` cycle after the reset also stays
 within 10 cycles (case ``first_after_core_reset`` of the bridge testbench).
 
@@ -338,20 +382,29 @@ Clock          Period                          Use
 ``reg_clk``    10 ns, asynchronous to ``clk``  Requester side of the register port
 =============  ==============================  ==========================================
 
-``rst_n`` and ``reg_rst_n`` are active low and synchronous to their own clocks. No port
-accepts a transfer while the logic behind it is in reset, and all outputs are 0 during it.
-All clock gates are enabled while their domain is in reset so that the synchronous reset
-reaches all flops, including flops left at random values by scan shift.
+``rst_n`` and ``reg_rst_n`` are active low and synchronous to their own clocks. ``rst_n`` is
+registered at the port like the other inputs, in a flop without reset (``port_rst_n``). The
+registered reset is the synchronous reset of every other ``clk`` flop, including the ``clk``
+side of the register port, and it has a whole cycle to reach them. A reset edge is therefore
+a ``clk`` edge whose preceding edge sampled ``rst_n`` low, and every reset edge resets the
+whole ``clk`` domain. The first edge that samples ``rst_n`` low (R) is still a normal edge.
+``reg_rst_n`` is not registered and acts at the ``reg_clk`` edge that samples it.
+
+No ``clk`` port takes a transfer at a reset edge, apart from a drain handshake at R+1, which
+completes because ``dc_valid`` is still driven from before the reset. The ``clk`` outputs are 0 from the first reset
+edge to the last, and the interface document gives each edge. All clock gates are enabled
+while ``port_rst_n`` is low so that the synchronous reset reaches all flops, including flops
+left at random values by scan shift.
 
 A reset of ``clk`` alone empties the queue. Level one and the drain queue empty, the
 level-two valid bits, filter counters and order pointers clear, the squash boundary turns
 off and WATERMARK returns to its reset value. A register request in flight, or one raised
 during the reset, is held by the bridge and completed once after the reset ends. The
-exception is an access that the ``clk`` side had already served when the reset came. If
-its acknowledge reaches the ``reg_clk`` side before the reset state does, the access
-completes as one done before the reset, and the acknowledge can arrive while ``clk`` is
-still in reset. Apart from that, the ``reg_clk`` side acknowledges nothing while the ``clk``
-side is in reset.
+exception is an access that the ``clk`` side had already served at R or earlier. If the
+``reg_clk`` side samples its acknowledge before the reset clears it, the access completes as
+one done before the reset, with ``reg_ack`` at the latest two ``reg_clk`` cycles after R+1,
+and the acknowledge can arrive while ``clk`` is still in reset. Apart from that, the
+``reg_clk`` side acknowledges nothing while the ``clk`` side is in reset.
 
 A reset of ``reg_clk`` alone clears the requester side of the bridge. A request in flight
 is not acknowledged, and its write has been applied once or not at all. The ``clk`` domain
@@ -415,12 +468,18 @@ Sizes and margins
      - Two queued stores set the drain's priority, and two reads can be in flight behind
        them.
    * - Squash walk
-     - up to 192 cycles
-     - One record per cycle over a full level two.
+     - up to 288 cycles
+     - One record per cycle, so 192 cycles when all of a full level two is squashed. At most
+       one drain read and one skipped cycle follow each walk read, and all three come from the
+       192 ways.
+   * - New ages while the boundary is held
+     - 230
+     - 32 level-one entries + 192 records + 4 skipped cycles + 2 cycles at the end, against
+       the 511 of the age comparison.
    * - Order macro reads
-     - 2 in 3 cycles
-     - One read returns three records. The drain at one store per cycle and the walk at one
-       record per cycle each need the read port one cycle in three.
+     - 1 per record
+     - One read returns a word of three records, but the drain and the walk read once for each
+       record. Each can use the port in every cycle, and they alternate when both need it.
 
 Derived sizes assume the largest depth of 32 wherever the depth enters, so they hold over
 the whole legal range.
@@ -494,7 +553,7 @@ less the 35 ps uncertainty (before the 5% derate):
    * - ``rst_n``, ``scan_*`` (func)
      - 588
      - 553
-     - ``rst_n`` to the synchronous reset of all ``clk`` flops
+     - Port register
    * - ``reg_*`` in and out
      - 5,000
      - 4,965
@@ -506,9 +565,10 @@ less the 35 ps uncertainty (before the 5% derate):
 
 All outputs are flop outputs, because the output budgets leave no room for logic after
 the register. ``dc_ready`` is the tightest input path. After the flop's setup it has about
-630 ps to fan out to 114 register enables and the pop. ``rst_n`` is not registered at the
-port, because reset must act at the edge where it is sampled, so its tree to all ``clk``
-flops must fit in about 510 ps after setup.
+630 ps to fan out to 114 register enables and the pop. ``rst_n`` is registered at the
+port like the other inputs, so the reset acts one edge after it is sampled and its tree to
+all ``clk`` flops has a whole cycle. Unregistered, it had about 510 ps after setup, which the
+first placement missed by 28 ps (``runs/02_first_placement.rst``).
 
 A macro input driven straight from a flop is estimated to be about 13 ps short of the
 macro's 50 ps hold at FF, a figure that rests on the typical macro view. Hold repair at FF

@@ -111,6 +111,9 @@ class StoreQueueModel:
     Feed the events of each clk edge with the methods below, then call end_edge().
     Level-one membership, migration and bank arbitration are not modelled, so an answer
     that depends on them is returned as a set of allowed tokens.
+
+    rst_n is registered at the port, so the clk domain is reset at each edge whose preceding
+    edge sampled rst_n low (a reset edge). Edges must then be given without gaps.
     """
 
     def __init__(self, l1_depth=24):
@@ -121,6 +124,9 @@ class StoreQueueModel:
         self.finished_loads = []
         self.edge = None
         self.in_reset = True
+        self.reset_seen = False
+        self.sampled_low = False
+        self.first_reset_edge = False
         self.first_edge = None
         self._clear()
 
@@ -138,25 +144,36 @@ class StoreQueueModel:
 
     # Edge bookkeeping
 
-    def start_edge(self, edge, reset=False):
+    def start_edge(self, edge, rst_low=False):
+        """Begin an edge. rst_low tells that this edge samples rst_n low."""
         if self.edge is not None and edge <= self.edge:
             raise ValueError(f"edge {edge} after edge {self.edge}")
+        if self.sampled_low and edge != self.edge + 1:
+            raise ValueError(f"edge {edge} skips the reset edge {self.edge + 1}")
         self.edge = edge
-        if reset:
+        reset_edge = self.sampled_low
+        self.sampled_low = rst_low
+        if reset_edge:
+            # The queue is emptied at end_edge(), so that a drain handshake at the first
+            # reset edge is still checked against the order
+            self.first_reset_edge = not self.in_reset
             for load in self.pending_loads:
                 if load.reset_edge is None and edge <= load.edge + ANSWER_DELAY:
                     load.reset_edge = edge
             self._retire_loads(flush=True)
-            self._clear()
-            self.watermark_changes = [(edge, self.reset_watermark)]
             self.in_reset = True
+            self.reset_seen = True
             return
-        if self.in_reset:
+        self.first_reset_edge = False
+        if self.in_reset and self.reset_seen:
             self.first_edge = edge
-        self.in_reset = False
+            self.in_reset = False
 
     def end_edge(self):
         self._retire_loads()
+        if self.in_reset and self.reset_seen:
+            self._clear()
+            self.watermark_changes = [(self.edge, self.reset_watermark)]
         if not self.in_reset:
             self.counts[self.edge + 1] = self._count_at(self.edge + 1)
             self._prune()
@@ -223,8 +240,7 @@ class StoreQueueModel:
 
     def store(self, address, mask, age):
         """Store address handshake (st_valid and st_ready)."""
-        if self.in_reset or self.edge == self.first_edge:
-            self._input_error("store handshake while st_ready must be 0")
+        if self._handshake_ignored("store", "st_ready"):
             return
         if mask == 0:
             self._input_error("store with an empty mask")
@@ -266,8 +282,7 @@ class StoreQueueModel:
 
     def store_data(self, age, data):
         """Store data handshake (sd_valid and sd_ready)."""
-        if self.in_reset or self.edge == self.first_edge:
-            self._input_error("data handshake while sd_ready must be 0")
+        if self._handshake_ignored("data", "sd_ready"):
             return
         targets = [store for store in self._held() if store.age == age and store.accept_edge < self.edge]
         if not targets:
@@ -281,9 +296,25 @@ class StoreQueueModel:
         store.data = data
         store.data_edge = self.edge
 
+    def _handshake_ignored(self, kind, ready):
+        """Tell whether a store or data handshake is dropped, and flag one that ready rules out.
+
+        The ready outputs can still be 1 at the first reset edge, where the queue ignores the
+        handshake. They are 0 from then until the first edge after the reset.
+        """
+        if self.in_reset and self.first_reset_edge:
+            return True
+        if self.in_reset or self.edge == self.first_edge:
+            self._input_error(f"{kind} handshake while {ready} must be 0")
+            return True
+        return False
+
     def drain(self, address, mask, data):
-        """Drain handshake (dc_valid and dc_ready), checked against the commit order."""
-        if self.in_reset:
+        """Drain handshake (dc_valid and dc_ready), checked against the commit order.
+
+        At the first reset edge the cache can still take the store shown before it.
+        """
+        if self.in_reset and not self.first_reset_edge:
             self.errors.append(f"edge {self.edge}: drain handshake in reset")
             return
         if self.drained_count >= len(self.drain_order):
@@ -467,9 +498,10 @@ def number(fields, key, line):
 def run_trace(text):
     """Run a trace through the model and return the problems found.
 
-    Each line is '<edge> <event> key=value ...'. The events are reset (count=N for N edges),
-    reg_reset, ld0 and ld1 (addr, mask, age), st (addr, mask, age), sd (age, data), retire
-    (age), squash (age), dc (addr, mask, data), watermark (value, or unknown) and end. The
+    Each line is '<edge> <event> key=value ...'. The events are reset (rst_n sampled low,
+    count=N for N edges, so the clk domain is reset at the N edges after it), reg_reset, ld0
+    and ld1 (addr, mask, age), st (addr, mask, age), sd (age, data), retire (age), squash
+    (age), dc (addr, mask, data), watermark (value, or unknown) and end. The
     st, sd and dc events are handshakes. A load may carry expect=, the exact set of allowed
     answers joined by '|', and observed=, one answer to check. An answer is MISS, REPLAY,
     HIT:<data>, PROBE><level-two answer>, NONE (cut by rst_n) or ANY (the core squashes the
@@ -480,19 +512,19 @@ def run_trace(text):
     problems = []
     expectations = []
     end_fields = None
-    reset_edges = set()
+    low_edges = set()
     for edge, _, line, kind, fields in events:
         if kind == "reset":
             count = int(fields.get("count", "1"))
-            reset_edges.update(range(edge, edge + count))
-    last_edge = max([edge for edge, *_ in events] + list(reset_edges)) if events else 0
-    first_edge = min([edge for edge, *_ in events] + list(reset_edges)) if events else 0
+            low_edges.update(range(edge, edge + count))
+    last_edge = max([edge for edge, *_ in events] + [edge + 1 for edge in low_edges]) if events else 0
+    first_edge = min([edge for edge, *_ in events] + list(low_edges)) if events else 0
     by_edge = {}
     for event in events:
         by_edge.setdefault(event[0], []).append(event)
 
     for edge in range(first_edge, last_edge + 1):
-        model.start_edge(edge, reset=edge in reset_edges)
+        model.start_edge(edge, rst_low=edge in low_edges)
         for _, _, line, kind, fields in by_edge.get(edge, []):
             if kind in ("reset", "reg_reset"):
                 continue

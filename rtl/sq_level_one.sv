@@ -229,6 +229,8 @@ module sq_level_one
   logic next_data_valid;
   logic next_committed;
 
+  // The 5-bit index covers depth 32, and its top bit is always 0 at depth 16
+  /* verilator lint_off WIDTHTRUNC */
   assign allocate_at_next = allocate_here[head_plus];
   assign write_at_next = write_here[head_plus];
   assign retire_at_next = retire_valid && entry_valid[head_plus] && at_or_after(retire_age, entry_age[head_plus]);
@@ -238,6 +240,7 @@ module sq_level_one
   assign next_data = write_at_next ? write_data : entry_data[head_plus];
   assign next_data_valid = !allocate_at_next && (write_at_next || entry_data_valid[head_plus]);
   assign next_committed = !allocate_at_next && (retire_at_next || entry_committed[head_plus]);
+  /* verilator lint_on WIDTHTRUNC */
   assign next_location = next_addr[8:3];
   assign head_allocate = allocate_at_head;
 
@@ -276,7 +279,9 @@ module sq_level_one
   end
 
   // Oldest unsent entry for the drain
+  /* verilator lint_off WIDTHTRUNC */
   assign drain_ready = (count != sent_count) && entry_committed[drain_pointer] && entry_data_valid[drain_pointer];
+  /* verilator lint_on WIDTHTRUNC */
   assign drain_addr = entry_addr[drain_pointer];
   assign drain_mask = entry_mask[drain_pointer];
   assign drain_data = entry_data[drain_pointer];

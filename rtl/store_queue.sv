@@ -76,6 +76,7 @@ module store_queue
   localparam int COUNT_WIDTH = 6;
 
   // Port registers
+  logic port_rst_n;
   logic [1:0] load_valid;
   address_t [1:0] load_addr;
   mask_t [1:0] load_mask;
@@ -97,11 +98,17 @@ module store_queue
   logic squash_valid;
   age_t squash_age;
 
-  assign store_handshake = rst_n && st_valid && st_ready;
-  assign data_handshake = rst_n && sd_valid && sd_ready;
+  // Register rst_n at the port like the other inputs, so the reset tree has a whole cycle.
+  // The clk domain is then reset at the edge after the one that samples rst_n low.
+  always_ff @(posedge clk) begin
+    port_rst_n <= rst_n;
+  end
+
+  assign store_handshake = port_rst_n && st_valid && st_ready;
+  assign data_handshake = port_rst_n && sd_valid && sd_ready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       load_valid <= '0;
       store_valid <= 1'b0;
       data_valid <= 1'b0;
@@ -161,7 +168,7 @@ module store_queue
     .L1_DEPTH(L1_DEPTH)
   ) u_level_one (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(port_rst_n),
     .scan_en(scan_en),
     .allocate_valid(store_valid),
     .allocate_addr(store_addr),
@@ -216,7 +223,7 @@ module store_queue
 
   sq_filter u_filter (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(port_rst_n),
     .scan_en(scan_en),
     .lookup0_addr(load_addr[0][HASH_MSB:HASH_LSB]),
     .lookup1_addr(load_addr[1][HASH_MSB:HASH_LSB]),
@@ -241,7 +248,7 @@ module store_queue
         .L1_DEPTH(L1_DEPTH)
       ) u_search (
         .clk(clk),
-        .rst_n(rst_n),
+        .rst_n(port_rst_n),
         .load_valid(load_valid[p]),
         .load_addr(load_addr[p]),
         .load_mask(load_mask[p]),
@@ -273,7 +280,7 @@ module store_queue
 
   sq_migration u_migration (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(port_rst_n),
     .count(count),
     .watermark(watermark),
     .pause(boundary_active),
@@ -314,7 +321,7 @@ module store_queue
     for (b = 0; b < BANKS; b++) begin : gen_bank
       sq_l2_bank u_bank (
         .clk(clk),
-        .rst_n(rst_n),
+        .rst_n(port_rst_n),
         .read_enable(bank_read_enable[b]),
         .read_set(bank_read_set[b]),
         .spill_valid(spill && spill_bank == 1'(b)),
@@ -352,7 +359,7 @@ module store_queue
 
   sq_probe u_probe (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(port_rst_n),
     .request_valid(probe_request),
     .request_addr(load_addr),
     .request_mask(load_mask),
@@ -387,7 +394,7 @@ module store_queue
 
   sq_commit u_commit (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(port_rst_n),
     .retire_valid(retire_valid),
     .retire_age(retire_age),
     .squash_valid(squash_valid),
@@ -413,7 +420,7 @@ module store_queue
 
   sq_drain u_drain (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(port_rst_n),
     .scan_en(scan_en),
     .spill_valid(spill),
     .spill_record(spill_record),
@@ -462,7 +469,7 @@ module store_queue
     .L1_DEPTH(L1_DEPTH)
   ) u_reg_port (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(port_rst_n),
     .reg_clk(reg_clk),
     .reg_rst_n(reg_rst_n),
     .reg_req(reg_req),

@@ -360,7 +360,7 @@
       core_reset_request = 1'b1;
       wait_cycles(40 + 7 * round);
 
-      // Load at the first edge out of reset, store at the first edge it may be taken
+      // Load at E + 1, the first edge that registers it, and a store presented from the same edge
       store_rate = 0;
       load_rate = 0;
       issue_load(0, old_addr[0], 8'hff, next_age);
@@ -376,11 +376,11 @@
         @(cycle_done);
         guard++;
       end
-      // The first drive after the release is for edge E, and the first store handshake may be at E + 1
-      if (last_accept_edge != edge_released + 2)
+      // The first drive after the release is for edge E, and the first store handshake may be at E + 2
+      if (last_accept_edge != edge_released + 3)
         fail($sformatf("first store after reset taken at edge %0d, expected %0d", last_accept_edge,
-                       edge_released + 2));
-      $display("  first edge out of reset %0d, first store taken at edge %0d", edge_released + 1, last_accept_edge);
+                       edge_released + 3));
+      $display("  E at edge %0d, first store taken at edge %0d", edge_released + 1, last_accept_edge);
       reg_finish(rdata);
       reg_access(1'b0, 4'd0, 8'd0, rdata);
       if (rdata != 8'(5 + round))
@@ -390,6 +390,56 @@
       quiesce();
       case_end("reset_core_mid_traffic");
     end
+
+    // Transfers at R complete, and the data cache can take one more store at R + 1
+    case_start("reset_core_edges");
+    begin
+      int drained_before;
+      int accepted_before;
+      int drained_at_first;
+      int drained_at_second;
+      int accepted_at_first;
+      int second_edge_drains;
+      second_edge_drains = 0;
+      for (int round = 0; round < 4; round++) begin
+        store_address_mode = ADDRESS_SEQUENTIAL;
+        store_rate = 100;
+        data_mode = DATA_IMMEDIATE;
+        retire_mode = RETIRE_LAG;
+        retire_lag = 2;
+        retire_burst = 2;
+        drain_mode = round < 2 ? DRAIN_ALWAYS : DRAIN_TOGGLE;
+        load_rate = 100;
+        load_recent_percent = 80;
+        wait_cycles(40 + round);
+
+        // Search the newest store at R - 1, whose answer must still come
+        issue_load(round % 2, store_addr[last_accept_id], 8'hff, next_age);
+        @(cycle_done);
+        core_reset_request = 1'b1;
+        drained_before = stores_drained;
+        accepted_before = stores_accepted;
+        @(cycle_done);
+        drained_at_first = stores_drained - drained_before;
+        accepted_at_first = stores_accepted - accepted_before;
+        drained_before = stores_drained;
+        @(cycle_done);
+        drained_at_second = stores_drained - drained_before;
+        $display("  R at edge %0d: %0d store and %0d drain handshakes at R, %0d drain handshakes at R + 1",
+                 edge_count, accepted_at_first, drained_at_first, drained_at_second);
+        second_edge_drains += drained_at_second;
+
+        // Come out of reset with no traffic, so that a store sent again shows as dc_valid
+        quiet_traffic();
+        wait_cycles(2 + round);
+        core_reset_request = 1'b0;
+        wait_cycles(40);
+        quiesce();
+      end
+      if (second_edge_drains == 0)
+        fail("no round had a drain handshake at R + 1");
+    end
+    case_end("reset_core_edges");
 
     // A read raised during reset returns the reset value
     case_start("reset_core_register_read");
@@ -1215,6 +1265,80 @@
     if (adjacent == 0)
       fail("no round drained a level-two store and its younger level-one store in consecutive cycles");
     case_end("collision_level_two_to_level_one");
+
+    // A committed level-one head read ahead by the drain must not be passed or moved by migration
+    case_start("collision_spill_read_ahead");
+    write_watermark(1);
+    for (int round = 0; round < 4; round++) begin
+      int second_id;
+      int first_drains;
+      int wrong_answers;
+      int second_answers;
+      int replays;
+      logic [9:0] load_age_value;
+      place = random_address();
+      drain_mode = DRAIN_NEVER;
+      data_mode = DATA_WITHHOLD;
+      retire_needs_data = 1'b0;
+      store_one(place, 8'hff, first_id);
+      store_one(place, 8'hff, second_id);
+      if (store_data[first_id] == store_data[second_id])
+        fail("both stores drew the same data word");
+      retire_count(1);
+      directed_data_id = first_id;
+      @(cycle_done);
+      directed_data_id = second_id;
+      @(cycle_done);
+      @(cycle_done);
+
+      // Search from the second edge after the data, then let the cache take both stores
+      load_age_value = store_age[second_id] + 10'd2;
+      first_drains = 0;
+      wrong_answers = 0;
+      second_answers = 0;
+      replays = 0;
+      for (int cycle = 0; cycle < 48; cycle++) begin
+        if (cycle < 40) begin
+          issue_load(0, place, 8'hff, load_age_value);
+          issue_load(1, place, 8'h0f, load_age_value);
+        end
+        if (cycle == 16)
+          drain_mode = DRAIN_ALWAYS;
+        if (cycle == 24)
+          directed_retire_count = 1;
+        @(cycle_done);
+        for (int pipe = 0; pipe < 2; pipe++) begin
+          if (fw_valid[pipe] === 1'b1 && fw_status[pipe] == HIT && fw_data[pipe] == store_data[first_id])
+            wrong_answers++;
+          if (fw_l2_valid[pipe] === 1'b1 && fw_l2_status[pipe] == HIT && fw_l2_data[pipe] == store_data[first_id])
+            wrong_answers++;
+          if (fw_valid[pipe] === 1'b1 && fw_status[pipe] == HIT && fw_data[pipe] == store_data[second_id])
+            second_answers++;
+          if (fw_l2_valid[pipe] === 1'b1 && fw_l2_status[pipe] == HIT && fw_l2_data[pipe] == store_data[second_id])
+            second_answers++;
+          if ((fw_valid[pipe] === 1'b1 && fw_status[pipe] == REPLAY)
+              || (fw_l2_valid[pipe] === 1'b1 && fw_l2_status[pipe] == REPLAY))
+            replays++;
+        end
+        if (dc_valid === 1'b1 && dc_ready && dc_data == store_data[first_id])
+          first_drains++;
+      end
+      $display("  round %0d: older store drained %0d times at edge %0d, younger at edge %0d", round, first_drains,
+               store_drain_edge[first_id], store_drain_edge[second_id]);
+      $display("  round %0d: %0d answers with the younger store's data, %0d REPLAY, %0d with the older store's data",
+               round, second_answers, replays, wrong_answers);
+      if (wrong_answers != 0)
+        fail($sformatf("%0d answers forwarded the older store's data past the younger store of age %0d",
+                       wrong_answers, store_age[second_id]));
+      if (first_drains != 1)
+        fail($sformatf("older store of age %0d reached the data cache %0d times", store_age[first_id], first_drains));
+      if (store_drain_edge[first_id] < 0 || store_drain_edge[second_id] <= store_drain_edge[first_id])
+        fail($sformatf("drain edges %0d and %0d, expected the older store first", store_drain_edge[first_id],
+                       store_drain_edge[second_id]));
+      quiesce();
+    end
+    write_watermark(watermark);
+    case_end("collision_spill_read_ahead");
   endtask
 
   task automatic test_arbitration();

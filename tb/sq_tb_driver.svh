@@ -466,21 +466,18 @@
     end
   endfunction
 
-  // Drive random values while rst_n is low, which the queue must ignore
-  function automatic void drive_reset(int edge_number);
+  // Drive a reset edge. The queue ignores every input there but dc_ready, which can still take the
+  // store shown after R at the first reset edge.
+  function automatic void drive_reset_edge(int edge_number);
     logic [63:0] word;
     word = random_word();
-    rst_n = 1'b0;
-    reset_seen = 1'b1;
+    if (reset_acted && !is_reset_edge(edge_number - 1))
+      drive_drain(edge_number);
+    else
+      dc_ready = word[44];
     last_reset_edge = edge_number;
-    reset_low_at[edge_number % LOAD_SLOTS] = 1'b1;
-    if (!core_in_reset) begin
-      core_in_reset = 1'b1;
-      core_reset_start_time = $realtime + period_ns / 2.0;
-      watermark_before_reset_known = watermark_known;
-      watermark_before_reset = watermark_value;
-      watermark_before_alternative = watermark_uncertain ? watermark_alternative : watermark_value;
-    end
+
+    // Empty the queue as the reset does
     held.delete();
     drain_order.delete();
     uncommitted.delete();
@@ -501,6 +498,8 @@
       watermark_value = watermark_reset_value();
     end
     watermark_uncertain = 1'b0;
+
+    // Drive random values, which the queue must ignore
     load_valid = word[1:0];
     load_addr[0] = random_address();
     load_addr[1] = random_address();
@@ -515,7 +514,6 @@
     sd_valid = word[33];
     sd_age = word[43:34];
     sd_data = random_word();
-    dc_ready = word[44];
     rob_retire_valid = word[45];
     rob_retire_age = word[55:46];
     rob_squash_valid = word[56];
@@ -526,16 +524,27 @@
   function automatic void drive_inputs();
     int edge_number;
     edge_number = edge_count + 1;
-    if (core_reset_request) begin
-      drive_reset(edge_number);
+    rst_n = !core_reset_request;
+    reset_low_at[edge_number % LOAD_SLOTS] = core_reset_request;
+
+    // Note R, the first edge that samples rst_n low, which still runs normally
+    if (core_reset_request && !core_in_reset) begin
+      core_in_reset = 1'b1;
+      core_reset_start_time = $realtime + period_ns / 2.0;
+      watermark_before_reset_known = watermark_known;
+      watermark_before_reset = watermark_value;
+      watermark_before_alternative = watermark_uncertain ? watermark_alternative : watermark_value;
+    end
+    if (is_reset_edge(edge_number)) begin
+      drive_reset_edge(edge_number);
       return;
     end
-    if (core_in_reset) begin
+
+    // Leave reset at E + 1, the first edge that registers loads and rob inputs again
+    if (core_in_reset && !core_reset_request) begin
       core_in_reset = 1'b0;
       core_reset_end_time = $realtime + period_ns / 2.0;
     end
-    rst_n = 1'b1;
-    reset_low_at[edge_number % LOAD_SLOTS] = 1'b0;
     drive_loads(edge_number);
     drive_data(edge_number);
     drive_store(edge_number);

@@ -25,7 +25,7 @@
   logic [7:0] reg_command_rdata = '0;
   int reg_acks = 0;
 
-  // Tell whether rst_n held the clk domain in reset at a given time
+  // Tell whether a time lies between R, the edge that first samples rst_n low, and the first edge after the reset
   function automatic bit core_reset_at(realtime moment);
     if (core_reset_start_time > moment)
       return 1'b0;
@@ -135,6 +135,9 @@
       end else begin
         if (core_reset_at(edge_time) && edge_time - core_reset_start_time > 30.0)
           fail("reg_ack while rst_n holds the clk domain in reset");
+        else if (edge_time - core_reset_start_time > 30.0 && edge_time < core_reset_end_time + 24.0 * period_ns)
+          fail($sformatf("reg_ack %0.1f ns after the clk domain left reset, inside its 24-cycle wait",
+                         edge_time - core_reset_end_time));
         reg_complete(reg_rdata, edge_time);
       end
       return;

@@ -33,8 +33,9 @@
   int load_record_youngest [2][LOAD_SLOTS];
   int load_record_level_two_status [2][LOAD_SLOTS] = '{default: '{default: -1}};
 
-  // Reset history
-  bit reset_seen = 1'b0;
+  // Reset history. rst_n is registered at the port, so the clk domain is reset at the edge after
+  // one that samples it low (a reset edge).
+  bit reset_acted = 1'b0;
   bit core_in_reset = 1'b1;
   int last_reset_edge = 0;
   bit reset_low_at [LOAD_SLOTS] = '{default: 1'b1};
@@ -86,6 +87,10 @@
   int case_stores = 0;
   int case_drained = 0;
   int case_loads = 0;
+
+  function automatic bit is_reset_edge(int edge_number);
+    return edge_number >= 2 && reset_low_at[(edge_number - 1) % LOAD_SLOTS];
+  endfunction
 
   function automatic int depth_low();
     return depth_known ? depth_value : 16;
@@ -383,15 +388,16 @@
     int slot;
     int head;
     edge_number = edge_count;
-    if (!reset_seen)
-      return;
-    if (reset_low_at[edge_number % LOAD_SLOTS]) begin
+    if (is_reset_edge(edge_number)) begin
+      reset_acted = 1'b1;
       if (!clk_outputs_zero())
-        fail($sformatf("outputs not 0 in reset (fw_valid %b fw_l2_valid %b st_ready %b sd_ready %b dc_valid %b)",
-                       fw_valid, fw_l2_valid, st_ready, sd_ready, dc_valid));
+        fail($sformatf("outputs not 0 after reset edge %0d (fw_valid %b fw_l2_valid %b st_ready %b sd_ready %b dc_valid %b)",
+                       edge_number, fw_valid, fw_l2_valid, st_ready, sd_ready, dc_valid));
       dc_previous_valid = 1'b0;
       return;
     end
+    if (!reset_acted)
+      return;
     if (measure_active)
       measure_cycles++;
 

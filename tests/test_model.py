@@ -50,10 +50,10 @@ def test_scenario(path):
 
 
 def random_trace(seed, edges=3000, wrong_answers=0):
-    """Legal random traffic, answered from the model's own allowed sets."""
+    """Legal random traffic with one rst_n pulse, answered from the model's own allowed sets."""
     generator = random.Random(seed)
     queue = model.StoreQueueModel()
-    queue.start_edge(0, reset=True)
+    queue.start_edge(0, rst_low=True)
     queue.end_edge()
     addresses = [0x40, 0x48, 0x100, 0x108, 0x8040]
     next_age = 0
@@ -62,20 +62,40 @@ def random_trace(seed, edges=3000, wrong_answers=0):
     committed = 0
     wrong_left = wrong_answers
     watermark_edge = generator.randrange(50, 500)
+    reset_start = generator.randrange(edges // 2, edges // 2 + 200)
+    reset_end = reset_start + generator.randrange(1, 5)
     for edge in range(1, edges):
-        queue.start_edge(edge)
+        queue.start_edge(edge, rst_low=reset_start <= edge < reset_end)
+
+        # Only the drain handshake of the first reset edge counts, and the core starts again empty
+        if queue.in_reset:
+            pending = queue.undrained()
+            if queue.first_reset_edge and pending and pending[0].data_edge is not None \
+                    and pending[0].data_edge < edge and pending[0].commit_edge < edge:
+                queue.drain(pending[0].address, pending[0].mask, pending[0].data)
+            accepted = []
+            without_data = []
+            committed = 0
+            queue.end_edge()
+            continue
         for pipe in (0, 1):
             if generator.random() < 0.5:
                 load = queue.load(pipe, generator.choice(addresses), generator.choice([0x01, 0x0f, 0xff]),
                                   (next_age - generator.randrange(0, 4)) % model.AGE_MODULO)
                 allowed = sorted(load.allowed)
                 load.observed = generator.choice(allowed)
+
+                # The first reset edge cuts the answers still due
+                if edge == reset_start:
+                    load.observed = model.NONE
+                elif edge < reset_start < edge + model.ANSWER_DELAY and load.observed.startswith(model.PROBE):
+                    load.observed = f"{model.PROBE}>{model.NONE}"
                 if wrong_left and load.observed.startswith(model.HIT):
                     load.observed = model.hit_token(0xdead)
                     wrong_left -= 1
         if without_data and generator.random() < 0.6:
             queue.store_data(without_data.pop(0), generator.getrandbits(64))
-        if edge > 1 and len(accepted) - committed < 40 and generator.random() < 0.6:
+        if edge != queue.first_edge and len(accepted) - committed < 40 and generator.random() < 0.6:
             queue.store(generator.choice(addresses), generator.choice([0x01, 0x0f, 0xf0, 0xff]), next_age)
             accepted.append(next_age)
             without_data.append(next_age)

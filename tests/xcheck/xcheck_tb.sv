@@ -190,14 +190,17 @@ module xcheck_tb;
     end
   end
 
-  // Reset seen by each domain: at least one rising edge sampled it low, and the last one did
+  // Reset seen by each domain. rst_n is registered at the port, so a clk edge resets the domain
+  // when the edge before it sampled rst_n low. reg_rst_n acts at the edge that samples it.
   bit core_reset_acted = 1'b0;
   bit core_in_reset = 1'b0;
+  bit core_sampled_low = 1'b0;
   bit reg_reset_acted = 1'b0;
   bit reg_in_reset = 1'b0;
 
   always @(posedge clk) begin
-    core_in_reset = (rst_n === 1'b0);
+    core_in_reset = core_sampled_low;
+    core_sampled_low = (rst_n === 1'b0);
     if (core_in_reset) core_reset_acted = 1'b1;
   end
 
@@ -265,7 +268,7 @@ module xcheck_tb;
     if ($isunknown(dc_data)) report("data", "dc_data", $sformatf("%h", dc_data));
   endfunction
 
-  // Flag clk outputs that are not exactly 0 while rst_n is sampled low
+  // Flag clk outputs that are not exactly 0 after a reset edge
   function automatic void check_core_zero();
     reset_edges++;
     if (fw0_valid !== 1'b0) report("reset", "fw0_valid", $sformatf("%b", fw0_valid));

@@ -3,7 +3,7 @@
 This check simulates `store_queue` in Icarus Verilog 13 (`iverilog -g2012`) with the files of
 `design.json` and the macro models in `rtl/models/`. Icarus keeps X and Z, so a flop that reset
 does not reach, or a macro word that is read before it was written, shows up at the ports. You run
-it with `make xcheck`. It takes about 3 s, and the logs are written to `build/xcheck/`.
+it with `make xcheck`. It takes about 4 s, and the logs are written to `build/xcheck/`.
 
 ## Stimulus
 
@@ -18,9 +18,11 @@ register port.
 ## Checks
 
 Ports are sampled at each falling edge of their own clock, where they hold the values that the
-next rising edge will see. The checks of a domain start at the first falling edge after a rising
-edge has sampled that domain's reset low, because the reset has acted from then on. The outputs
-fall into two groups:
+next rising edge will see. `rst_n` is registered at the port, so the `clk` domain is reset at a
+reset edge, a rising edge whose preceding rising edge sampled `rst_n` low. `reg_rst_n` acts at the
+rising edge that samples it low. The checks of a domain start at the first falling edge after its
+reset has acted, that is after the first reset edge of `clk` or the first `reg_clk` edge that
+sampled `reg_rst_n` low. The outputs fall into two groups:
 
 | group | ports |
 |---|---|
@@ -34,7 +36,7 @@ at every edge and not only while their valid is 1.
 |---|---|
 | `control_known` | any bit of a control output is X or Z at a checked edge |
 | `data_known` | any bit of a data output is X or Z at a checked edge |
-| `zero_in_reset` | any output is not exactly 0 at an edge after a rising edge that sampled the reset of its domain low |
+| `zero_in_reset` | any `clk` output is not exactly 0 after a reset edge, or a `reg_clk` output after an edge that sampled `reg_rst_n` low |
 | `traffic_ran` | fewer than 100 stores drained, fewer than 50 level-two answers, or not all three register accesses acknowledged |
 
 `traffic_ran` makes sure that the run reached the drain, level two and the register port, because
@@ -59,5 +61,5 @@ that Icarus 13 returns 1 from `$isunknown` for some fully known concatenations (
 RTL simulation takes the else branch of an `if` whose condition is X. An unknown that only steers
 such a branch does not reach the ports and is not found. The broken copy shows this. Its unknown
 `commit_valid` stops the drain (0 stores drained) while `dc_valid` stays known. The check finds it
-only through `fw0_status` and `fw1_status` from cycle 292, after the squash at cycle 286, and
-through `st_ready` from cycle 302.
+only through `fw0_status` and `fw1_status` from cycle 291, after the squash at cycle 286, and
+through `st_ready` from cycle 311.
