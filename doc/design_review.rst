@@ -42,8 +42,9 @@ First review
      - serious
      - Migration moves only uncommitted entries. A committed head stops migration and
        drains from level one once level two is empty.
-     - ``watermark`` (``watermark_retire_burst``), and the drain order check of the
-       pipeline model (``make model``)
+     - ``watermark`` (``watermark_retire_burst``), ``collisions``
+       (``collision_spill_read_ahead``, a committed head read ahead by the drain), and the
+       drain order check of the pipeline model (``make model``)
    * - 3
      - Ages were compared against the oldest store. Store 99 drains at edge E and the oldest
        age becomes 100. A load of age 100 registered at E-1 probes in cycle 3, finds the
@@ -80,7 +81,7 @@ First review
      - ``squash`` (``squash_at_spill``, ``squash_at_allocate``)
    * - 7
      - Squashed level-two ways stayed live during the walk. After a squash at age 50 into a
-       full level two the walk takes about 180 cycles, and meanwhile store 51 still
+       full level two the walk takes 192 cycles or more, and meanwhile store 51 still
        forwards and store 50 drains after 49.
      - serious
      - The order tail moves back at once, the squash age is held as a boundary, and probes
@@ -126,7 +127,8 @@ First review
        at their scan-shift values. A counter at 255 wraps to 0 on the next spill, and the
        filter misses a store.
      - minor
-     - All clock gates are enabled while their domain is in reset.
+     - All clock gates are enabled while their domain is in reset (for ``clk``, while
+       ``port_rst_n``, the registered ``rst_n``, is low).
      - Four-state reset check of the RTL (``tests/xcheck/run_xcheck.py``), in which flops
        start unknown. Gate-level runs from random starts are not yet run.
    * - 13
@@ -158,7 +160,8 @@ Second review
      - serious
      - A drained level-one entry stays visible to searches until four cycles after its
        drain handshake, like a level-two way, and is neither drained again nor migrated.
-     - ``collisions`` (``collision_level_two_to_level_one``)
+     - ``collisions`` (``collision_level_two_to_level_one``, and
+       ``collision_spill_read_ahead`` for migration past a read-ahead head)
    * - 2
      - 9-bit ages fail for loads that run ahead of stores not yet accepted. With both levels
        full at the plan's depth of 24, 45 unaccepted older stores give a distance of 261,
@@ -173,7 +176,11 @@ Second review
      - serious
      - The boundary and the migration pause are held for one more ``clk`` cycle after the
        last way is freed.
-     - ``set_full`` (``set_squash_every_set``) and ``squash`` (``squash_deep``)
+     - ``set_full`` (``set_squash_every_set``) and ``squash`` (``squash_deep``,
+       ``squash_walk_end``). The mutant ``walk_guard`` stuck at 0 (``rtl/sq_commit.sv``)
+       survives the bench. The probe latches the squash boundary in the load's search cycle,
+       two edges before it samples the way valid bits, so the extra cycle is not observable
+       at the ports in this RTL. This is a reasoning, not a proof.
    * - 4
      - Bank arbitration had no progress rule. An older load that loses to a stream of
        younger replaying loads on the other pipe can replay for ever.
@@ -189,7 +196,25 @@ Second review
        handshake with each domain's reset state synchronized, and the interface states the
        outcome of each reset.
      - ``reset_core`` (``reset_core_mid_traffic_0`` to ``reset_core_mid_traffic_2``,
-       ``reset_core_register_read``) and ``reset_reg`` (``reset_reg_idle``,
+       ``reset_core_edges``, ``reset_core_register_read``, ``reset_core_register_sweep``,
+       ``reset_both``) and ``reset_reg`` (``reset_reg_idle``,
        ``reset_reg_in_flight_0`` to ``reset_reg_in_flight_7``, ``reset_reg_long``). The
        bridge testbench (``make unit``) asserts each reset at every offset through an access
        (``core_reset_mid_write``, ``core_reset_mid_read``, ``reg_reset_mid_write``).
+
+
+Limits of the checks
+====================
+
+The testbench accepts the acknowledge of an access done before a ``clk`` reset up to 30 ns
+after R, the first edge that samples ``rst_n`` low. The bound that follows from the RTL is
+20 ns after R+1, which is 21.2 ns after R, so the bench does not check that bound exactly. An
+acknowledge that came between 21.2 ns and 30 ns after R would pass.
+
+The reference model (``model/store_queue_model.py``) counts a squashed store in the filter
+until the squash edge + 2 x walk + 8, where walk is the number of stores of that squash that
+can be in level two, and drops the store entirely 200 edges after the squash. A walk of n
+records can take up to about 3n cycles when the drain reads and frees level-two stores
+meanwhile, and at most 288 cycles. A load in that gap can be expected to answer MISS where
+the design answers PROBE, so the model can fail falsely on a long walk. The traces run today
+all pass, so none of them has hit this case.

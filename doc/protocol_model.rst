@@ -236,7 +236,10 @@ What the models leave out
 - Read latency of the drain. A granted drain read puts its store into the read-ahead queue at the
   same edge, and the queue holds two stores instead of four.
 - Pacing of the squash walk. The pipeline model frees one squashed way in each cycle from the edge
-  after the squash is applied, and the walk never waits for the order macro.
+  after the squash is applied, and the walk never waits for the order macro. In the design the
+  walk shares the order macro's read port with the drain and skips a cycle whose free would meet
+  a drained way's free, so a walk over a full level two takes 192 cycles while the drain is idle
+  and at most 288 cycles otherwise.
 - In the pipeline model, loads are registered only on edges without a store-side request, data
   arrives in age order, each retire commits one store, a squash in the cycle of a store removes
   just that store, pipe 1 takes a load only while another load is in flight, and no load runs
@@ -246,23 +249,28 @@ What the models leave out
   so it is either older than every squashed store or squashed itself. The hazard that the extra
   boundary cycle closes (third finding) is therefore out of the model's reach.
 - The message model has no cycle timing. A walk there can last any number of steps, so the
-  allocate guard stops more than two stores being accepted during a walk, which stands in for the
-  walk's one way a cycle.
+  allocate guard stops more than two stores being accepted during a walk. It stands in for the
+  design's bound of 230 new ages accepted while the boundary is held, which the specification
+  derives from the walk's pacing.
 
 Decisions
 ---------
 
-These points are open in the specification and were fixed as follows in both models. The RTL
-makes the same choices for the first three, where the level-one head pointer stays on a drained
-entry until it is freed and the occupancy count includes sent entries.
+Both models fix the points below. The specification states the first three and the rule for a
+second squash, and the RTL follows it. Its level-one head pointer stays on a drained entry until
+the entry is freed, and its occupancy count includes sent entries.
 
 - The spill candidate is the oldest occupied level-one entry. An entry that the drain has read
   ahead, or one that is drained and still visible, stops migration like a committed head.
 - Level one is drained once no order record of level two is left to read. Ways that are drained
-  and still visible do not hold it back.
+  and still visible do not hold it back. The specification and the RTL also wait until the
+  read-ahead queue has passed its last level-two store to the output register.
 - Occupancy for the WATERMARK compare counts drained entries that are still visible.
-- The walk frees its first way at the edge after the squash is applied. A second squash during a
-  walk moves the boundary back when its age is older, and adds its ways to the walk.
+- The walk frees its first way at the edge after the squash is applied. In the RTL the walk first
+  reads the record from the order macro and frees the way at the second edge after that read, so
+  its first free comes one edge later at the earliest.
+- A second squash during a walk moves the boundary back when its age is older, and adds its ways
+  to the walk.
 - A load whose age is after a squash age is squashed by the core and is not checked.
 - A load that the queue answers with MISS reads the data cache as it stands at the load's
   register edge, so the check requires every older overlapping store to have drained before it.
@@ -278,15 +286,15 @@ Findings
      - Testbench or unit test
    * - 1. Migration past a read-ahead or drained head
      - ``make model-faults`` (both models)
-     - ``tests/cases/model_murphi_spill_past_drained.txt`` (reference model). No testbench case
-       drives this sequence yet.
+     - ``tests/cases/model_murphi_spill_past_drained.txt`` (reference model), and
+       ``+test=collisions``, case ``collision_spill_read_ahead``
    * - 2. Walk length against the age window (a fault of the model)
      - the allocate guard in ``messages.m``
      - ``+test=squash``, case ``squash_deep``
    * - 3. Boundary held one cycle after the walk
      - none, out of the pipeline model's reach
      - ``+test=squash``, case ``squash_walk_end``, which probes both banks in every cycle up to
-       and past the end of a walk
+       and past the end of a walk. The RTL mutant with the extra cycle removed survives it.
 
 1. **Migration past a read-ahead or drained head.** With the literal reading that a drained
    level-one entry is only "not migrated", migration spills the next entry behind it. The older
@@ -312,7 +320,11 @@ Findings
    trace holds this sequence with WATERMARK written to 1, checks the allowed answers before and
    after A drains, and flags HIT with DA as an error. In the RTL the level-one head pointer stays
    on A until it is freed four cycles after its drain handshake, and a committed head stops
-   migration.
+   migration. The testbench case ``collision_spill_read_ahead`` drives the same sequence at the
+   ports in four rounds. Both load pipes search the address in every cycle from the second edge
+   after the data, with ``dc_ready`` held low for the first 16 cycles and then high. A round fails
+   on any answer with the older store's data, and unless A reaches the data cache exactly once and
+   ahead of B.
 
 2. **Walk length against the age window.** Without the allocate guard, a walk that is never
    scheduled lets ages advance by more than half the window in the message model, after which a
@@ -320,11 +332,17 @@ Findings
    again. That run fails the invariant ``level two holds no stale store`` after 1,285,249 states
    (129 s). The guard fixes the model. In the design, migration is paused for the whole walk,
    so new stores can leave level one only by draining, which waits until level two has no order
-   record left. Until then at most 32 new stores fit in level one, and from then on the walk reads
-   one record a cycle, so fewer than about 32 + 192 ages are accepted during a walk. That is far
-   inside the 511 that the compare allows.
+   record left. Until then at most 32 new stores fit in level one. From then on the walk reads one
+   record a cycle, apart from at most four cycles that it skips for level-two stores that the
+   drain had already taken. With the cycle of the last free and the cycle that the boundary is
+   held after it, at most 32 + 192 + 6 = 230 new ages are accepted while the boundary is held.
+   That is well inside the 511 that the compare allows.
 
 3. **Boundary held one cycle after the walk.** With the boundary released at the edge that frees
    the last way, the pipeline model still runs to completion with ``No error found`` (2,944,355
    states in 261 s), because its one-way walk cannot produce the case (see above). The extra
-   cycle stays in the design and in the model, and only the testbench can show the hazard.
+   cycle stays in the design and in the model. The testbench does not show the hazard either.
+   The mutant that holds ``walk_guard`` in ``rtl/sq_commit.sv`` at 0 survives the bench. The RTL
+   probe latches the squash boundary in the load's search cycle, two edges before it samples the
+   way valid bits, so the extra cycle is not observable at the ports in this RTL. This is a
+   reasoning from the RTL, not a proof.

@@ -24,7 +24,7 @@ sign-off run are the next work.
 | SLVT share | at most 35% | 15.9% at synthesis | `runs/01_first_synthesis.rst` |
 | Stores drained per cycle (workload) | 1.0 | 1.0 (`FIGURE stores_per_cycle`) | `make bench` |
 | Searches per cycle (workload) | 2.0 | 2.0 (`FIGURE searches_per_cycle`) | `make bench` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `make mutants` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `make mutants` |
 | Line and branch coverage | 90% | 100% and 100% (coverage joins CI at RTL freeze) | `signoff run ... --only coverage` |
 | Static IR drop, routing, DRC, LVS, scan, clock tree | see `doc/specification.rst` | not yet run | |
 
