@@ -323,11 +323,13 @@ taken. With the cycle of the last free and the cycle that the boundary is held a
 most 32 + 192 + 6 = 230 new ages are accepted while the boundary is held.
 
 The boundary and the migration pause are held for one ``clk`` cycle after the last way is
-freed. A probe samples a way's valid bit at its read edge but compares the age against the
-boundary one cycle later, so releasing the boundary at the edge that frees the last way
-would let a probe that sampled the old valid bit forward a squashed store. Migration stays
-paused for as long as the boundary is held, because a new store spilled with a reused age
-at or after the boundary would read as empty.
+freed. A probe compares its ways' ages one cycle after the read edge at which it sampled
+their valid bits, so a boundary released at the edge that frees the last way must not reach
+that compare. The probe registers the boundary with the load in its search cycle, two edges
+before the read, and keeps that copy through the compare, which already covers this case.
+The extra cycle is kept as a second guard, and the bench cannot observe it at the ports.
+Migration stays paused for as long as the boundary is held, because a new store spilled with
+a reused age at or after the boundary would read as empty.
 
 
 Register port

@@ -321,8 +321,8 @@ end;
 -- Allocate: core to level one
 
 -- Store mask 2 is left out, so stores either cover one byte or both.
--- A walk frees one way a cycle, so only a few stores can be accepted before it ends, and the
--- allocate guard holds the ages in the window that the boundary compare assumes.
+-- The model's walk frees one way a cycle, so only a few stores can be accepted before it ends,
+-- and the allocate guard holds the ages in the window that the boundary compare assumes.
 ruleset addr : addr_t; mask : mask_t do
   rule "allocate"
     mask != 2 & l1_count < L1_DEPTH & (!boundary_on | distance(next_age, boundary) <= WAYS)
