@@ -38,3 +38,4 @@ include flow/synth.mk
 include flow/flow.mk
 include model/model.mk
 include flow/checks.mk
+include flow/signoff_checks.mk
