@@ -31,55 +31,78 @@ module sq_l1_search
 );
 
   // Compare the load against every entry
+  // The age test is is_older split into an inequality and a borrow from the low bits, because a
+  // zero test on the full difference would put the whole subtraction ahead of the select.
+  logic [L1_DEPTH-1:0] age_borrow;
+  logic [L1_DEPTH-1:0] older;
   logic [L1_DEPTH-1:0] match;
   logic [L1_DEPTH-1:0] covers;
   logic [L1_DEPTH-1:0] upper_half;
 
   always_comb begin
     for (int i = 0; i < L1_DEPTH; i++) begin
-      match[i] = entry_valid[i] && is_older(entry_age[i], load_age) && (entry_addr[i] == load_addr) && ((entry_mask[i] & load_mask) != '0);
+      age_borrow[i] = (load_age[AGE_WIDTH-2:0] < entry_age[i][AGE_WIDTH-2:0]);
+      older[i] = (entry_age[i] != load_age) && ((load_age[AGE_WIDTH-1] ^ entry_age[i][AGE_WIDTH-1]) == age_borrow[i]);
+      match[i] = entry_valid[i] && older[i] && (entry_addr[i] == load_addr) && ((entry_mask[i] & load_mask) != '0);
       covers[i] = entry_data_valid[i] && ((entry_mask[i] & load_mask) == load_mask);
       upper_half[i] = (INDEX_WIDTH'(i) >= head);
     end
   end
 
-  // Pick the youngest match, counting positions below the head as younger
+  // Split the matches at the head
+  logic [L1_DEPTH-1:0] upper_match;
   logic [L1_DEPTH-1:0] lower_match;
-  logic [L1_DEPTH-1:0] candidates;
-  logic [L1_DEPTH-1:0] select;
+  logic lower_any;
+  logic any_match;
 
+  assign upper_match = match & upper_half;
   assign lower_match = match & ~upper_half;
-  assign candidates = (lower_match != '0) ? lower_match : match;
+  assign lower_any = (lower_match != '0);
+  assign any_match = (match != '0);
+
+  // Mark matches with a younger match in the same half
+  logic [L1_DEPTH-1:0] upper_younger;
+  logic [L1_DEPTH-1:0] lower_younger;
 
   always_comb begin
-    logic younger_seen;
-    younger_seen = 1'b0;
-    for (int i = L1_DEPTH - 1; i >= 0; i--) begin
-      select[i] = candidates[i] && !younger_seen;
-      younger_seen = younger_seen || candidates[i];
+    upper_younger = upper_match >> 1;
+    lower_younger = lower_match >> 1;
+    for (int span = 1; span < L1_DEPTH; span *= 2) begin
+      upper_younger = upper_younger | (upper_younger >> span);
+      lower_younger = lower_younger | (lower_younger >> span);
     end
   end
 
-  // Gather the selected data word
+  // Select the youngest covering match of each half
+  logic [L1_DEPTH-1:0] upper_take;
+  logic [L1_DEPTH-1:0] lower_take;
+
+  assign upper_take = upper_match & ~upper_younger & covers;
+  assign lower_take = lower_match & ~lower_younger & covers;
+
+  // Gather the word of each half
+  data_t upper_data;
+  data_t lower_data;
+
+  always_comb begin
+    upper_data = '0;
+    lower_data = '0;
+    for (int i = 0; i < L1_DEPTH; i++) begin
+      upper_data = upper_data | (entry_data[i] & {DATA_WIDTH{upper_take[i]}});
+      lower_data = lower_data | (entry_data[i] & {DATA_WIDTH{lower_take[i]}});
+    end
+  end
+
+  // Prefer the lower half, whose positions are younger
+  // An OR takes the place of the data mux, because the lower word is zero without a lower match.
   data_t selected_data;
   logic selected_covers;
 
-  always_comb begin
-    selected_data = '0;
-    for (int i = 0; i < L1_DEPTH; i++) begin
-      selected_data = selected_data | (entry_data[i] & {DATA_WIDTH{select[i]}});
-    end
-  end
-
-  assign selected_covers = ((select & covers) != '0);
+  assign selected_data = lower_data | (upper_data & {DATA_WIDTH{!lower_any}});
+  assign selected_covers = lower_any ? (lower_take != '0) : (upper_take != '0);
 
   // Decide the status
-  logic any_match;
-  logic hit;
   logic [1:0] status;
-
-  assign any_match = (match != '0);
-  assign hit = any_match && selected_covers;
 
   always_comb begin
     if (any_match) begin
@@ -100,7 +123,7 @@ module sq_l1_search
     end else begin
       forward_valid <= 1'b1;
       forward_status <= status;
-      forward_data <= selected_data & {DATA_WIDTH{hit}};
+      forward_data <= selected_data;
     end
   end
 
