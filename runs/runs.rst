@@ -48,3 +48,13 @@ Figures at macro pins rest on the typical-only macro views and are estimates.
      - not routed
      - 53,996
      - 6,796
+   * - ``03_placement``
+     - ``f23dfb3``
+     - placement
+     - +2.6
+     - 0.0
+     - +9.8
+     - not routed
+     - not routed
+     - 53,784
+     - 6,795

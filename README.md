@@ -7,7 +7,7 @@ two, two banks of three ways by 32 sets in 18 register-file macros, behind a cou
 Committed stores drain to the data cache in age order, one per cycle, with their order kept in
 a 19th macro. The block is flat, with 19 macros and about 54,000 placed standard cells.
 
-![First placement](runs/02_first_placement.png)
+![Placement](runs/03_placement.png)
 
 The block is not signed off. The flow reaches placement; clock tree, routing and the full
 sign-off run are the next work.
@@ -16,16 +16,16 @@ sign-off run are the next work.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | WNS -28.3 ps at placement, ideal clocks (all failing paths start at `rst_n`) | `runs/02_first_placement.rst`, commit `d7582f6` |
-| Hold at FF | met | +10.0 ps at placement | `runs/02_first_placement.rst`, commit `d7582f6` |
-| Standard-cell instances | about 48,000 | 49,318 at synthesis, 53,996 placed (`L1_DEPTH` = 16) | `runs/01_first_synthesis.rst`, `runs/02_first_placement.rst` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | WNS +2.6 ps, TNS 0 at placement, ideal clocks | `runs/03_placement.rst`, commit `f23dfb3` |
+| Hold at FF | met | +9.8 ps at placement | `runs/03_placement.rst`, commit `f23dfb3` |
+| Standard-cell instances | about 48,000 | 48,871 at synthesis, 53,784 placed (`L1_DEPTH` = 16) | `runs/01_first_synthesis.rst`, `runs/03_placement.rst` |
 | Macros | 19 | 19 (18 `fakeregfile_32x46`, 1 `fakeregfile_64x64`) | same |
-| Outline | 2:1, 50% starting utilization | core 181.44 x 90.72 um, 49.4% at floorplan | `runs/02_first_placement.rst` |
-| SLVT share | at most 35% | 15.9% at synthesis | `runs/01_first_synthesis.rst` |
-| Stores drained per cycle (workload) | 1.0 | 1.0 (`FIGURE stores_per_cycle`) | `make bench` |
-| Searches per cycle (workload) | 2.0 | 2.0 (`FIGURE searches_per_cycle`) | `make bench` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `make mutants` |
-| Line and branch coverage | 90% | 100% and 100% (coverage joins CI at RTL freeze) | `signoff run ... --only coverage` |
+| Outline | 2:1, 50% starting utilization | core 181.44 x 90.72 um, 49.4% at floorplan | `runs/03_placement.rst` |
+| SLVT share | at most 35% | 15.2% at synthesis | `runs/03_placement.rst` |
+| Stores drained per cycle (workload) | 1.0 | 1.0 (`FIGURE stores_per_cycle`) | `make bench`, commit `f23dfb3` |
+| Searches per cycle (workload) | 2.0 | 2.0 (`FIGURE searches_per_cycle`) | `make bench`, commit `f23dfb3` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `make mutants`, commit `f23dfb3` |
+| Line and branch coverage | 90% | 100% and 100% (coverage joins CI at RTL freeze) | `signoff run ... --only coverage`, commit `f23dfb3` |
 | Static IR drop, routing, DRC, LVS, scan, clock tree | see `doc/specification.rst` | not yet run | |
 
 The macro views of the kit are typical only, so every figure at a macro pin is an estimate.
@@ -59,6 +59,8 @@ the flow through global placement, holds the placed design to the floorplan and 
 | `make model` | the Murphi protocol models (outside CI) |
 | `make xcheck` | four-state reset simulation in Icarus |
 | `make trace`, `make trace-compare REF=rev` | port traces of the workload and their comparison |
+| `make scan-shift` | shifts patterns through every scan chain of the stitched netlist in Icarus |
+| `make layout-figures` | utilization, SLVT share, insertion delay and skew from a database |
 | `make docs` | the documents, failing on any warning |
 
 ## Documents
