@@ -40,9 +40,11 @@ module sq_l1_search
   logic [L1_DEPTH-1:0] upper_half;
 
   always_comb begin
+    age_t store_age;
     for (int i = 0; i < L1_DEPTH; i++) begin
-      age_borrow[i] = (load_age[AGE_WIDTH-2:0] < entry_age[i][AGE_WIDTH-2:0]);
-      older[i] = (entry_age[i] != load_age) && ((load_age[AGE_WIDTH-1] ^ entry_age[i][AGE_WIDTH-1]) == age_borrow[i]);
+      store_age = entry_age[i];
+      age_borrow[i] = (load_age[AGE_WIDTH-2:0] < store_age[AGE_WIDTH-2:0]);
+      older[i] = (store_age != load_age) && ((load_age[AGE_WIDTH-1] ^ store_age[AGE_WIDTH-1]) == age_borrow[i]);
       match[i] = entry_valid[i] && older[i] && (entry_addr[i] == load_addr) && ((entry_mask[i] & load_mask) != '0);
       covers[i] = entry_data_valid[i] && ((entry_mask[i] & load_mask) == load_mask);
       upper_half[i] = (INDEX_WIDTH'(i) >= head);
