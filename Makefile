@@ -36,6 +36,7 @@ clean:
 
 include flow/synth.mk
 include flow/flow.mk
+include flow/layout.mk
 include model/model.mk
 include flow/checks.mk
 include flow/signoff_checks.mk

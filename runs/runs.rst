@@ -58,3 +58,23 @@ Figures at macro pins rest on the typical-only macro views and are estimates.
      - not routed
      - 53,784
      - 6,795
+   * - ``04_first_layout`` (clock tree)
+     - RTL ``d7582f6``
+     - clock tree
+     - +1.3
+     - 0.0
+     - +5.4
+     - not routed
+     - not routed
+     - 54,907
+     - 7,354
+   * - ``04_first_layout`` (global route)
+     - RTL ``d7582f6``
+     - global route
+     - -41.3
+     - -483.3
+     - -6.5
+     - 0
+     - 23,378 after the first detailed pass, unfinished
+     - not counted
+     - not counted

@@ -1,0 +1,287 @@
+# Store queue clock tree
+
+source [file join [file dirname [info script]] setup.tcl]
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "cts"}]
+set stage_dir $build_dir/cts
+file mkdir $stage_dir
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : $sdc_func}]
+
+set macro_clock_pins {rclk wclk}
+
+proc is_flop_clock {iterm} {
+  return [expr {[string match SDFH* [[[$iterm getInst] getMaster] getName]]
+                && [[$iterm getMTerm] getName] eq "CLK"}]
+}
+
+# Check that every macro clock pin sits beside a leaf of the register tree
+proc check_macro_clocks {} {
+  global macro_clock_pins
+  set failures 0
+  set pins 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin $macro_clock_pins {
+      incr pins
+      set net [[$inst findITerm $pin] getNet]
+      if {$net eq "NULL"} {
+        puts "check: FAIL [$inst getName]/$pin is unconnected"
+        incr failures
+        continue
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+          set driver [$iterm getInst]
+        }
+      }
+
+      # Count the register leaves beside the macro's own buffer
+      set leaves 0
+      if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+        set parent [[$driver findITerm A] getNet]
+        foreach iterm [$parent getITerms] {
+          set sibling [$iterm getInst]
+          if {[[$iterm getMTerm] getIoType] ne "INPUT" || ![string match BUF* [[$sibling getMaster] getName]]} {
+            continue
+          }
+          foreach load [[[$sibling findITerm Y] getNet] getITerms] {
+            if {[is_flop_clock $load]} {
+              incr leaves
+              break
+            }
+          }
+        }
+      }
+      if {[llength [$net getBTerms]] > 0 || $leaves == 0} {
+        puts "check: FAIL [$inst getName]/$pin is on net [$net getName], not beside a register leaf"
+        incr failures
+      }
+    }
+  }
+  puts "check: $pins macro clock pins checked"
+  return $failures
+}
+
+# Rerun the check on a written database, after a case has changed it
+if {$stage eq "cts_check"} {
+  read_db $::env(ODB)
+  if {[info exists ::env(CASE)]} {
+    puts "check: applying $::env(CASE)"
+    source $::env(CASE)
+  }
+  set failures [check_macro_clocks]
+  if {$failures > 0} {
+    puts "check: $failures failures"
+    exit 1
+  }
+  puts "check: all macro clock checks passed"
+  exit 0
+}
+
+# Read the stitched design at the slow and fast corners
+define_corners ss ff
+foreach corner {ss ff} {
+  foreach file [concat $lib_files($corner) $macro_libs] {
+    read_liberty -corner $corner $file
+  }
+}
+read_db $build_dir/stitch/store_queue.odb
+read_sdc $sdc
+source $rc_setup
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_routing_layer-$max_routing_layer
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Estimate clock wires on M5, which the tree uses, not the platform's mean
+set_wire_rc -clock -layer M5
+
+# Take the macro clock pins off the clock net, so the tree builder gives
+# them no separate macro tree, which it would balance apart from the flops
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach pin $macro_clock_pins {
+      set iterm [$inst findITerm $pin]
+      lappend macro_pins [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [llength $macro_pins] macro clock pins taken off the clock net"
+
+# Build the tree
+set start [clock seconds]
+set clock_buffers [list BUFx12_ASAP7_75t_$vt_primary BUFx16f_ASAP7_75t_$vt_primary]
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_$vt_primary -buf_list $clock_buffers \
+  -sink_clustering_enable -repair_clock_nets
+puts "cts: tree built in [expr {[clock seconds] - $start}] s"
+
+# Find the clock port behind a net, through buffers and inverters alone
+proc ungated_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set input ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+          return ""
+        }
+        foreach other [$inst getITerms] {
+          if {[[$other getMTerm] getIoType] eq "INPUT" && [[$other getMTerm] getSigType] ni {POWER GROUND}} {
+            set input [$other getNet]
+          }
+        }
+      }
+    }
+    if {$input eq "" || $input eq "NULL"} {
+      return ""
+    }
+    set net $input
+  }
+  return ""
+}
+
+# Give each macro a leaf buffer of its own, driven from the parent of the
+# nearest register leaf of its clock, so its pins sit at the depth of the flops
+set leaves {}
+foreach net [$block getNets] {
+  set driver ""
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if {[is_flop_clock $iterm]} {
+      incr flops
+    } elseif {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$flops > 0 && $driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+    lassign [$driver getLocation] x y
+    lappend leaves [list $driver $x $y [ungated_root $net]]
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set index 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set first_pin [$inst findITerm [lindex $macro_clock_pins 0]]
+  set box [$first_pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set root [ungated_root [lindex [lsearch -inline -index 0 $macro_pins $first_pin] 1]]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf driver x y source
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$source eq $root && ($best eq "" || $distance < $best_distance)} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 50 "no register leaf of '$root' for [$inst getName]"
+  }
+
+  # Place the buffer in front of the pin edge, outside the halo
+  set master [$best getMaster]
+  set buffer [odb::dbInst_create $block $master macro_clock_buffer_$index]
+  set macro_box [$inst getBBox]
+  if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set x [expr {[$macro_box xMin] - round(1.6 * $dbu) - [$master getWidth]}]
+  } else {
+    set x [expr {[$macro_box xMax] + round(1.6 * $dbu)}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set net [odb::dbNet_create $block macro_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach pin $macro_clock_pins {
+    [$inst findITerm $pin] connect $net
+  }
+  puts [format "cts: %s clocked by %s beside leaf %s, %.1f um away" [$inst getName] \
+    [$buffer getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  incr index
+}
+
+# Drop the old clock nets that the macro pins leave empty
+foreach entry $macro_pins {
+  set net [lindex $entry 1]
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
+# Read the constraints again, so port delays count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $sdc
+estimate_parasitics -placement
+detailed_placement
+
+# Repair setup at SS, then hold at FF
+set start [clock seconds]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+puts "cts: repair_timing took [expr {[clock seconds] - $start}] s"
+
+# Report the tree and timing
+estimate_parasitics -placement
+report_clock_skew -setup -digits 1 > $stage_dir/skew.rpt
+report_clock_skew -hold -digits 1 >> $stage_dir/skew.rpt
+report_clock_latency -digits 1 > $stage_dir/latency.rpt
+report_checks -path_delay max -corner ss -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $stage_dir/setup_ss.rpt
+report_checks -path_delay min -corner ff -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $stage_dir/hold_ff.rpt
+
+# Write the summary
+set summary [open $stage_dir/summary.txt w]
+foreach clock {clk reg_clk} {
+  foreach corner {ss ff} {
+    puts $summary [format "insertion_%s_%s_ps %.1f" $clock $corner [mean_clock_arrival $clock $corner]]
+  }
+}
+foreach corner {ss ff} {
+  puts $summary [format "setup_wns_%s_ps %.1f" $corner [sta::worst_slack -max -corner $corner]]
+  puts $summary [format "setup_tns_%s_ps %.1f" $corner [sta::total_negative_slack -max -corner $corner]]
+  puts $summary [format "hold_wns_%s_ps %.1f" $corner [sta::worst_slack -min -corner $corner]]
+  puts $summary [format "hold_tns_%s_ps %.1f" $corner [sta::total_negative_slack -min -corner $corner]]
+}
+close $summary
+set summary [open $stage_dir/summary.txt]
+foreach line [split [string trim [read $summary]] "\n"] {
+  puts "cts: $line"
+}
+close $summary
+set skew [open $stage_dir/skew.rpt]
+foreach line [split [read $skew] "\n"] {
+  if {[regexp {^\S+ (setup|hold) skew} $line] || [regexp {^Clock } $line] || [regexp {skew$} $line]} {
+    puts "cts: $line"
+  }
+}
+close $skew
+
+# Check and write the database
+global_connect
+set failures [check_macro_clocks]
+if {$failures > 0} {
+  write_db $stage_dir/store_queue.failed.odb
+  puts "check: $failures failures, database written as store_queue.failed.odb"
+  exit 1
+}
+puts "check: all macro clock checks passed"
+write_db $stage_dir/store_queue.odb
+puts "cts: written $stage_dir/store_queue.odb"
