@@ -64,16 +64,21 @@ set_output_delay {*}$outside -max 470 $drain_outputs
 set_output_delay {*}$outside -min 0 $drain_outputs
 
 # Core reset and scan pins, half the core period
-set core_inputs [get_ports {rst_n scan_en scan_in*}]
-set core_outputs [get_ports {scan_out*}]
+# The last chain shifts on reg_clk, so its ports are timed with the register port.
+set core_inputs [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+    scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12]
+    scan_in[13] scan_in[14] scan_in[15]}]
+set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
+    scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]
+    scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 set_input_delay {*}$outside -max 588 $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max 588 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 
 # Register port, half the register clock period
-set register_inputs [get_ports {reg_rst_n reg_req reg_write reg_addr* reg_wdata*}]
-set register_outputs [get_ports {reg_ack reg_rdata*}]
+set register_inputs [get_ports {reg_rst_n reg_req reg_write reg_addr* reg_wdata* scan_in[16]}]
+set register_outputs [get_ports {reg_ack reg_rdata* scan_out[16]}]
 set_input_delay {*}$outside_reg -max 5000 $register_inputs
 set_input_delay {*}$outside_reg -min 0 $register_inputs
 set_output_delay {*}$outside_reg -max 5000 $register_outputs

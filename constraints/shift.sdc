@@ -34,12 +34,16 @@ set outside_reg [at_mean_arrival reg_clk]
 
 # Ports of the core clock domain
 set core_inputs [get_ports {
-    rst_n scan_en scan_in*
+    rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+    scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]
+    scan_in[15]
     ld0_* ld1_* st_valid st_addr* st_mask* st_age* sd_valid sd_age* sd_data*
     dc_ready rob_*
 }]
 set core_outputs [get_ports {
-    scan_out* fw0_* fw1_* st_ready sd_ready dc_valid dc_addr* dc_mask* dc_data*
+    scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+    scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]
+    scan_out[14] scan_out[15] fw0_* fw1_* st_ready sd_ready dc_valid dc_addr* dc_mask* dc_data*
 }]
 set_input_delay {*}$outside -max 5000 $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
@@ -47,8 +51,8 @@ set_output_delay {*}$outside -max 5000 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 
 # Ports of the register clock domain
-set register_inputs [get_ports {reg_rst_n reg_req reg_write reg_addr* reg_wdata*}]
-set register_outputs [get_ports {reg_ack reg_rdata*}]
+set register_inputs [get_ports {reg_rst_n reg_req reg_write reg_addr* reg_wdata* scan_in[16]}]
+set register_outputs [get_ports {reg_ack reg_rdata* scan_out[16]}]
 set_input_delay {*}$outside_reg -max 5000 $register_inputs
 set_input_delay {*}$outside_reg -min 0 $register_inputs
 set_output_delay {*}$outside_reg -max 5000 $register_outputs
