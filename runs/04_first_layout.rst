@@ -42,7 +42,8 @@ STAGE=cts`` (arrival of the rising edge at the clock pins, in ps):
    standard cells 54907, taps 3316
    SLVT cells 7694, 14.0% of standard cells (limit 35%)
 
-Timing repair after the tree took 2,020 s, which is most of the stage. The macros are clocked
+Timing repair after the tree took 2,020 s, which is most of the stage, and hold repair added
+3,062 buffers (2.4% of the area). The macros are clocked
 about 65 ps after the flops on average, because their pins hang on leaves 26 to 59 µm away.
 
 Global route
@@ -58,18 +59,27 @@ on the routed estimates before repair, and repair at global route (1,541 s) left
 Detailed route
 --------------
 
-Detailed routing started from the repaired global routes. Its first pass took about 45 minutes
-on 8 threads and ended with 23,378 violations:
+Detailed routing started from the repaired global routes. Its first pass took 39.6 minutes on
+8 threads and ended with 23,378 violations, most of them on M2:
 
 .. code-block:: text
 
    [INFO DRT-0199]   Number of violations = 23378.
    [INFO DRT-0195] Start 1st optimization iteration.
 
-The run was still in its first repair iteration when this record was written, so no routed
-database, DRC count, extracted timing or GDS of this pass is recorded. The violation count
-after the first pass is high for a design with no global-route overflow and calls for reading
-the violation types and their places before the next detailed route.
+   eolKeepOut 7545   Recheck 3048   Short 2038   (M2, first pass)
+
+The run was stopped after 62 minutes, with the first repair iteration at 30% and 18,070
+violations, so no routed database, DRC count, extracted timing or GDS of this pass exists.
+The global route put 51.9% of M2's capacity to use. A global route alone with layer
+adjustments of 0.5 on M2, 0.35 on M3 and 0.15 on M4 to M7 also finished without overflow, in
+1 minute 41 s, and cut the M2 demand from 195,000 to 144,000. A detailed route with those
+settings has not been tried.
+
+The kit's LEF has no antenna rules and no diode cell, so ``repair_antennas`` found nothing to
+repair. The finish stage has only been tried on the unrouted database, where it stops at the
+extraction, and the GDS rule streamed that trial layout with empty cells for the two register
+file masters.
 
 What follows
 ------------
