@@ -9,8 +9,9 @@ a 19th macro. The block is flat, with 19 macros and about 54,000 placed standard
 
 ![Placement](runs/03_placement.png)
 
-The block is not signed off. The flow reaches placement; clock tree, routing and the full
-sign-off run are the next work.
+The block is not signed off. The committed flow meets timing at placement. Its layout stages
+have reached global routing once, on the netlist of an older RTL (`runs/04_first_layout.rst`);
+detailed routing, the GDS and the full sign-off run are the next work.
 
 ## Targets and results
 
@@ -54,7 +55,8 @@ the flow through global placement, holds the placed design to the floorplan and 
 | --- | --- |
 | `make bench` | testbench runs through `signoff --only lock,design,bench` |
 | `make mutants` | the same with mutants |
-| `make synth`, `make floorplan`, `make scan`, `make gpl`, `make place` | flow stages, each saving `build/STAGE/store_queue.odb` |
+| `make synth`, `make floorplan`, `make scan`, `make gpl`, `make place`, `make stitch`, `make cts`, `make global`, `make route`, `make finish` | flow stages, each saving `build/STAGE/store_queue.odb` (`finish` writes `build/final/`) |
+| `make check-layout` | chain and stage checks on the stitched and clock-tree databases, with their bad inputs |
 | `make synth-depths` | synthesis at several `L1_DEPTH` values |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make xcheck` | four-state reset simulation in Icarus |
