@@ -581,15 +581,18 @@ Floorplan
 =========
 
 The outline is a 2:1 rectangle with its long side on the south edge, against the data
-cache. It is sized so that cells and macros fill 50% of the core. With a core height H and
-width 2H, the core area 2H² equals twice the cell and macro area, so H is the square root of
-that area in square micrometres. The floorplan script (``flow/floorplan.tcl``) sums the
-area of the synthesized netlist, rounds H up to a pair of cell rows and sets the width to
-twice that. It takes each macro at its LEF outline, so the macros count
-18 x 6.08 x 16.8 + 8.36 x 28.0 = 2,073 µm², although the synthesis report gives their
-Liberty area of 1,713 µm². With the 6,065 µm² of standard cells of the depth-16 synthesis
-this gives H of about 90 µm and a core of about 181 x 91 µm. The floorplan log prints the
-exact outline.
+cache. It was sized once, from the frozen netlist, so that cells and macros fill 50% of the
+core. With a core height H and width 2H, the core area 2H² equals twice the cell and macro
+area, so H is the square root of that area in square micrometres. The macros count at their
+LEF outlines, 18 x 6.08 x 16.8 + 8.36 x 28.0 = 2,073 µm², although the synthesis report
+gives their Liberty area of 1,713 µm². With the 6,071 µm² of standard cells of the
+depth-16 synthesis, H is 90.2 µm. Rounded up to a pair of cell rows (0.54 µm) this gives a
+core of 181.44 x 90.72 µm, and with a margin of 1.08 µm on each side a die of
+183.60 x 92.88 µm (17,052.8 µm²).
+
+The floorplan script (``flow/floorplan.tcl``) uses these figures as they stand, so a
+restructured netlist does not move the outline. It stops with an error when the netlist
+would fill less than 40% or more than 60% of the core.
 
 Regions
 -------

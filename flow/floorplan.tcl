@@ -30,13 +30,17 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: %d instances, cells %.0f um2, %d macros %.0f um2" \
   [llength [$block getInsts]] $cell_area [llength $macros] $macro_area]
 
-# Size a 2:1 core at the target utilization
-set utilization 0.50
+# Fix the 2:1 core sized from the frozen netlist at 50% utilization, and stop on
+# a netlist that no longer fits it at a workable density
 set row_height 0.27
 set site_width 0.054
-set core_height [expr {sqrt(($cell_area + $macro_area) / $utilization / 2.0)}]
-set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
-set core_width [expr {ceil(2.0 * $core_height / $site_width) * $site_width}]
+set core_width 181.44
+set core_height 90.72
+set utilization [expr {($cell_area + $macro_area) / $core_width / $core_height}]
+if {$utilization < 0.40 || $utilization > 0.60} {
+  utl::error FLW 60 [format "netlist fills %.1f%% of the fixed %.2f x %.2f um core, outside 40%% to 60%%" \
+    [expr {100.0 * $utilization}] $core_width $core_height]
+}
 set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

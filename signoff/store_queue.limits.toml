@@ -100,3 +100,10 @@ min = 1.0
 [[goal]]
 figure = "bench_searches_per_cycle"
 min = 2.0
+
+# Outline at RTL freeze: the 2:1 core that holds the frozen netlist's cells and macros
+# at the specification's 50% starting utilization (181.44 x 90.72 um), with its 1.08 um
+# margin (die 183.60 x 92.88 um)
+[[goal]]
+figure = "die_area_um2"
+max = 17053.0
