@@ -86,7 +86,9 @@ First review
      - serious
      - The order tail moves back at once, the squash age is held as a boundary, and probes
        and the drain treat ways at or after it as empty until the walk has freed them.
-     - ``squash`` (``squash_deep``)
+     - ``squash`` (``squash_deep``, and ``squash_longest_walk``, which squashes the younger half
+       of a full level two while the drain takes the older half and fails a walk over 288
+       cycles. Its walk of 96 records takes 283 cycles.)
    * - 8
      - The level-one region was the middle third of the south half, 2,821 µm². The entry
        array and both search units need about 1,613 µm² before select, update, gates and
@@ -177,10 +179,14 @@ Second review
      - The boundary and the migration pause are held for one more ``clk`` cycle after the
        last way is freed.
      - ``set_full`` (``set_squash_every_set``) and ``squash`` (``squash_deep``,
-       ``squash_walk_end``). The mutant ``walk_guard`` stuck at 0 (``rtl/sq_commit.sv``)
-       survives the bench. The probe latches the squash boundary in the load's search cycle,
-       two edges before it samples the way valid bits, so the extra cycle is not observable
-       at the ports in this RTL. This is a reasoning, not a proof.
+       ``squash_walk_end``, ``squash_walk_pause``). The probe does not need the extra cycle,
+       because it registers the boundary in the load's search cycle, two edges before it
+       samples the way valid bits. The migration pause does show it. Without the extra cycle
+       the first spill after a walk comes one edge after the last free instead of two.
+       ``squash_walk_pause`` sees the last free as the first MISS on the address of the
+       store freed last, and the spill as the first PROBE on the address of a store that
+       waits in level one, and it catches the mutant ``walk_guard`` stuck at 0
+       (``rtl/sq_commit.sv``).
    * - 4
      - Bank arbitration had no progress rule. An older load that loses to a stream of
        younger replaying loads on the other pipe can replay for ever.
@@ -206,15 +212,51 @@ Second review
 Limits of the checks
 ====================
 
-The testbench accepts the acknowledge of an access done before a ``clk`` reset up to 30 ns
-after R, the first edge that samples ``rst_n`` low. The bound that follows from the RTL is
-20 ns after R+1, which is 21.2 ns after R, so the bench does not check that bound exactly. An
-acknowledge that came between 21.2 ns and 30 ns after R would pass.
+An access that the ``clk`` side served at R or earlier, where R is the first edge that samples
+``rst_n`` low, can still be acknowledged after R. R+1 clears the acknowledge level and the
+out-of-reset flag, and the ``reg_clk`` side completes the access only if it sampled both high,
+at an edge at or before R+1. ``reg_ack`` then rises two ``reg_clk`` cycles later, so the latest
+such acknowledge comes 20 ns after R+1, which is 21.176 ns after R at the 1.176 ns period. The
+testbench accepts an acknowledge across the reset exactly up to that bound and fails any later
+one while ``clk`` is in reset or waits out its 24 cycles. ``reset_core_register_sweep`` raises
+its last 24 writes on alternate ``reg_clk`` edges, so that R also falls in the last ``clk``
+cycle before the bound, and it fails unless some acknowledge crossed more than 20 ns after R.
+The latest one crosses 21.061 ns after R. The check was seen to fail on two copies of the
+sources outside the repository. With the bound narrowed to 20 ns after R, ``reset_core``
+fails with ``reg_ack 21.061 ns after R while rst_n holds the clk domain in reset``. With the
+``clk`` side of ``sq_reg_port`` reset one edge later, so that the acknowledge can cross up to
+22.352 ns after R, ``reset_core`` fails with ``reg_ack 16.9 ns after the clk domain left reset,
+inside its 24-cycle wait``. The former bound of 30 ns passed that copy.
 
 The reference model (``model/store_queue_model.py``) counts a squashed store in the filter
-until the squash edge + 2 x walk + 8, where walk is the number of stores of that squash that
-can be in level two, and drops the store entirely 200 edges after the squash. A walk of n
-records can take up to about 3n cycles when the drain reads and frees level-two stores
-meanwhile, and at most 288 cycles. A load in that gap can be expected to answer MISS where
-the design answers PROBE, so the model can fail falsely on a long walk. The traces run today
-all pass, so none of them has hit this case.
+until the walk that frees it can have ended. A walk whose reads end in cycle S+W frees its last
+way at S+W+2, where S is the squash edge. W is bounded in two ways, and the model uses the
+smaller bound. From the sizes at the squash, W is at most n + 2 x min(n, m) plus the frees
+already under way, and never more than 288, where n counts the squashed stores and m the other
+stores that may be in level two. From the drain handshakes seen since the squash, each
+handshake of a store that may be in level two adds at most one drain read and one skipped
+cycle, on top of the five reads that the drain can hold. With no other store in level two the
+bound is exact, and with the longest walk of ``squash_longest_walk`` the model allows PROBE up
+to S+289 where the design last answers PROBE at S+284. The unit tests ``test_longest_walk`` and
+``test_idle_walk_end`` (``tests/test_model.py``) replay both cases, and each also shows a late
+PROBE flagged as an error. Port traces of the testbench runs ``squash``, ``set_full``,
+``collisions``, ``reset_core`` and ``random`` (seeds 1 and 2) pass the model. They were
+recorded with a copy of the testbench that prints its port events, which is not kept in the
+repository. The former window, twice the walk plus 8 edges and at most 200 edges, failed the
+``squash`` trace 84 times from S+202 onwards in ``squash_longest_walk``.
+
+The mutant ``acknowledge_level`` stuck at 0 in ``rtl/sq_reg_port.sv`` survives the bench, and
+no test at the specified clocks can catch it. The mutant sits only in the term
+``~acknowledge_level`` of ``perform``. The acknowledge register, its synchronizer and
+``reg_ack`` are unchanged, so ``reg_ack`` behaves as before in every run, and every run makes
+register accesses. Without the term the ``clk`` side serves a request again in each cycle
+while it still sees the request level high, with the request fields held since the first
+service, so each repeat writes the WATERMARK and read data that are already held. A repeat
+could only differ if the ``reg_clk`` side took a new request while the ``clk`` side still saw
+the old level. The ``clk`` side sees the level fall within two ``clk`` edges (2.4 ns), while
+the ``reg_clk`` side takes a new request no sooner than two of its edges (20 ns) after
+``reg_rst_n`` or after the acknowledge has dropped. An equivalence check of ``sq_reg_port``
+against the mutant (SymbiYosys, ``abc pdr``, both clocks free, from a start of zeros) agrees
+with this. It finds a difference only when ``clk`` has no rising edge between two rising
+``reg_clk`` edges, and it proves the outputs equal when at least one ``clk`` edge falls between
+them. That check is not part of the repository's flow.

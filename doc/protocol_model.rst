@@ -294,7 +294,8 @@ Findings
    * - 3. Boundary held one cycle after the walk
      - none, out of the pipeline model's reach
      - ``+test=squash``, case ``squash_walk_end``, which probes both banks in every cycle up to
-       and past the end of a walk. The RTL mutant with the extra cycle removed survives it.
+       and past the end of a walk, and case ``squash_walk_pause``, which catches the RTL mutant
+       with the extra cycle removed
 
 1. **Migration past a read-ahead or drained head.** With the literal reading that a drained
    level-one entry is only "not migrated", migration spills the next entry behind it. The older
@@ -341,8 +342,12 @@ Findings
 3. **Boundary held one cycle after the walk.** With the boundary released at the edge that frees
    the last way, the pipeline model still runs to completion with ``No error found`` (2,944,355
    states in 261 s), because its one-way walk cannot produce the case (see above). The extra
-   cycle stays in the design and in the model. The testbench does not show the hazard either.
-   The mutant that holds ``walk_guard`` in ``rtl/sq_commit.sv`` at 0 survives the bench. The RTL
-   probe latches the squash boundary in the load's search cycle, two edges before it samples the
-   way valid bits, so the extra cycle is not observable at the ports in this RTL. This is a
-   reasoning from the RTL, not a proof.
+   cycle stays in the design and in the model. The RTL probe does not depend on it, because it
+   registers the squash boundary in the load's search cycle, two edges before it samples the way
+   valid bits, so no probe of the testbench shows the hazard. The extra cycle also holds the
+   migration pause, and that is observable at the ports. Without it the first spill after a walk
+   comes one edge after the last free instead of two. The testbench case ``squash_walk_pause``
+   sees the last free as the first MISS on the address of the store that the walk frees last,
+   and the spill as the first PROBE on the address of a store that waits in level one. It fails
+   when the spill comes less than two edges after the free, which catches the mutant that holds
+   ``walk_guard`` in ``rtl/sq_commit.sv`` at 0.

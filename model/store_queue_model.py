@@ -8,7 +8,14 @@ FREE_DELAY = 4
 ANSWER_DELAY = 5
 FILTER_SELECT = (0x55, 0x2A)
 LEVEL_TWO_STORES = 192
-SQUASH_WINDOW = LEVEL_TWO_STORES + 8
+
+# Squash walk: its longest run in cycles, the drain reads held in the read-ahead queue, its two
+# stages and the output register, and the level-two frees that can fall in a walk from before it.
+# The longest walk squashes half of a full level two while the drain reads and frees the other half.
+LONGEST_WALK = 3 * LEVEL_TWO_STORES // 2
+SQUASH_WINDOW = LONGEST_WALK + 2
+DRAIN_OUTSTANDING = 5
+EARLY_FREES = 8
 
 MISS = "MISS"
 HIT = "HIT"
@@ -80,6 +87,15 @@ class Store:
 
 
 @dataclass
+class Squash:
+    edge: int
+    age: int
+    removed: list
+    walk: int = None
+    others: int = None
+
+
+@dataclass
 class Load:
     pipe: int
     edge: int
@@ -140,6 +156,7 @@ class StoreQueueModel:
         self.expected_age = None
         self.watermark_changes = [(-1, self.reset_watermark)]
         self.squashes = []
+        self.level_two_drains = []
         self.counts = {}
 
     # Edge bookkeeping
@@ -176,6 +193,7 @@ class StoreQueueModel:
             self.watermark_changes = [(self.edge, self.reset_watermark)]
         if not self.in_reset:
             self.counts[self.edge + 1] = self._count_at(self.edge + 1)
+            self._size_walks()
             self._prune()
 
     def _prune(self):
@@ -188,7 +206,8 @@ class StoreQueueModel:
                 continue
             kept.append(store)
         self.stores = kept
-        self.squashes = [squash for squash in self.squashes if squash[0] + SQUASH_WINDOW >= self.edge]
+        self.squashes = [squash for squash in self.squashes if squash.edge + SQUASH_WINDOW >= self.edge]
+        self.level_two_drains = [edge for edge in self.level_two_drains if edge + SQUASH_WINDOW + 2 >= self.edge]
         self.drain_order = self.drain_order[self.drained_count:]
         self.drained_count = 0
 
@@ -274,7 +293,7 @@ class StoreQueueModel:
                 removed.append(store)
         if any(store.commit_edge is not None and at_or_after(store.age, age) for store in self._held()):
             self._input_error(f"squash age {age} reaches a committed store")
-        self.squashes.append((self.edge, age, removed))
+        self.squashes.append(Squash(self.edge, age, removed))
         self.expected_age = age
         for load in self.pending_loads:
             if self.edge <= load.edge + ANSWER_DELAY and is_older(age, load.age):
@@ -332,6 +351,8 @@ class StoreQueueModel:
                 f"data 0x{store.data:016x}")
         store.drain_edge = self.edge
         self.drained_count += 1
+        if self._may_be_in_level_two(store, self.edge):
+            self.level_two_drains.append(self.edge)
 
     def set_watermark(self, value):
         """WATERMARK applied in the clk domain at this edge, used from the next edge on."""
@@ -398,12 +419,65 @@ class StoreQueueModel:
         if store.drain_edge is not None and store.drain_edge + FREE_DELAY <= edge - 1:
             return False
         if store.squash_edge is not None and store.squash_edge < edge:
-            # Allow twice the walk length plus a margin, because the walk may start late
-            removed = next(stores for squash_edge, _, stores in self.squashes if squash_edge == store.squash_edge)
-            walk = sum(1 for other in removed if self._may_be_in_level_two(other, store.squash_edge + 1))
-            if edge > store.squash_edge + 2 * walk + 8:
+            if edge > self._last_counted_edge(store.squash_edge, edge):
                 return False
         return True
+
+    def _size_walks(self):
+        """Size each squash once its next edge has come, before drained stores are pruned."""
+        for squash in self.squashes:
+            if squash.walk is None and self.edge >= squash.edge + 1:
+                self._size_walk(squash)
+
+    def _size_walk(self, squash):
+        """Count the level-two records that the walk of a squash and the drain can read.
+
+        walk counts the squashed stores that may be in level two. others counts the other stores
+        that may be in level two and were not drained before S-1: the drain can read them during
+        the walk, or has read them already and frees them while the walk runs.
+        """
+        squash.walk = sum(1 for store in squash.removed if self._may_be_in_level_two(store, squash.edge + 1))
+        squash.others = sum(
+            1 for store in self.stores
+            if store.accept_edge < squash.edge
+            and (store.squash_edge is None or store.squash_edge > squash.edge)
+            and (store.drain_edge is None or store.drain_edge >= squash.edge - 1)
+            and self._may_be_in_level_two(store, squash.edge + 1))
+
+    def _level_two_drains_between(self, first, last):
+        return sum(1 for edge in self.level_two_drains if first <= edge <= last)
+
+    def _last_counted_edge(self, squash_edge, load_edge):
+        """Last load edge whose filter lookup can still count the stores of the squash at squash_edge.
+
+        The walk reads a record in each cycle from S+1 on, except in a cycle that the drain takes
+        for a read (only right after a walk read) and in a cycle that it skips because its free
+        would land at the edge where a drained level-two way is freed (handshake edge + 4). It
+        frees a way two edges after the read, so a walk whose reads end in cycle S+W frees its last
+        way at S+W+2, and a load at S+W+1 can still find the counters nonzero.
+
+        W is bounded twice. From the sizes of the squash: at most min(n, others) drain reads, and
+        at most one skipped cycle for each of them and for the EARLY_FREES stores read or drained
+        before the walk. From the drain handshakes seen since: the skipped cycles up to the load's
+        lookup come from handshakes before it, and the drain reads up to then from handshakes plus
+        the DRAIN_OUTSTANDING reads that the drain can hold. A squash during a walk adds its
+        records behind those left, so each earlier squash still walking gives a bound as well.
+        """
+        last = squash_edge
+        for squash in self.squashes:
+            if squash.walk is None and squash.edge <= squash_edge:
+                self._size_walk(squash)
+        for start in self.squashes:
+            if start.edge > squash_edge or start.edge + SQUASH_WINDOW < load_edge:
+                continue
+            records = sum(squash.walk for squash in self.squashes if start.edge <= squash.edge <= squash_edge)
+            reads = min(records, start.others)
+            sized = records + reads + min(start.others, reads + EARLY_FREES)
+            skipped = self._level_two_drains_between(start.edge - 1, load_edge - 4)
+            drain_reads = min(reads, self._level_two_drains_between(start.edge + 1, load_edge - 1) + DRAIN_OUTSTANDING)
+            seen = records + min(skipped, start.others) + drain_reads
+            last = max(last, start.edge + 1 + min(LONGEST_WALK, sized, seen))
+        return last
 
     def _filter_may_hit(self, load):
         tables = [False, False]

@@ -464,15 +464,25 @@
     acks_before = 0;
     acks_across = 0;
     acks_held = 0;
-    for (int offset = 0; offset < 88; offset++) begin
+    for (int offset = 0; offset < 112; offset++) begin
       bit write;
       bit done_before;
       int start_crossed;
-      write = offset < 64;
+      int delay;
+      write = offset < 64 || offset >= 88;
+      delay = offset < 64 ? offset : offset < 88 ? 2 * (offset - 64) : 6 + (offset - 88) / 2;
       value = 8'(3 + offset % 4);
       if (!write)
         write_watermark(value);
       start_crossed = reg_acks_across_reset;
+
+      // Raise the last writes on even and odd reg_clk edges once the bridge is idle. The two sit about
+      // half a clk cycle apart against clk, so that R also lands in the last clk cycle of the crossing.
+      if (offset >= 88) begin
+        wait_reg_edges(4);
+        while (reg_edge_count % 2 != offset % 2)
+          @(cycle_done);
+      end
       reg_start(write, 4'd0, value);
       guard = 0;
       while (!reg_busy && guard < 40) begin
@@ -481,7 +491,7 @@
       end
 
       // The request is raised at the next reg_clk edge, about four cycles on
-      wait_cycles(write ? offset : 2 * (offset - 64));
+      wait_cycles(delay);
       done_before = reg_command_done;
       core_reset_request = 1'b1;
       wait_cycles(offset % 3 == 0 ? 30 : 2 + offset % 5);
@@ -497,13 +507,16 @@
       // Read back through the model, which applies the write after the reset unless its ack crossed rst_n
       reg_access(1'b0, 4'd0, 8'd0, rdata);
       if (reg_acks_across_reset != start_crossed)
-        $display("  %s of %0d with rst_n %0d cycles after the request: ack crossed the reset, WATERMARK %0d",
-                 write ? "write" : "read", value, write ? offset : 2 * (offset - 64), rdata);
+        $display("  %s of %0d with rst_n %0d cycles after the request: ack crossed the reset %0.3f ns after R, WATERMARK %0d",
+                 write ? "write" : "read", value, delay, last_ack_crossing, rdata);
     end
     $display("  %0d accesses acknowledged before rst_n, %0d while rst_n crossed, %0d held over the reset",
              acks_before, acks_across, acks_held);
+    $display("  latest ack across rst_n %0.3f ns after R, limit %0.3f ns", latest_ack_crossing, period_ns + 20.0);
     if (acks_held < 24 || acks_across < 8 || acks_before < 8)
       fail("rst_n sweep missed the register handshake");
+    if (latest_ack_crossing <= 20.0)
+      fail("rst_n sweep had no ack within the last clk cycle of the crossing limit");
     write_watermark(watermark_reset_value());
     quiesce();
     case_end("reset_core_register_sweep");
@@ -735,6 +748,145 @@
     end
     write_watermark(watermark);
     case_end("squash_walk_end");
+
+    // Squash the younger half of a full level two while the drain takes the older half, which gives
+    // the longest walk. Stores k < 192 fill way k / 64 of bank and set k % 64, and the marker, the
+    // oldest squashed store, is the only level-two store with address bits 10:9 at 3. Its filter
+    // counters fall to 0 when the walk frees its way last, so the first MISS on its address is the
+    // walk's end.
+    case_start("squash_longest_walk");
+    begin
+      logic [43:3] base;
+      logic [43:3] marker;
+      int squash_edge;
+      int drained_before;
+      int first_miss;
+      int walk_cycles;
+      int slot;
+      quiesce();
+      wait_level_two_empty();
+      base = random_address();
+      base[17:3] = '0;
+      for (int index = 0; index < LEVEL_TWO_WAYS + depth_value; index++) begin
+        logic [43:3] addr;
+        addr = base;
+        addr[8:3] = 6'(index % 64);
+        addr[10:9] = index == LEVEL_TWO_WAYS / 2 ? 2'd3 : 2'(index / 64);
+        address_script.push_back(addr);
+      end
+      marker = address_script[LEVEL_TWO_WAYS / 2];
+      store_rate = 100;
+      data_mode = DATA_IMMEDIATE;
+      load_rate = 50;
+      load_level_two_percent = 50;
+      fill_level_two(LEVEL_TWO_WAYS + depth_value, 800);
+      store_rate = 0;
+      wait_cycles(8);
+      $display("  %0d stores held before the squash", drain_order.size());
+      if (drain_order.size() != LEVEL_TWO_WAYS + depth_value)
+        fail($sformatf("%0d stores held, a full level two and level one hold %0d", drain_order.size(),
+                       LEVEL_TWO_WAYS + depth_value));
+
+      // Commit the older half and squash the rest at one edge, so that no drain read comes first
+      load_rate = 100;
+      load_level_two_percent = 60;
+      directed_retire_count = LEVEL_TWO_WAYS / 2;
+      directed_squash_keep = 0;
+      directed_squash_valid = 1'b1;
+      issue_load(0, marker, 8'hff, next_age);
+      @(cycle_done);
+      squash_edge = last_squash_edge;
+      drained_before = stores_drained;
+
+      // Take stores in four of every six cycles. This moves the cycle that the walk skips for each
+      // freed store off the drain's reads and onto the walk's own, so the walk nears three cycles a record.
+      drain_pattern = 16'b101011;
+      drain_pattern_length = 6;
+      drain_pattern_origin = squash_edge + 1;
+      drain_mode = DRAIN_PATTERN;
+      first_miss = -1;
+      for (int cycle = 0; cycle < 320 && first_miss < 0; cycle++) begin
+        issue_load(0, marker, 8'hff, next_age + 10'(cycle % 4));
+        @(cycle_done);
+        slot = (edge_count - 1) % LOAD_SLOTS;
+        if (edge_count - 1 > squash_edge && load_record_valid[0][slot] && load_record_edge[0][slot] == edge_count - 1
+            && load_record_status[0][slot] == int'(MISS))
+          first_miss = edge_count - 1;
+      end
+
+      // The walk reads its last record two edges before the free
+      walk_cycles = first_miss - squash_edge - 2;
+      $display("  squash at edge %0d, marker counters 0 from edge %0d: walk of %0d records took %0d cycles, %0d stores drained",
+               squash_edge, first_miss, LEVEL_TWO_WAYS / 2, walk_cycles, stores_drained - drained_before);
+      if (first_miss < 0)
+        fail("the marker's filter counters never fell to 0");
+      else if (walk_cycles > 3 * LEVEL_TWO_WAYS / 2)
+        fail($sformatf("walk took %0d cycles, at most %0d are allowed", walk_cycles, 3 * LEVEL_TWO_WAYS / 2));
+      else if (walk_cycles < 3 * LEVEL_TWO_WAYS / 2 - 16)
+        fail($sformatf("walk took only %0d cycles, short of the longest walk", walk_cycles));
+      quiesce();
+    end
+    case_end("squash_longest_walk");
+
+    // Migration stays paused for one cycle after the walk frees its last way. The marker is squashed
+    // first and freed last, so the first MISS on its address is the last free, and the first PROBE
+    // on the waiting store's address is its spill.
+    case_start("squash_walk_pause");
+    write_watermark(0);
+    for (int round = 0; round < 4; round++) begin
+      logic [43:3] marker;
+      logic [43:3] waiting;
+      int waiting_id;
+      int squash_edge;
+      int first_miss;
+      int first_probe;
+      int slot;
+      marker = random_address();
+      marker[3] = 1'b0;
+      store_one(marker, 8'hff, id);
+      for (int index = 0; index < 8 + 5 * round; index++) begin
+        logic [43:3] addr;
+        addr = random_address();
+        addr[3] = 1'b0;
+        store_one(addr, 8'hff, id);
+      end
+      wait_cycles(8);
+      waiting = random_address();
+      waiting[3] = 1'b1;
+      squash_keep(0);
+      squash_edge = last_squash_edge;
+      directed_store_addr = waiting;
+      directed_store_mask = 8'hff;
+      directed_store_valid = 1'b1;
+      waiting_id = -1;
+      first_miss = -1;
+      first_probe = -1;
+      for (int cycle = 0; cycle < 60 && first_probe < 0; cycle++) begin
+        issue_load(0, marker, 8'hff, next_age + 10'd2);
+        if (waiting_id >= 0)
+          issue_load(1, waiting, 8'hff, store_age[waiting_id] + 10'd1);
+        @(cycle_done);
+        if (waiting_id < 0 && !store_presented && !directed_store_valid)
+          waiting_id = last_accept_id;
+        slot = (edge_count - 1) % LOAD_SLOTS;
+        if (first_miss < 0 && load_record_valid[0][slot] && load_record_edge[0][slot] == edge_count - 1
+            && load_record_status[0][slot] == int'(MISS))
+          first_miss = edge_count - 1;
+        if (first_probe < 0 && load_record_valid[1][slot] && load_record_edge[1][slot] == edge_count - 1
+            && load_record_status[1][slot] == int'(PROBE))
+          first_probe = edge_count - 1;
+      end
+      $display("  round %0d: squash at edge %0d, last way freed at edge %0d, waiting store spilled at edge %0d",
+               round, squash_edge, first_miss, first_probe);
+      if (first_miss < 0 || first_probe < 0)
+        fail("the last free or the spill after the walk was not seen");
+      else if (first_probe < first_miss + 2)
+        fail($sformatf("spill at edge %0d, %0d edges after the last walk free, where migration must still be paused",
+                       first_probe, first_probe - first_miss));
+      quiesce();
+    end
+    write_watermark(watermark);
+    case_end("squash_walk_pause");
 
     // Random squashes over mixed traffic
     case_start("squash_random");

@@ -23,6 +23,7 @@
   localparam int DRAIN_TOGGLE = 1;
   localparam int DRAIN_RANDOM = 2;
   localparam int DRAIN_NEVER = 3;
+  localparam int DRAIN_PATTERN = 4;
 
   // Traffic settings, changed by the cases between cycles
   bit core_reset_request = 1'b1;
@@ -48,6 +49,9 @@
   int focus_percent = 0;
   int drain_mode = DRAIN_ALWAYS;
   int drain_rate = 50;
+  bit [15:0] drain_pattern = '1;
+  int drain_pattern_length = 1;
+  int drain_pattern_origin = 0;
   logic [43:3] pool_addr [16] = '{default: '0};
   int pool_size = 0;
   logic [43:3] sequence_base = 41'h0_1234_5670;
@@ -435,6 +439,7 @@
       DRAIN_ALWAYS: dc_ready = 1'b1;
       DRAIN_TOGGLE: dc_ready = edge_number[0];
       DRAIN_RANDOM: dc_ready = chance(drain_rate);
+      DRAIN_PATTERN: dc_ready = drain_pattern[(edge_number - drain_pattern_origin) % drain_pattern_length];
       default: dc_ready = 1'b0;
     endcase
     taken = dc_valid === 1'b1 && dc_ready;

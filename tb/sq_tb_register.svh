@@ -24,6 +24,8 @@
   bit reg_command_abandoned = 1'b0;
   logic [7:0] reg_command_rdata = '0;
   int reg_acks = 0;
+  realtime last_ack_crossing = 0.0;
+  realtime latest_ack_crossing = 0.0;
 
   // Tell whether a time lies between R, the edge that first samples rst_n low, and the first edge after the reset
   function automatic bit core_reset_at(realtime moment);
@@ -32,10 +34,18 @@
     return core_in_reset || core_reset_end_time > moment;
   endfunction
 
+  // Tell whether a reg_clk edge comes late enough after R to carry an ack raised before R.
+  // The clk side clears its ack level at R + 1, and the last reg_clk edge that can sample it high
+  // raises reg_ack two reg_clk cycles later, so the latest such ack is 20 ns after R + 1. Edge times
+  // are whole picoseconds, and the half picosecond absorbs the rounding of the subtraction.
+  function automatic bit ack_within_crossing(realtime edge_time);
+    return edge_time - core_reset_start_time <= period_ns + 20.0 + 0.0005;
+  endfunction
+
   // Tell whether an ack may have been raised on the clk side before rst_n fell and crossed after it
   function automatic bit ack_crossed_reset(realtime edge_time);
     return core_reset_start_time > reg_busy_time && edge_time > core_reset_start_time
-           && edge_time - core_reset_start_time <= 30.0;
+           && ack_within_crossing(edge_time);
   endfunction
 
   // Check a completed access against the register model
@@ -45,8 +55,12 @@
     bit overtaken;
     what = $sformatf("%s of address %0d", reg_busy_write ? "write" : "read", reg_busy_addr);
     crossed = ack_crossed_reset(edge_time);
-    if (crossed)
+    if (crossed) begin
       reg_acks_across_reset++;
+      last_ack_crossing = edge_time - core_reset_start_time;
+      if (last_ack_crossing > latest_ack_crossing)
+        latest_ack_crossing = last_ack_crossing;
+    end
 
     // rst_n can fall between the ack edge and this check half a reg_clk cycle later
     overtaken = core_reset_start_time > edge_time;
@@ -133,9 +147,10 @@
       if (!reg_busy) begin
         fail($sformatf("reg_ack without a request (rdata %h)", reg_rdata));
       end else begin
-        if (core_reset_at(edge_time) && edge_time - core_reset_start_time > 30.0)
-          fail("reg_ack while rst_n holds the clk domain in reset");
-        else if (edge_time - core_reset_start_time > 30.0 && edge_time < core_reset_end_time + 24.0 * period_ns)
+        if (core_reset_at(edge_time) && !ack_within_crossing(edge_time))
+          fail($sformatf("reg_ack %0.3f ns after R while rst_n holds the clk domain in reset, limit %0.3f ns",
+                         edge_time - core_reset_start_time, period_ns + 20.0));
+        else if (!ack_within_crossing(edge_time) && edge_time < core_reset_end_time + 24.0 * period_ns)
           fail($sformatf("reg_ack %0.1f ns after the clk domain left reset, inside its 24-cycle wait",
                          edge_time - core_reset_end_time));
         reg_complete(reg_rdata, edge_time);

@@ -120,6 +120,76 @@ def random_trace(seed, edges=3000, wrong_answers=0):
     return queue
 
 
+def squash_walk(stored, committed, drains_after, probes_until, loads_until, watermark=None, late_probe=None):
+    """Squash every store after the oldest committed ones, at the edge that commits them.
+
+    Store k takes bank and set k % 64 and address bits 10:9 at k // 64, as in the testbench case
+    squash_longest_walk, apart from the oldest squashed store, which takes bits 10:9 at 3 as no
+    store among the first 192 does. A load searches its address at every edge after the squash
+    and answers PROBE up to probes_until edges after it, then MISS, and PROBE again late_probe
+    edges after it.
+    """
+    queue = model.StoreQueueModel(l1_depth=16)
+    queue.start_edge(0, rst_low=True)
+    queue.end_edge()
+    addresses = [(index % 64) | ((3 if index == committed else index // 64) << 6) for index in range(stored)]
+    squash_edge = stored + 12
+    drains = {squash_edge + after: age for age, after in enumerate(drains_after)}
+    datas = [0x1000 + age for age in range(stored)]
+    for edge in range(1, squash_edge + loads_until + 1):
+        queue.start_edge(edge)
+        if squash_edge < edge:
+            after = edge - squash_edge
+            observed = f"{model.PROBE}>{model.MISS}" if after <= probes_until or after == late_probe else model.MISS
+            queue.load(0, addresses[committed], 0xff, committed, observed=observed)
+        if edge == 2 and watermark is not None:
+            queue.set_watermark(watermark)
+        if 3 <= edge < 3 + stored:
+            queue.store(addresses[edge - 3], 0xff, edge - 3)
+        if 4 <= edge < 4 + stored:
+            queue.store_data(edge - 4, datas[edge - 4])
+        if edge == squash_edge:
+            if committed:
+                queue.retire(committed - 1)
+            queue.squash(committed)
+        if edge in drains:
+            age = drains[edge]
+            queue.drain(addresses[age], 0xff, datas[age])
+        queue.end_edge()
+    queue.finish()
+    return queue, squash_edge
+
+
+# Drain handshakes of the testbench case squash_longest_walk, in edges after the squash, and the
+# last edge at which its load on the oldest squashed store answered PROBE
+LONGEST_WALK_DRAINS = [7, 10, 12, 13] + [16 + 3 * index for index in range(92)]
+LONGEST_WALK_LAST_PROBE = 284
+
+
+def test_longest_walk():
+    queue, squash_edge = squash_walk(208, 96, LONGEST_WALK_DRAINS, LONGEST_WALK_LAST_PROBE, 300)
+    assert not queue.input_errors, queue.input_errors[:5]
+    assert not queue.errors, queue.errors[:5]
+    last = next(load for load in queue.finished_loads if load.edge == squash_edge + LONGEST_WALK_LAST_PROBE)
+    assert f"{model.PROBE}>{model.MISS}" in last.allowed_final
+
+
+def test_longest_walk_late_probe_found():
+    queue, squash_edge = squash_walk(208, 96, LONGEST_WALK_DRAINS, LONGEST_WALK_LAST_PROBE, 300,
+                                     late_probe=model.LONGEST_WALK + 2)
+    assert len(queue.errors) == 1, queue.errors
+
+
+@pytest.mark.parametrize("records", [9, 24])
+def test_idle_walk_end(records):
+    """With no drain, a walk of n records frees its last way at S + n + 2."""
+    queue, squash_edge = squash_walk(records, 0, [], records + 1, 40, watermark=0)
+    assert not queue.errors, queue.errors[:5]
+    queue, squash_edge = squash_walk(records, 0, [], records + 1, 40, watermark=0,
+                                     late_probe=records + 2)
+    assert len(queue.errors) == 1, queue.errors
+
+
 @pytest.mark.parametrize("seed", [1, 2, 3])
 def test_random_consistent(seed):
     queue = random_trace(seed)
