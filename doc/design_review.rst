@@ -209,6 +209,61 @@ Second review
        (``core_reset_mid_write``, ``core_reset_mid_read``, ``reg_reset_mid_write``).
 
 
+Review of stepping B0
+=====================
+
+The plan of stepping B0 (the wait-on-store pins, specification section "Stepping B0") was
+reviewed against the requirements before its patch was written, by a reviewer who had no
+part in it. The plan was then fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 29 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - 1
+     - After a squash that reaches level two, the wait index no longer maps to a store.
+       After a reset store 100 takes slot 0. Stores 100 to 113 arrive with data, 100 to 103
+       spill, and the head is at slot 4 (age 104) with a count of 10. A squash at 101 reaches
+       level two, so the count becomes 0 and head and tail stay at 4. Store 101, without
+       data, takes slot 4, and a load of age 103 on its doubleword gets REPLAY with wait
+       index 4, where the scheduler, which sees only ``sd_age``, expects 1. With WATERMARK 0,
+       stores 200 to 205 all spill, and after a squash at 203 store 203 takes slot 6 where
+       3 is expected. The core cannot tell these cases apart, so a load can wait for a store
+       that never comes.
+     - serious
+     - A store allocated while level one is empty takes slot age mod ``L1_DEPTH``, and the
+       head, tail and drain pointers follow it. Every store's slot is then its age mod
+       ``L1_DEPTH``, and so is the wait index. B0 is defined at depths 16 and 32 only.
+     - None yet. The B0 directed cases wait on a store allocated after a squash that reaches
+       level two, and after a squash that finds level one empty at WATERMARK 0, and check the
+       index as age mod depth.
+   * - 2
+     - The trace comparison cannot run on B0. The A0 scoreboard expects the wait pins at 0,
+       and the comparison of port traces takes every column, so every correct wait fails
+       both.
+     - minor
+     - The testbench checks the wait pins by stepping, and an A0 run still expects zeros.
+       The comparison of B0 with the frozen A0 trace leaves out exactly ``fw0_wait``,
+       ``fw0_wait_index``, ``fw1_wait`` and ``fw1_wait_index``.
+     - None yet. The comparison must be seen to fail on a B0 trace with one other port
+       changed.
+   * - 3
+     - The cell estimate of the plan (about 100 gates, 140 cells to spare) was not taken
+       from the A0 netlist. There the data-valid bit is folded into one byte term of each
+       entry's mask test, so the change must rebuild that test for every entry and pipe
+       (about 64 cells), and the youngest select is split over several nets.
+     - minor
+     - The specification gives about 130 logic cells, 10 flops and about 30 cells for the
+       slot rule as an estimate, which leaves about 80 of the 250 for buffers, hold and scan.
+       The ECO's own count on the routed database is the figure that counts.
+     - None yet. The cell and move counts of the ECO, judged by the B0 sign-off.
+
+
 Limits of the checks
 ====================
 

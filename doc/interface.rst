@@ -140,13 +140,14 @@ Load pipes
      - 1
      - ``clk``
      - out 590
-     - Wait on store. Tied to 0 in stepping A0.
+     - Wait on store, see *Stepping B0: wait on store*. Tied to 0 in stepping A0.
    * - ``fwN_wait_index``
      - out
      - [4:0]
      - ``clk``
      - out 590
-     - Level-one entry waited on. Tied to 0 in stepping A0.
+     - Level-one entry of the store waited on, which is that store's age mod ``L1_DEPTH``.
+       0 without a wait. Tied to 0 in stepping A0.
    * - ``fwN_l2_valid``
      - out
      - 1
@@ -646,3 +647,152 @@ either outcome is correct, the table says that the order is free.
        value.
    * - Register request and ``reg_rst_n``
      - The request is not acknowledged, and its write is applied once or not at all.
+
+
+Stepping B0: wait on store
+==========================
+
+In stepping B0 a load that must replay because its store has no data yet is told which store
+it waits for, so that your scheduler can wake it when that store's data arrives instead of
+replaying it blindly. B0 drives ``fwN_wait`` and ``fwN_wait_index``, which A0 holds at 0.
+Every other port behaves exactly as in A0, cycle for cycle. A port trace of B0 therefore
+equals the trace of A0 under the same inputs on every port except ``fw0_wait``,
+``fw0_wait_index``, ``fw1_wait`` and ``fw1_wait_index``.
+
+Stepping B0 is defined only at depths 16 and 32, the legal depths that divide the 1,024
+ages, because its entry index is taken from the age (see *Entry index*). You can read the
+depth from the DEPTH register.
+
+Timing
+------
+
+The wait outputs are part of the level-one answer. For a load registered at edge L they are
+registered at L+1 with ``fwN_valid``, ``fwN_status`` and ``fwN_data``, so they are valid in the
+cycle after L+1 and you sample them at L+2. They are 0 whenever ``fwN_valid`` is 0, which
+includes every cycle of a reset. A load registered at E+1 answers MISS without a wait. No
+wait comes with a level-two answer, and the level-two outputs are as in A0.
+
+Rule
+----
+
+``fwN_wait`` is 1 exactly when the youngest older overlapping store that the load sees covers
+the load and its data has not arrived, that is, its ``sd`` handshake was not at an edge up to
+L-1. ``fwN_wait_index`` then carries the level-one entry of that store, which is its age
+modulo ``L1_DEPTH``. In every other answer both are 0. Such a store is always in level one,
+because a store moves to level two or drains only with its data, so the level does not enter
+the rule. A wait therefore comes only with REPLAY, and a REPLAY without a wait means that the
+deciding store does not cover the load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 12 24
+
+   * - Youngest older overlapping store that the load sees
+     - ``fwN_status``
+     - ``fwN_wait``
+     - ``fwN_wait_index``
+   * - Covers the load, data arrived
+     - HIT, or PROBE
+     - 0
+     - 0
+   * - Covers the load, no data yet
+     - REPLAY
+     - 1
+     - Its age mod ``L1_DEPTH``
+   * - Does not cover the load, with or without data
+     - REPLAY, or PROBE
+     - 0
+     - 0
+   * - None
+     - MISS, or PROBE
+     - 0
+     - 0
+
+Cases
+-----
+
+The cases below follow from the rule. Edges are those of the handshakes, and the load is
+registered at L.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Case
+     - Outcome
+   * - The deciding store overlaps only part of the load's bytes
+     - REPLAY without a wait, whether its data has arrived or not. Its data alone cannot
+       complete the load, which must replay until the store has left the queue, as in A0.
+   * - A covering deciding store with its data handshake at L-1 (written at L, the edge that
+       registers the load)
+     - The load sees the data. HIT, no wait.
+   * - A covering deciding store with its data handshake at L (written at L+1, the edge that
+       ends the search)
+     - The load does not see the data. REPLAY with a wait. The data is already in the queue
+       when you sample the answer at L+2.
+   * - The deciding store is being drained, presented on ``dc_*`` or already handshaken
+     - As in A0 (HIT, or REPLAY when it does not cover the load), no wait. The drain sends
+       only stores with data.
+   * - The deciding store has drained from level two and its way waits to be freed
+     - Level one answers as in A0 (PROBE, then the level-two answer), no wait. Level two
+       holds only stores with data.
+   * - Squash handshake at L-1
+     - The load does not see the removed stores, and no wait names them. It can wait on an
+       older store that the squash keeps.
+   * - Squash handshake at L (search and squash at one edge)
+     - The load still sees the removed stores and can wait on one of them. Such a store is
+       older than the load and at or after the squash age, so the same squash removes the
+       load, and you discard its answer.
+   * - The load itself is removed by a squash
+     - The answer, wait outputs included, has undefined content, as for any squashed load.
+   * - Loads of both pipes, registered at one edge, with the same deciding store
+     - Both answers carry a wait with the same index in the same cycle. One data handshake
+       ends both waits.
+   * - A store younger than the load, or an older one that does not overlap it
+     - Never decides and never gives a wait, with or without data, and does not hide an
+       older overlapping store.
+   * - An older overlapping store without data behind a younger overlapping store with data
+     - The younger store decides. HIT when it covers the load, otherwise REPLAY without a
+       wait. The older store's missing data gives no wait.
+   * - A younger covering store without data in front of an older one with data
+     - REPLAY with a wait on the younger store.
+   * - Status MISS, HIT or PROBE
+     - No wait, index 0.
+
+Entry index
+-----------
+
+In B0 every store is held in the level-one entry whose number is its age modulo
+``L1_DEPTH``, so ``fwN_wait_index`` is the age of the store waited on modulo ``L1_DEPTH``.
+
+=====  ==================  ======================
+Depth  ``fwN_wait_index``  Bits of the store age
+=====  ==================  ======================
+16     [3:0], bit 4 is 0   [3:0]
+32     [4:0]               [4:0]
+=====  ==================  ======================
+
+The mapping has no offset and needs no reset or restart. It holds from the first store after
+a reset and through every squash, whether the squash reaches level two or not, whatever the
+WATERMARK setting, the free level-two ways and the squash walk do. Your scheduler can
+therefore compute the entry of any store from its ``st_age`` or ``sd_age``, and at each
+``sd`` handshake wake the loads that wait on entry ``sd_age`` mod ``L1_DEPTH``. Two stores
+that both lack their data are never in the same entry, because only level one holds stores
+without data, and it holds at most ``L1_DEPTH`` consecutive ages.
+
+You may assume the following of a wait answer for a load registered at L:
+
+* The load waits for the data of the store in that entry, the youngest older overlapping
+  store. Its ``sd`` handshake is at an edge T at or after L, so it can come before you sample
+  the wait (T = L or L+1). Your scheduler must count such a handshake and not wait for it
+  again.
+* A load registered at T+1 or later sees the data. A load registered at T can get the same
+  wait again.
+* The store keeps its entry at least until its data is written at T+1. A store leaves level
+  one only with its data, or by a squash, and a squash that removes it removes the load too.
+* Once the data is written, the store can move to level two or drain, and its entry can be
+  given to a new store before the load retries. Keep the index only until the wake. The
+  retry is answered afresh and can give any answer, including a wait on another store, for
+  example one that was accepted after L and lies between the two.
+* Each wait ends, because every store's data is sent (see *Rules for the core*) and the store,
+  being older, does not depend on the load.

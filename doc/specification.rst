@@ -327,9 +327,9 @@ freed. A probe compares its ways' ages one cycle after the read edge at which it
 their valid bits, so a boundary released at the edge that frees the last way must not reach
 that compare. The probe registers the boundary with the load in its search cycle, two edges
 before the read, and keeps that copy through the compare, which already covers this case.
-The extra cycle is kept as a second guard, and the bench cannot observe it at the ports.
-Migration stays paused for as long as the boundary is held, because a new store spilled with
-a reused age at or after the boundary would read as empty.
+For the probe the extra cycle is a second guard. Migration stays paused for as long as the
+boundary is held, because a new store spilled with a reused age at or after the boundary
+would read as empty, so the first spill after a walk comes two edges after the last free.
 
 
 Register port
@@ -673,3 +673,287 @@ register port bridge has a testbench of its own (``tests/sq_reg_port_tb.sv``, ru
 outcomes stated in the interface document. Two Murphi models check the message protocol and
 the cycle-by-cycle pipeline for ownership, data, order and deadlock, and ``make model`` runs
 them.
+
+
+Stepping B0
+===========
+
+Stepping B0 is A0 with the wait-on-store outputs driven. A load whose youngest older
+overlapping level-one store covers its bytes but has no data yet still gets REPLAY, as in A0.
+In B0 it also gets ``fwN_wait`` at 1 with the store's entry index on ``fwN_wait_index``, so
+that the core's scheduler can wake the load when that store's data arrives instead of
+replaying it blindly. So that the core can tell which store an index names, B0 also places
+each store in the level-one entry given by its age modulo ``L1_DEPTH``. Every other output
+keeps its A0 value in every cycle. The port rules and the outcome of each case are given in
+*Store queue interface*, section *Stepping B0: wait on store*. Below they are derived from the
+A0 RTL, and the limits of the ECO are set.
+
+B0 is defined only at the depths that divide the 1,024 ages, which are 16 and 32 within the
+legal range. It is not defined at depth 24 or at any other depth (see *Entry index*).
+
+Select and encoder
+------------------
+
+In A0 the search marks an entry as covering (``covers``) when its data-valid bit is set and
+its mask holds all of the load's bytes. Each half of the ring takes its youngest match if
+that match covers, and the lower half, whose positions are younger, decides whenever it has
+a match (``lower_any``). B0 takes the data-valid bit out of that term. An entry is pending
+when it is the youngest match of the deciding half, its mask holds all of the load's bytes
+and its data-valid bit is clear:
+
+.. code-block:: text
+
+   mask_covers[i] = (entry_mask[i] & load_mask) == load_mask
+   covers[i]      = entry_data_valid[i] & mask_covers[i]        (A0's term, unchanged)
+   youngest[i]    = lower_match[i] & ~lower_younger[i]
+                  | upper_match[i] & ~upper_younger[i] & ~lower_any
+   pending[i]     = youngest[i] & mask_covers[i] & ~entry_data_valid[i]
+   wait           = |pending
+   wait_index     = binary encoding of the one-hot pending vector
+
+The pending vector is one-hot or zero, so an OR encoder gives the index and gives 0 when
+there is no wait. The pending term must use the same half choice as the status, or an older
+entry in the upper half could be reported while a younger one in the lower half decides.
+The status, the data mux and ``probe_request`` keep A0's logic.
+
+The flag and the index are registered at L+1 in the answer register of ``sq_l1_search``,
+beside ``forward_status``, and are cleared by the same condition (``rst_n`` low or no load).
+They are therefore 0 whenever ``fwN_valid`` is 0. The patch registers
+$clog2(``L1_DEPTH``) index bits, four at depth 16, and holds the upper bits at 0. At depth 16
+the ECO therefore adds 10 flops, one flag and four index bits for each pipe, and bit 4 of
+each index keeps the tie cell that drives it in A0. Depth 32 needs all 12 flops,
+2 x (1 + 5).
+
+Outcomes
+--------
+
+A pending entry is never taken, so a wait comes only with REPLAY. A REPLAY without a wait
+means that the deciding entry does not hold all of the load's bytes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Case
+     - Outcome
+     - Reason in the A0 RTL
+   * - Deciding entry holds all of the load's bytes, data-valid clear
+     - REPLAY, wait with its slot
+     - The match is the youngest, ``covers`` is 0, ``pending`` is set.
+   * - Deciding entry overlaps only part of the load's bytes
+     - REPLAY, no wait, with or without data
+     - ``mask_covers`` is 0. Its data alone cannot make the load a HIT, which needs the store
+       to leave the queue, as in A0.
+   * - Data written at L, the edge that registers the load (handshake at L-1)
+     - HIT (REPLAY for part of the bytes), no wait
+     - ``entry_data_valid`` is set at L and read by the search in cycle 1.
+   * - Data written at L+1, the edge that ends the search (handshake at L)
+     - REPLAY, wait with its slot if the entry holds all of the load's bytes
+     - The search reads the bit before L+1. The data is in the entry before the answer leaves
+       the block.
+   * - Deciding entry is draining, in the drain output register or counting down to its
+       free at D+4
+     - As in A0 (HIT, or REPLAY for part of the bytes), no wait
+     - ``drain_ready`` needs the entry's data-valid bit, and the entry keeps its valid and
+       data-valid bits until ``level_one_free``.
+   * - Store in a level-two way counting down to its free
+     - No wait. Level one answers as in A0.
+     - Level two is not part of this search, and a spill needs ``head_data_valid``, so level
+       two never holds a pending store.
+   * - Squash handshake at L-1, applied at L
+     - Killed entries are not seen. A wait can name an older entry that survives.
+     - ``kill`` clears ``entry_valid`` at L, before the search.
+   * - Squash handshake at L, applied at L+1
+     - The killed entries are seen, and a wait can name one of them.
+     - ``kill`` acts at the edge that ends the search. The named entry is older than the load
+       and at or after the squash age, so the same squash removes the load.
+   * - The load itself is squashed
+     - Answered by the same rule
+     - The block does not know the load's fate. The core discards the answer.
+   * - Both pipes decide on one pending entry
+     - Both wait, with the same index, in the same cycle
+     - The two search copies read the same arrays and share no state.
+   * - An entry younger than the load, or an older one that does not overlap
+     - No effect, with or without data
+     - ``match`` is 0, so the entry neither decides nor hides an older entry.
+   * - An older pending entry behind a younger match that has data
+     - The younger decides, HIT or REPLAY without wait
+     - Only the youngest match is looked at.
+   * - A younger pending entry in front of an older match that has data
+     - REPLAY, wait with the younger entry's slot
+     - Same.
+   * - Status MISS or PROBE
+     - No wait
+     - ``match`` is 0 for every entry, so ``pending`` is 0.
+   * - Status HIT
+     - No wait
+     - The deciding entry has its data, so ``pending`` is 0.
+
+Entry index
+-----------
+
+The index is the slot, the entry's position in the arrays of ``sq_level_one``, from 0 to
+``L1_DEPTH`` - 1. In A0 a store is allocated at the tail slot, and the tail moves on by one
+slot for each store. A squash that reaches level two sets the tail back to the head, and a
+squash that finds level one empty leaves it where it is, so the next store's slot does not
+follow from its age. For example, after a reset, store 100 takes slot 0. Stores 100 to 113
+arrive with data, 100 to 103 spill, and the head is at slot 4 (age 104). A squash at 101
+then empties level one with head and tail at slot 4, and the new store 101 takes slot 4,
+where the age gives slot 1. Which stores are in level two depends on WATERMARK, the free ways
+and the walk pause, none of which the ports show, so with A0's allocation the core cannot map
+the index to a store.
+
+B0 therefore changes the allocation in ``sq_level_one``. A store allocated while level one is
+empty (``count`` at 0) takes slot ``allocate_age`` mod ``L1_DEPTH``, which is bits 3:0 of its
+age at depth 16. At the same edge ``head`` and ``drain_pointer`` are set to that slot, and
+``head_plus`` and ``tail`` to the slot after it. A store allocated while level one holds
+stores takes the tail slot, as in A0. No pop can come at that edge, because a spill needs
+``count`` above 0 and a drain free needs an entry that is still counted.
+
+Every valid entry then holds the store whose age modulo ``L1_DEPTH`` is its slot. While level
+one holds stores, ``head`` is the slot of the oldest, ``tail`` is ``head`` + ``count`` and
+``drain_pointer`` is ``head`` + ``sent_count``, all modulo ``L1_DEPTH``. The ages in level one
+are consecutive, and each update of the RTL keeps these relations:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - Event
+     - Update
+     - Why the relations hold
+   * - Reset
+     - ``head``, ``tail`` and ``drain_pointer`` to 0, ``count`` to 0
+     - Level one is empty, so the first store is placed by its age. The reset values do not
+       matter.
+   * - Allocate, level one empty
+     - Slot, ``head`` and ``drain_pointer`` from the age, ``tail`` and ``head_plus`` one
+       further (B0)
+     - By construction.
+   * - Allocate, level one not empty
+     - At ``tail``, which moves on by one
+     - The new store's age is the youngest held plus 1, and ``tail`` is the slot after the
+       youngest.
+   * - Spill or drain free
+     - ``head`` takes ``head_plus``
+     - The oldest store leaves, and the next oldest is one age and one slot further on.
+   * - Drain take
+     - ``drain_pointer`` moves on by one
+     - The drain takes level-one stores in age order from the head.
+   * - Spill, drain pointer
+     - ``drain_pointer`` takes ``head_plus``
+     - A spill needs an uncommitted head, so no entry has been sent, and the pointer moves
+       with the head.
+   * - Squash at age A within level one
+     - ``count`` becomes A - ``head_age``, and ``tail`` becomes ``head`` + ``count``
+     - The tail moves back by the age difference to slot A mod ``L1_DEPTH``, the slot of the
+       oldest killed store, and the next store has age A. Kept entries stay in place.
+   * - Squash older than the head, which reaches level two
+     - ``count`` becomes 0, and ``tail`` becomes ``head``
+     - Level one is empty, so the next store is placed by its age.
+   * - Squash that kills nothing in level one
+     - None
+     - Level one is empty, so the next store is placed by its age, or A is the age after the
+       youngest store held, which takes ``tail``.
+
+The relations mix age arithmetic modulo 1,024 with slot arithmetic modulo ``L1_DEPTH``, and
+the two agree only when ``L1_DEPTH`` divides 1,024. At depth 24, store 0 follows store 1023
+(slot 15) and would need slot 16, but 0 mod 24 is 0. This is why B0 is defined only at
+depths 16 and 32.
+
+The wait index is therefore the waited-on store's age modulo ``L1_DEPTH``. The scheduler sees
+the data of a store only by its ``sd_age``, and with this rule it can compute the slot of any
+store from ``sd_age`` or ``st_age``, with no offset, no reset rule and no restart after a
+squash. The change is not visible at any other port. The search ranks the entries by their
+position from ``head``, the drain and migration follow ``head`` and ``drain_pointer``, and
+``count``, and with it ``st_ready``, does not change. Moving all the pointers while level one
+is empty therefore changes no answer, no ``st_ready`` and no drain.
+
+A slot is freed at the head, by a spill or by a drain free four cycles after the handshake,
+or by a kill. A spill needs ``head_data_valid`` and a drain take needs the entry's data-valid
+bit, so a pending entry keeps its slot until its data write or until a squash kills it, and
+such a squash also removes the load. After a data write at T+1 the entry can spill at T+2 at
+the earliest. ``st_ready`` is registered, so a new store is allocated in the freed slot at
+T+4 at the earliest.
+
+ECO
+---
+
+B0 is made by an ECO on A0's routed database. The RTL of ``rtl/`` stays as A0, so that make
+rebuilds A0, and the B0 change is a patch in ``eco/`` that make applies to a copy. The patch
+changes ``sq_l1_search`` (pending select, encoder and answer register), ``sq_level_one``
+(allocate slot and pointers) and the wait outputs of ``store_queue``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 52
+
+   * - Limit
+     - Value
+     - Notes
+   * - Frozen
+     - Macros, clock tree, placement
+     - No macro or clock buffer is added, moved or resized. The new flops' clock pins are
+       routed to existing leaf nets. Only the ECO's own cells and the cells counted below may
+       change.
+   * - Cells added or resized
+     - At most 250
+     - A cell whose master changes counts once, whether its size or its function changes.
+       Removed cells (the 10 tie cells of the driven wait pins) are not counted. The figures
+       that follow are estimates from the structure of A0's synthesized netlist, and the
+       ECO's own count on the routed database is the figure that counts. In that netlist the data-valid bit is
+       folded into one byte term of each entry's mask test, so no mask test without data-valid
+       exists, and the ECO rebuilds it for every entry and pipe (about 64 cells). The youngest
+       select is split across several nets, so ``pending`` takes one AND per entry. The search
+       logic comes to about 130 cells, with 10 flops and about 30 cells for the allocate slot
+       and pointers. That leaves about 80 cells for buffering, hold repair and scan splicing.
+   * - Instances moved
+     - At most 2% of A0's standard cells
+     - The count is read from the database that the ECO runs on. Tap cells, macros and
+       fillers are left out, because they never move. For example, run 06
+       (``runs/06_layout.rst``) has 54,915 standard cells, which would give 1,098. An
+       instance counts as moved when its location or orientation differs from A0. Added cells
+       and fillers removed and placed again are not counted.
+   * - New flops
+     - 10 at depth 16
+     - Scan flops like all others, placed in the result-register rows along the south edge
+       beside the ``fwN_status`` registers and the wait pins. They are output port registers,
+       so each joins a leaf net that clocks the ``fwN_status`` registers, to stay inside the
+       skew band of the port registers. Each is spliced into the nearest ``clk`` chain, and
+       the chains stay 16. The scan shift simulation is run again on B0.
+   * - Timing
+     - As A0
+     - The new search logic is on the one-cycle search path (942 ps for logic and wire) in
+       the level-one region, whose spare room is only what the floorplan left below the
+       core's average density. Its depth is expected to be below that of the 64-bit gather
+       beside it, but it loads the youngest-select nets and ``lower_any``. New cells use SLVT
+       like the rest of the search. The allocate slot adds one mux level ahead of the tail
+       decode on the entry-state path, which drives the entry valid bits and the address
+       clock-gate enables. Its select, ``count`` at 0, and the store age both come from
+       flops. The wait pins have the 590 ps output budget of the other forward outputs.
+   * - Equivalence
+     - Patched RTL
+     - The ECO's netlist is proved equivalent to the RTL with the patch applied.
+   * - Ports
+     - A0's trace
+     - B0's workload trace equals A0's on every port except the four wait ports (see
+       *Verification* below).
+   * - Sign-off
+     - Own configuration
+     - ``signoff/store_queue_b0.toml``, with A0's limits, a ``[frozen]`` table and its own
+       targets.
+
+Verification
+------------
+
+The testbench checks the wait outputs according to the stepping of the design under test.
+Run on A0 it expects ``fwN_wait`` and ``fwN_wait_index`` at 0 in every cycle, as before. Run
+on B0 it checks them against the rule of the interface, and expects the index to be the
+deciding store's age modulo ``L1_DEPTH``. Directed cases on B0 wait on a store allocated
+after a squash that reaches level two, and on a store allocated after a squash that finds
+level one empty because every store has spilled at WATERMARK 0.
+
+The trace comparison of B0 against the frozen trace of A0 leaves out exactly the columns
+``fw0_wait``, ``fw0_wait_index``, ``fw1_wait`` and ``fw1_wait_index``. It compares every other
+port in every cycle and must still fail on a difference in any of them, which is shown once
+on a B0 trace with one other port changed.
