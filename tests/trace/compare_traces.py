@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Port trace comparison."""
 
+import argparse
 import gzip
 import sys
 
@@ -45,7 +46,18 @@ def read_trace(path):
     return header, rows
 
 
-def compare(reference_path, current_path):
+def compared_columns(header, left_out):
+    """Return the columns to compare, every port but those left out."""
+    unknown = [name for name in left_out if name not in header[1:]]
+    if unknown:
+        raise TraceError(f"ports to leave out not in the traces: {' '.join(unknown)}")
+    columns = [index for index in range(1, len(header)) if header[index] not in left_out]
+    if not columns:
+        raise TraceError("every port is left out, nothing to compare")
+    return columns
+
+
+def compare(reference_path, current_path, left_out=()):
     reference_header, reference_rows = read_trace(reference_path)
     current_header, current_rows = read_trace(current_path)
     if reference_header != current_header:
@@ -53,20 +65,29 @@ def compare(reference_path, current_path):
         print("  reference: " + " ".join(reference_header))
         print("  current:   " + " ".join(current_header))
         return DIFFERENT
+    columns = compared_columns(reference_header, left_out)
+    left_out_columns = [index for index in range(1, len(reference_header)) if index not in columns]
+    if left_out_columns:
+        print(f"trace-compare: leaving out {' '.join(reference_header[index] for index in left_out_columns)}")
 
-    # Find the first cycle where any port differs
+    # Find the first cycle where any compared port differs
     differing_cycles = 0
+    left_out_cycles = 0
     first = None
     for reference, current in zip(reference_rows, current_rows):
-        if reference != current:
+        if any(reference[index] != current[index] for index in columns):
             differing_cycles += 1
             if first is None:
                 first = (reference, current)
+        if any(reference[index] != current[index] for index in left_out_columns):
+            left_out_cycles += 1
+    if left_out_columns:
+        print(f"trace-compare: the ports left out differ in {left_out_cycles} cycles")
 
     if first is not None:
         reference, current = first
-        ports = [index for index in range(1, len(reference_header)) if reference[index] != current[index]]
-        print(f"trace-compare: first difference at cycle {reference[0]}, in {len(ports)} of {len(reference_header) - 1} ports")
+        ports = [index for index in columns if reference[index] != current[index]]
+        print(f"trace-compare: first difference at cycle {reference[0]}, in {len(ports)} of {len(columns)} ports")
         print(f"  {'port':<16} {'reference':>18} {'current':>18}")
         for index in ports[:PORTS_SHOWN]:
             print(f"  {reference_header[index]:<16} {reference[index]:>18} {current[index]:>18}")
@@ -78,16 +99,20 @@ def compare(reference_path, current_path):
     if first is not None or len(reference_rows) != len(current_rows):
         return DIFFERENT
 
-    print(f"trace-compare: {len(current_rows)} cycles, {len(current_header) - 1} ports, identical")
+    print(f"trace-compare: {len(current_rows)} cycles, {len(columns)} ports, identical")
     return SAME
 
 
 def main():
-    if len(sys.argv) != 3:
-        print("usage: compare_traces.py REFERENCE_TRACE CURRENT_TRACE")
-        return BROKEN
+    parser = argparse.ArgumentParser(description="Compare two port traces cycle by cycle.")
+    parser.add_argument("reference", metavar="REFERENCE_TRACE")
+    parser.add_argument("current", metavar="CURRENT_TRACE")
+    parser.add_argument("--leave-out", metavar="PORTS", action="append", default=[],
+                        help="comma-separated ports not to compare, which must be in both traces")
+    arguments = parser.parse_args()
+    left_out = [name for group in arguments.leave_out for name in group.split(",") if name]
     try:
-        return compare(sys.argv[1], sys.argv[2])
+        return compare(arguments.reference, arguments.current, left_out)
     except TraceError as error:
         print(f"trace-compare: {error}")
         return BROKEN

@@ -19,6 +19,7 @@ about 0.5 s.
 |---|---|
 | `make trace` | writes `build/trace/current.trace` from the working tree |
 | `make trace-compare REF=<revision>` | exports `design.json` and `rtl/` of the revision into `build/trace/ref-<commit>/src`, traces it with the testbench and recorder of the working tree, and compares it with the current trace |
+| `python3 tests/trace/compare_traces.py REF CURRENT --leave-out fw0_wait,fw0_wait_index,fw1_wait,fw1_wait_index` | compares all other ports, as for stepping B0, whose wait pins differ from A0 by design, and prints in how many cycles the left-out ports differ |
 | `make trace-selftest` | applies `tests/cases/trace/sd_ready_late.patch` to a copy of the working tree and passes only when the comparison rejects it with `sd_ready` among the differing ports |
 
 `make trace` takes about 30 to 50 s, and the other two targets about 60 to 75 s, because they
