@@ -98,10 +98,11 @@ check-layout: $(BUILD)/stitch/store_queue.odb $(BUILD)/cts/store_queue.odb
 	$(call expect_layout_failure,route_check,,$(LAYOUT_CASES)/global_route_overflow.log,flow/route.tcl)
 	$(call expect_layout_failure,eco_check,,$(LAYOUT_CASES)/eco_route_markers.log,flow/eco.tcl)
 
-# Draw the final layout from its GDS
-layout-picture: $(BUILD)/final/store_queue.gds
-	$(PYTHON_EXE) scripts/layout_picture.py --gds $< --layers $(PLATFORM_DIR)/KLayout/asap7.lyp \
-	  --show 20,30,40,50,60,70 --out $(BUILD)/final/store_queue.png
+# Draw the final layout by unit, with the clock tree and the floorplan's regions,
+# which placement removes from the database
+layout-picture: $(BUILD)/final/store_queue.odb
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(BUILD)/final/store_queue.def \
+	  --floorplan $(BUILD)/floorplan/store_queue.def --lef $(GDS_LEFS) --out $(BUILD)/final/store_queue.png
 
 # Hand-off views
 VIEW_CORNERS := ss tt ff

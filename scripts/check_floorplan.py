@@ -373,23 +373,15 @@ def check_scan(report, layout):
 
 
 def draw_picture(layout, sizes, path, floorplan=None):
-    import klayout.db as kdb
-    import klayout.lay as klay
+    from die_picture import DiePicture
 
-    picture = kdb.Layout()
-    picture.dbu = 0.001
-    top = picture.create_cell("store_queue")
-    names = ("die", "cells", "level_one", "ports", "macros", "regions", "pins")
-    layers = {name: picture.layer(number, 0) for number, name in enumerate(names, start=1)}
+    picture = DiePicture()
+    colours = {"die": 0x000000, "cells": 0x9a9a9a, "level_one": 0x1f77b4, "ports": 0x2ca02c,
+               "macros": 0xd62728, "regions": 0xff7f0e, "pins": 0x000000}
+    for name, colour in colours.items():
+        picture.add_layer(name, colour)
 
-    def box(x1, y1, x2, y2):
-        return kdb.DBox(x1, y1, x2, y2)
-
-    def outline(x1, y1, x2, y2):
-        points = [kdb.DPoint(x1, y1), kdb.DPoint(x2, y1), kdb.DPoint(x2, y2), kdb.DPoint(x1, y2), kdb.DPoint(x1, y1)]
-        return kdb.DPath(points, 0.3)
-
-    top.shapes(layers["die"]).insert(outline(*layout.die))
+    picture.outline("die", *layout.die, 0.3)
     fences = layout if layout.regions or floorplan is None else floorplan
     level_one = set(fences.groups.get("level_one", {}).get("members", []))
     ports = set(fences.groups.get("port_registers", {}).get("members", []))
@@ -397,35 +389,19 @@ def draw_picture(layout, sizes, path, floorplan=None):
         if component["x"] is None or component["master"] not in sizes:
             continue
         if component["master"].startswith("fakeregfile_"):
-            top.shapes(layers["macros"]).insert(box(*macro_box(component, sizes)))
+            picture.box("macros", *macro_box(component, sizes))
             continue
         width, height = sizes[component["master"]]
         layer = "level_one" if name in level_one else "ports" if name in ports else "cells"
-        top.shapes(layers[layer]).insert(box(component["x"], component["y"],
-                                             component["x"] + width, component["y"] + height))
+        picture.box(layer, component["x"], component["y"], component["x"] + width, component["y"] + height)
     for boxes in fences.regions.values():
         for region in boxes:
-            top.shapes(layers["regions"]).insert(outline(*region))
+            picture.outline("regions", *region, 0.3)
     for pin in layout.pins.values():
         if pin["x"] is not None and not pin["special"]:
-            top.shapes(layers["pins"]).insert(box(pin["x"] - 0.1, pin["y"] - 0.4, pin["x"] + 0.1, pin["y"] + 0.4))
+            picture.box("pins", pin["x"] - 0.1, pin["y"] - 0.4, pin["x"] + 0.1, pin["y"] + 0.4)
 
-    view = klay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.show_layout(picture, False)
-    colours = {"die": 0x000000, "cells": 0x9a9a9a, "level_one": 0x1f77b4, "ports": 0x2ca02c,
-               "macros": 0xd62728, "regions": 0xff7f0e, "pins": 0x000000}
-    for number, name in enumerate(names, start=1):
-        properties = klay.LayerPropertiesNode()
-        properties.source = f"{number}/0"
-        properties.fill_color = colours[name]
-        properties.frame_color = colours[name]
-        properties.dither_pattern = 0
-        view.insert_layer(view.end_layers(), properties)
-    view.max_hier()
-    view.zoom_fit()
-    view.save_image(path, 1600, 900)
+    picture.save(path, 1600, 900)
     print(f"check_floorplan: picture written to {path}")
 
 

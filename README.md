@@ -64,6 +64,7 @@ the flow through global placement, holds the placed design to the floorplan and 
 | `make freeze-trace` | records the frozen RTL's trace again from the tag (`tests/cases/freeze/`) |
 | `make synth`, `make floorplan`, `make scan`, `make gpl`, `make place`, `make stitch`, `make cts`, `make global`, `make route`, `make eco`, `make finish` | flow stages, each saving `build/STAGE/store_queue.odb` (`finish` writes `build/final/`); `eco` repairs slew, setup and hold on the extracted routes and routes the changes again; `finish` reads it only with `FINAL_INPUT=eco` |
 | `make gds` | the final database streamed to `build/final/store_queue.gds` |
+| `make layout-picture` | the final DEF drawn into `build/final/store_queue.png`, cells coloured by unit, with the macros, pin channels, regions, pins and clock tree |
 | `make signoff` | everything from the RTL to the GDS, then the own scripts on the final layout (`scan-shift`, `xcheck`, `layout-figures`, `trace`, `trace-selftest`, `views`, `check-views`) and the whole `signoff run` |
 | `make views`, `make check-views` | LEF abstract and one Liberty model per corner, each corner in its own session, and their check |
 | `make check-layout` | chain and stage checks on the stitched and clock-tree databases, with their bad inputs |
