@@ -298,6 +298,92 @@ puts [format "floorplan: %d port registers in %d rows, %d level-one cells in %.1
   [llength $port_registers] $strip_rows [llength $level_one_cells] \
   $region_width [expr {$region_top - $strip_top}] $depth]
 
+# Collect the combinational cells behind a set of registers, up to the
+# registers and macros that feed them
+proc register_cone {registers} {
+  set cone [dict create]
+  set frontier $registers
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[[$iterm getMTerm] getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] ne "SIGNAL"
+            || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set driver [$other getInst]
+          if {[[$other getMTerm] getIoType] ne "OUTPUT" || [[$driver getMaster] isBlock]
+              || [is_flop $driver] || [dict exists $cone $driver]} {
+            continue
+          }
+          dict set cone $driver 1
+          lappend next $driver
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [dict keys $cone]
+}
+
+# Keep each bank's compare logic and result registers beside the pin edges of
+# its macros, above the level-one region. Left to the placer, bank 0's result registers went 120 um east
+# of their macros, toward the south pins of the level-two answer.
+set bank_top [expr {$margin + $core_height}]
+foreach bank {0 1} {
+  set bottom $bank_top
+  set edge ""
+  foreach entry $bank_macros($bank) {
+    set box [[lindex $entry 2] getBBox]
+    set bottom [expr {min($bottom, [$box yMin] / double($dbu))}]
+    if {$bank == 0} {
+      set x [expr {[$box xMax] / double($dbu) + $channel + $halo}]
+      set edge [expr {$edge eq "" ? $x : max($edge, $x)}]
+    } else {
+      set x [expr {[$box xMin] / double($dbu) - $channel - $halo}]
+      set edge [expr {$edge eq "" ? $x : min($edge, $x)}]
+    }
+  }
+  set registers {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![is_flop $inst]} {
+      continue
+    }
+    if {([regexp {^u_probe\.result_data\\?\[(\d+)\\?\]} $name -> bit] && $bit / 64 == $bank)
+        || ([regexp {^u_probe\.result_status\\?\[(\d+)\\?\]} $name -> bit] && $bit / 2 == $bank)
+        || [regexp "^u_probe\\.gen_compare\\\\?\\\[$bank\\\\?\\\]\\.read_" $name]} {
+      lappend registers $inst
+    }
+  }
+  if {[llength $registers] < 66} {
+    utl::error FLW 61 "found [llength $registers] result and read registers of bank $bank, expected at least 66"
+  }
+  set bottom [expr {max($bottom, $region_top)}]
+  set probe_cells [concat $registers [register_cone $registers]]
+  set probe_area 0.0
+  foreach inst $probe_cells {
+    set master [$inst getMaster]
+    set probe_area [expr {$probe_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+
+  # Size the region at 40% density after the scan swap, over the macros' height
+  set probe_width [expr {max(6.0, 1.25 * $probe_area / 0.4 / ($bank_top - $bottom))}]
+  set probe_width [expr {ceil($probe_width / $site_width) * $site_width}]
+  if {$bank == 0} {
+    set x1 [expr {ceil($edge / $site_width) * $site_width}]
+    set x2 [expr {$x1 + $probe_width}]
+  } else {
+    set x2 [expr {floor($edge / $site_width) * $site_width}]
+    set x1 [expr {$x2 - $probe_width}]
+  }
+  make_region probe_$bank $x1 $bottom $x2 $bank_top $probe_cells
+  puts [format "floorplan: bank %d compare, %d cells of %.0f um2 in %.1f x %.1f um at x %.1f" \
+    $bank [llength $probe_cells] $probe_area $probe_width [expr {$bank_top - $bottom}] $x1]
+}
+
 # Insert tap cells
 tapcell -distance $tap_distance \
   -tapcell_master $tap_cell \

@@ -78,6 +78,7 @@ check-floorplan: $(BUILD)/gpl/store_queue.odb
 	  --placed $(BUILD)/gpl/store_queue.def
 	$(call expect_failure,settings,$(CHECK_CASES)/wrong_layer_setup.tcl,--settings $(CHECK_CASES)/wrong_layer_setup.tcl)
 	$(call expect_failure,macros,$(CHECK_CASES)/flipped_macro.def,--floorplan $(CHECK_CASES)/flipped_macro.def)
+	$(call expect_failure,regions,$(CHECK_CASES)/probe_region_far.def,--floorplan $(CHECK_CASES)/probe_region_far.def)
 	$(call expect_failure,scan,$(CHECK_CASES)/unscanned_flop.def,--placed $(CHECK_CASES)/unscanned_flop.def)
 	$(call expect_check_failure,$(FLOW_CASES)/unmatched_port.sdc,constraints)
 	$(call expect_check_failure,$(FLOW_CASES)/no_port_delays.sdc,check_setup)

@@ -8,6 +8,7 @@ import re
 import sys
 
 GROUPS = ("settings", "utilization", "macros", "pins", "regions", "scan")
+PROBE_GAP_UM = 6.0
 ROUTING_LAYERS = ("M2", "M3", "M4", "M5", "M6", "M7")
 NORTH_PORTS = re.compile(r"^(reg_.*|scan_.*|clk|rst_n)$")
 EAST_PORTS = re.compile(r"^rob_")
@@ -305,6 +306,31 @@ def check_pins(report, layout, south_path):
     report.note("pins", f"{len(signal_pins)} signal pins, {len(south)} in the south order")
 
 
+def check_probe_regions(report, layout, sizes):
+    """Each bank's compare region must sit beside the pin edges of that bank's macros."""
+    for bank in ("0", "1"):
+        boxes = layout.regions.get(f"probe_{bank}")
+        group = layout.groups.get(f"probe_{bank}")
+        if not boxes or not group or not group["members"]:
+            report.fail("regions", f"region probe_{bank} is missing or has no cells")
+            continue
+        macros = [macro_box(component, sizes) for name, component in layout.components.items()
+                  if component["master"] == "fakeregfile_32x46"
+                  and re.search(rf"bank[^0-9/]{{0,3}}{bank}[^0-9]", name)]
+        if not macros:
+            report.fail("regions", f"no macros of bank {bank}")
+            continue
+        x1, y1, x2, y2 = boxes[0]
+        if bank == "0":
+            gap = x1 - max(box[2] for box in macros)
+        else:
+            gap = min(box[0] for box in macros) - x2
+        if gap < 0 or gap > PROBE_GAP_UM:
+            report.fail("regions", f"probe_{bank} is {gap:.1f} um from its bank's macros, "
+                        f"allowed 0 to {PROBE_GAP_UM} um")
+        report.note("regions", f"probe_{bank}: {len(group['members'])} cells, {gap:.1f} um from the macros")
+
+
 def check_regions(report, layout):
     for name in ("level_one", "port_registers"):
         if name not in layout.regions or not layout.regions[name]:
@@ -443,6 +469,7 @@ def main():
         check_pins(report, floorplan, args.south_pins)
     if floorplan and "regions" in groups:
         check_regions(report, floorplan)
+        check_probe_regions(report, floorplan, sizes)
     if placed and "scan" in groups:
         check_scan(report, placed)
     if args.picture and placed:
