@@ -209,6 +209,52 @@ Second review
        (``core_reset_mid_write``, ``core_reset_mid_read``, ``reg_reset_mid_write``).
 
 
+Findings of the first layout
+============================
+
+The first layout that one ``make signoff`` built missed setup at SS by 62.1 ps on 95
+endpoints, all of them reads from a register file into the probe's result registers. The
+findings below come from its timing reports and placement, and from the placement and
+global route of the runs that followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 29 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - 1
+     - The probe picked the youngest older way only after the tag, age and boundary
+       compares had settled, by three distance compares in series with the hit terms, and
+       then muxed the 64 data bits by the encoded way behind one buffer with 45 loads. At SS
+       with no wire load the worst read into ``result_data`` arrived at 910 ps after the
+       macro's clock.
+     - serious
+     - ``rtl/sq_probe.sv`` orders the three ways by age in parallel with the hit terms, forms
+       a one-hot select with the same priority on equal distances (way 0, then way 1), and
+       gathers status and data by AND-OR. The registers, their names and the pipeline are
+       unchanged. The same read arrives at 819 ps, and the cone has 1,242 cells instead of
+       1,724.
+     - An equivalence proof of the old and new module in Yosys (2,261 points, none
+       unproven; a copy with the tie priority reversed fails), ``make freeze-check``
+       (identical), ``make bench``, and ``equiv`` at sign-off.
+   * - 2
+     - The specification registers each bank's answer beside the bank, but the placer put
+       bank 0's 64 result registers 100 to 150 µm east of its macros, next to bank 1's, and
+       the compare cone in between (median at x = 59 µm against macro pins at x = 7 to 29
+       µm). The read crossed the block twice in one cycle.
+     - serious
+     - The floorplan keeps each bank's result and read registers and the combinational
+       cone between them in a region beside the pin edge of its macros, above the level-one
+       region. The cone is found from the netlist, not by name.
+     - First placement with the regions: the result registers lie within 10 µm of the
+       bank, and the worst read into ``result_data`` has +94 ps at placement, against +48
+       ps without the regions.
+
+
 Review of stepping B0
 =====================
 

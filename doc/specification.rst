@@ -606,6 +606,17 @@ have about 2,300 µm² of cells in the synthesis, so the region is expected to b
 about 105 µm. The filter and migration sit between the two halves, the drain and its order
 macro at the north centre, and commit control near the east edge.
 
+Each bank's compare logic sits in a region of its own beside the pin edge of its macros, just
+outside the pin channel of the column nearest the centre, and above the level-one region.
+The region holds the bank's read registers (``read_tag``, ``read_mask``, ``read_age`` and the
+boundary), its ``result_data`` and ``result_status`` registers, and every combinational cell
+between them and the macros. The script finds those cells by tracing back from the result
+registers to registers and macros. The region spans the height from the level-one region to
+the north edge, and its width is set for 40% density after the scan swap, at least 6 µm. At
+depth 16 each bank's cone has about 1,600 cells and 190 µm², which gives about 13 x 45 µm.
+Like the other regions it binds global placement only, and later stages may add buffers
+outside it.
+
 Note that 55% is above the average cell density of the core outside the macros, which is
 about 46% after the scan swap. The region should be placed below the average, to leave room
 for the wait-on-store logic of the next stepping, so its density must be checked in the
@@ -799,7 +810,7 @@ squash that finds level one empty leaves it where it is, so the next store's slo
 follow from its age. For example, after a reset, store 100 takes slot 0. Stores 100 to 113
 arrive with data, 100 to 103 spill, and the head is at slot 4 (age 104). A squash at 101
 then empties level one with head and tail at slot 4, and the new store 101 takes slot 4,
-where the age gives slot 1. Which stores are in level two depends on WATERMARK, the free ways
+where counting on from store 100 at slot 0 gives slot 1. Which stores are in level two depends on WATERMARK, the free ways
 and the walk pause, none of which the ports show, so with A0's allocation the core cannot map
 the index to a store.
 

@@ -209,7 +209,10 @@ module sq_probe
       mask_t [WAYS-1:0] way_mask;
       data_t [WAYS-1:0] way_data;
       age_t [WAYS-1:0] way_age;
-      logic [WAY_WIDTH-1:0] youngest;
+      logic [WAYS-1:0][WAYS-1:0] younger;
+      logic [WAYS-1:0] select;
+      logic [WAYS-1:0] forward;
+      logic [WAYS-1:0] replay;
 
       assign way_tag = bank_read_tag[b];
       assign way_mask = bank_read_mask[b];
@@ -228,27 +231,37 @@ module sq_probe
         assign distance[j] = read_age - way_age[j];
       end
 
-      // Pick the youngest older way
-      always_comb begin
-        if (hit[0] && (!hit[1] || distance[0] <= distance[1]) && (!hit[2] || distance[0] <= distance[2])) begin
-          youngest = 2'd0;
-        end else if (hit[1] && (!hit[2] || distance[1] <= distance[2])) begin
-          youngest = 2'd1;
-        end else begin
-          youngest = 2'd2;
+      // Order the ways by age alone, in parallel with the hit terms
+      // An equal distance ranks the lower way as younger, so ties go to way 0, then way 1.
+      for (i = 0; i < WAYS; i++) begin : gen_order
+        for (j = 0; j < WAYS; j++) begin : gen_pair
+          if (i < j) begin : gen_lower
+            assign younger[i][j] = distance[i] <= distance[j];
+          end else if (i > j) begin : gen_higher
+            assign younger[i][j] = !younger[j][i];
+          end else begin : gen_self
+            assign younger[i][j] = 1'b1;
+          end
         end
       end
 
+      // Select the youngest older way
+      for (j = 0; j < WAYS; j++) begin : gen_select
+        assign select[j] = hit[j] && ((hit & ~younger[j]) == '0);
+      end
+
+      // Forward a covering way, replay any other
+      assign forward = select & covers;
+      assign replay = select & ~covers;
+
+      // Gather status and data
+      // The OR of the way terms relies on a one-hot select and on STATUS_MISS being zero.
       always_comb begin
-        if (hit == '0) begin
-          compare_status[b] = STATUS_MISS;
-          compare_data[b] = '0;
-        end else if (covers[youngest]) begin
-          compare_status[b] = STATUS_HIT;
-          compare_data[b] = way_data[youngest];
-        end else begin
-          compare_status[b] = STATUS_REPLAY;
-          compare_data[b] = '0;
+        compare_status[b] = STATUS_MISS;
+        compare_data[b] = '0;
+        for (int k = 0; k < WAYS; k++) begin
+          compare_status[b] = compare_status[b] | ({2{forward[k]}} & STATUS_HIT) | ({2{replay[k]}} & STATUS_REPLAY);
+          compare_data[b] = compare_data[b] | ({DATA_WIDTH{forward[k]}} & way_data[k]);
         end
       end
     end
