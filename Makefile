@@ -12,7 +12,7 @@ FREEZE_TAG := rtl-freeze
 FREEZE_TRACE := tests/cases/freeze/rtl-freeze.trace.gz
 
 # Run everything that CI runs
-ci: function freeze-check unit xcheck gpl check-floorplan early
+ci: function freeze-check unit xcheck b0-bench b0-unit b0-trace gpl check-floorplan early
 
 # Check the lock, design.json and the testbench
 bench:
@@ -68,3 +68,4 @@ include flow/layout.mk
 include model/model.mk
 include flow/checks.mk
 include flow/signoff_checks.mk
+include flow/b0.mk

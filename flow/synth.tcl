@@ -12,10 +12,16 @@ puts "synth: writing to $out_dir"
 read_liberty -lib -overwrite -setattr liberty_cell {*}$lib_files($synth_corner) {*}$macro_libs
 
 # Read the source list
+# SYNTH_SOURCE names another tree that holds a design.json and its files, such as a patched copy.
+set source_root $project_root
+if {[info exists ::env(SYNTH_SOURCE)] && $::env(SYNTH_SOURCE) ne ""} {
+    set source_root [file normalize [file join $project_root $::env(SYNTH_SOURCE)]]
+    puts "synth: sources from $source_root"
+}
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
 set rtl_files {}
-foreach file [exec $python -c {import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))} $project_root/design.json] {
-    lappend rtl_files $project_root/$file
+foreach file [exec $python -c {import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))} $source_root/design.json] {
+    lappend rtl_files $source_root/$file
 }
 
 # Elaborate with one module per instance

@@ -11,6 +11,9 @@ harness="$project_root/tests/trace/trace_harness.sv"
 threads=${CHECK_THREADS:-2}
 python=${PYTHON:-python3}
 run_seconds=${TRACE_SECONDS:-60}
+# A patched copy, such as stepping B0's, can bring its own testbench and plusargs
+bench_root=${TRACE_BENCH_ROOT:-$project_root}
+plusargs=${TRACE_PLUSARGS:-}
 
 # Check the tools
 for tool in verilator timeout "$python"; do
@@ -21,7 +24,7 @@ done
 echo "trace: $(command -v verilator), $(verilator --version)"
 
 # List the RTL of the traced tree, and the testbench and clock period of the project
-sources=$("$python" - "$source_root" "$project_root" <<'EOF'
+sources=$("$python" - "$source_root" "$bench_root" <<'EOF'
 import json, os, sys
 root, project = sys.argv[1], sys.argv[2]
 design = json.load(open(os.path.join(root, "design.json")))
@@ -61,11 +64,11 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal \
 echo "trace: built in $((SECONDS - start)) s"
 
 # Run the workload test
-echo "trace: running +test=workload +period_ns=$period_ns (limit $run_seconds s)"
+echo "trace: running +test=workload +period_ns=$period_ns $plusargs (limit $run_seconds s)"
 rm -f "$trace_file"
 status=0
 timeout "$run_seconds" "$work_dir/obj/trace_bench" +verilator+rand+reset+0 +test=workload \
-    +period_ns="$period_ns" +trace="$trace_file" > "$work_dir/run.log" 2>&1 || status=$?
+    +period_ns="$period_ns" +trace="$trace_file" $plusargs > "$work_dir/run.log" 2>&1 || status=$?
 grep -v "^- " "$work_dir/run.log" | sed 's/^/    /' || true
 if [ $status -eq 124 ]; then
     echo "trace: run did not finish in $run_seconds s"; exit 1

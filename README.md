@@ -50,8 +50,9 @@ The test command, which CI runs, is
 
 It checks the locked limits, `design.json`, the testbench, its coverage and its mutants with
 `signoff`, compares the port traces of the workload with those of the frozen RTL, runs the unit
-tests of the reference model and scripts and the four-state reset simulation, takes
-the flow through global placement, holds the placed design to the floorplan and scan targets
+tests of the reference model and scripts and the four-state reset simulation, builds the
+stepping B0 copy and runs its testbench, model tests and trace comparison (about 3 minutes),
+takes the flow through global placement, holds the placed design to the floorplan and scan targets
 (`scripts/check_floorplan.py`, which is also shown to reject bad inputs), and runs
 `signoff run --early` on the placed database. It takes about 20 minutes on 8 threads.
 
@@ -64,6 +65,8 @@ the flow through global placement, holds the placed design to the floorplan and 
 | `make freeze-trace` | records the frozen RTL's trace again from the tag (`tests/cases/freeze/`) |
 | `make synth`, `make floorplan`, `make scan`, `make gpl`, `make place`, `make stitch`, `make cts`, `make global`, `make route`, `make eco`, `make finish` | flow stages, each saving `build/STAGE/store_queue.odb` (`finish` writes `build/final/`); `eco` repairs slew, setup and hold on the extracted routes and routes the changes again; `finish` reads it only with `FINAL_INPUT=eco` |
 | `make gds` | the final database streamed to `build/final/store_queue.gds` |
+| `make b0-rtl`, `make b0-synth` | stepping B0: copies the RTL, testbench and model to `build/b0/`, applies the patches in `eco/b0/`, and synthesizes the patched RTL |
+| `make b0-bench`, `make b0-unit`, `make b0-trace` | the B0 testbench through `signoff run signoff/store_queue_b0.toml --only lock,design,bench`, the patched model's unit tests, and the B0 workload trace compared with the frozen A0 trace on every port but `fw0_wait*` and `fw1_wait*` |
 | `make layout-picture` | the final DEF drawn into `build/final/store_queue.png`, cells coloured by unit, with the macros, pin channels, regions, pins and clock tree |
 | `make signoff` | everything from the RTL to the GDS, then the own scripts on the final layout (`scan-shift`, `xcheck`, `layout-figures`, `trace`, `trace-selftest`, `views`, `check-views`) and the whole `signoff run` |
 | `make views`, `make check-views` | LEF abstract and one Liberty model per corner, each corner in its own session, and their check |
