@@ -223,8 +223,15 @@ foreach inst [$block getInsts] {
 }
 
 # Give the macros beside each register subtree one branch buffer, driven from
-# the subtree's parent net. Hung straight on the subtree's net, nine macro
-# buffers up to 40 um away slowed every leaf under it by 80 ps at global route.
+# the net one level above the subtree's parent, so that the branch and macro
+# buffers stand at the depth of the parent and leaf buffers. Hung straight on the
+# subtree's net, nine macro buffers up to 40 um away slowed every leaf under it by
+# 80 ps at global route. The 50 fF of a macro's two clock pins keep it about
+# 30 ps behind the flops' mean at SS whether the branch hangs on the parent net
+# (434 against 403 ps) or one level above it (429 against 400 ps). Two levels up,
+# the macros came 14 ps earlier, but the branch buffers on those nets slowed the
+# port registers by 11 ps and widened their spread to 29 ps of the 30 allowed.
+set macro_tap_levels 1
 set branches {}
 foreach entry $macro_leaves {
   lassign $entry inst leaf
@@ -244,6 +251,19 @@ dict for {parent_name entries} $branches {
   if {$parent eq "" || [$parent findITerm A] eq "NULL"} {
     utl::error FLW 51 "no buffer drives $parent_name"
   }
+  set tap_driver $parent
+  for {set level 0} {$level < $macro_tap_levels} {incr level} {
+    set tap_net [[$tap_driver findITerm A] getNet]
+    set tap_driver ""
+    foreach iterm [$tap_net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        set tap_driver [$iterm getInst]
+      }
+    }
+    if {$tap_driver eq "" || [$tap_driver findITerm A] eq "NULL"} {
+      utl::error FLW 52 "no buffer drives [$tap_net getName], $level levels above $parent_name"
+    }
+  }
   set sum_x 0
   set sum_y 0
   foreach entry $entries {
@@ -254,12 +274,12 @@ dict for {parent_name entries} $branches {
   set branch [odb::dbInst_create $block [$parent getMaster] macro_clock_branch_$branch_index]
   $branch setLocation [expr {$sum_x / [llength $entries]}] [expr {$sum_y / [llength $entries]}]
   $branch setPlacementStatus PLACED
-  [$branch findITerm A] connect [[$parent findITerm A] getNet]
+  [$branch findITerm A] connect $tap_net
   set branch_net [odb::dbNet_create $block macro_clock_branch_net_$branch_index]
   $branch_net setSigType CLOCK
   [$branch findITerm Y] connect $branch_net
-  puts [format "cts: %s drives %d macro buffers beside %s" [$branch getName] [llength $entries] \
-    [$parent getName]]
+  puts [format "cts: %s drives %d macro buffers beside %s, from the net of %s" [$branch getName] \
+    [llength $entries] [$parent getName] [$tap_driver getName]]
   incr branch_index
 
   foreach entry $entries {
@@ -310,7 +330,7 @@ set setup_margin_cts 40
 set start [clock seconds]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_cts
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+repair_timing -hold -hold_margin 10 -setup_margin $setup_margin_cts -max_buffer_percent 20
 detailed_placement
 optimize_mirroring
 check_placement -verbose

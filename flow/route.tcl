@@ -70,7 +70,7 @@ if {$stage eq "route"} {
   }
   set start [clock seconds]
   detailed_route -output_drc $stage_dir/drc.rpt -output_maze $stage_dir/maze.log \
-    -drc_report_iter_step 10 -verbose 1 {*}$end_iteration
+    -drc_report_iter_step 1 -verbose 1 {*}$end_iteration
   puts "route: detailed route took [expr {[clock seconds] - $start}] s"
 
   # Count the remaining violations
@@ -131,20 +131,47 @@ if {[check_overflow $route_log]} {
   exit 1
 }
 
+# Print the slack after each step of the repair
+proc report_repair_step {step} {
+  global stage_dir
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    incr cells
+  }
+  puts [format "global: after %s, setup WNS %.1f ps TNS %.1f ps at SS, hold WNS %.1f ps at FF, %d instances" \
+    $step [sta::worst_slack -max -corner ss] [sta::total_negative_slack -max -corner ss] \
+    [sta::worst_slack -min -corner ff] $cells]
+  set file [string map {" " _ , ""} $step]
+  report_checks -path_delay max -corner ss -group_path_count 20 -format end -digits 1 \
+    > $stage_dir/setup_after_$file.rpt
+}
+
 # Repair timing on the global routes, then route the changed nets again
+# The repair times its changed nets on estimates until the incremental route
+# ends, and on the first layout with probe regions setup fell from +20.1 ps to
+# -84.5 ps once those nets were routed. A second round repairs on those routes.
 set start [clock seconds]
 estimate_parasitics -global_routing
 puts [format "global: before repair, setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
   [sta::worst_slack -max -corner ss] [sta::worst_slack -min -corner ff]]
-global_route -start_incremental
-# Slew and capacitance are repaired with a margin of 20%, and setup with 20 ps,
-# since the routed wires of the first layout left 93 pins over the slew limit
-# and 47 ps more setup miss at SS than these estimates showed.
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
-detailed_placement
-global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
+foreach round {1 2} {
+  global_route -start_incremental
+  # Slew and capacitance are repaired with a margin of 20%, and setup with 20 ps,
+  # since the routed wires of the first layout left 93 pins over the slew limit
+  # and 47 ps more setup miss at SS than these estimates showed.
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 20
+  report_repair_step "setup repair, round $round"
+
+  # Repair hold only where setup keeps its margin. Without one, the hold buffers of
+  # the first layout took setup from +6.9 ps to -48.5 ps once legalized and routed.
+  repair_timing -hold -hold_margin 10 -setup_margin 20 -max_buffer_percent 20
+  report_repair_step "hold repair, round $round"
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair_$round.rpt
+  estimate_parasitics -global_routing
+  report_repair_step "incremental global route, round $round"
+}
 puts "global: repair at global route took [expr {[clock seconds] - $start}] s"
 
 # Check antennas and repair any
@@ -172,7 +199,12 @@ report_checks -path_delay min -corner ff -group_path_count 10 -format full_clock
 write_guides $stage_dir/route.guide
 
 # Stop when the repaired routes overflow or setup is badly missed
-set stop [check_incremental_overflow $stage_dir/congestion_repair.rpt]
+set stop 0
+foreach round {1 2} {
+  if {[check_incremental_overflow $stage_dir/congestion_repair_$round.rpt]} {
+    set stop 1
+  }
+}
 if {$setup_wns < $setup_limit_ps} {
   puts "check: FAIL setup WNS $setup_wns ps at SS is below the limit of $setup_limit_ps ps"
   set stop 1
