@@ -128,3 +128,83 @@ Figures at macro pins rest on the typical-only macro views and are estimates.
      - 0
      - 58,231
      - 7,464
+   * - ``07_closure`` ``L1`` (placement)
+     - ``48c1e13`` floorplan, RTL ``rtl-freeze``
+     - placement
+     - +42.4
+     - 0.0
+     - +9.7
+     - not routed
+     - not routed
+     - 53,503
+     - 6,781
+   * - ``07_closure`` ``L1`` (clock tree)
+     - as above, tree of ``01abeeb``
+     - clock tree
+     - +39.1
+     - 0.0
+     - +4.5
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+   * - ``07_closure`` ``L1`` (global route, one round)
+     - as above
+     - global route
+     - -84.5
+     - -20,876.2
+     - +0.3
+     - 0
+     - not routed
+     - 57,677 instances
+     - not counted
+   * - ``07_closure`` ``L1b`` (global route, two rounds)
+     - as above, route of ``01abeeb``
+     - global route
+     - +7.5
+     - 0.0
+     - +8.7
+     - 0
+     - not routed
+     - 57,880 instances
+     - not counted
+   * - ``07_closure`` ``L2`` (placement)
+     - RTL ``4a0f572``
+     - placement
+     - +42.2
+     - 0.0
+     - +9.8
+     - not routed
+     - not routed
+     - 54,138
+     - 6,826
+   * - ``07_closure`` ``L2`` (clock tree)
+     - as above
+     - clock tree
+     - +43.5
+     - 0.0
+     - +6.5
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+   * - ``07_closure`` ``L2`` (global route, one round)
+     - as above
+     - global route, first detailed pass
+     - -39.7
+     - -778.9
+     - -5.6
+     - 0
+     - 22,434 after the first detailed pass (56 min, 8 threads)
+     - 58,467 instances
+     - not counted
+   * - ``07_closure`` ``L3`` (global route, two rounds)
+     - ``01abeeb``
+     - global route
+     - +20.1
+     - 0.0
+     - +9.3
+     - 0
+     - see ``P0`` in the record
+     - 58,738 instances
+     - not counted

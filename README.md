@@ -7,27 +7,40 @@ two, two banks of three ways by 32 sets in 18 register-file macros, behind a cou
 Committed stores drain to the data cache in age order, one per cycle, with their order kept in
 a 19th macro. The block is flat, with 19 macros and about 54,000 placed standard cells.
 
-![Layout](runs/06_layout.png)
+![Placement and clock tree](runs/07_closure.png)
 
-The block is not signed off. The RTL is frozen, and one `make signoff` from a clean checkout
-builds the layout to a GDS whose routing, DRC, LVS and IR drop pass sign-off
-(`runs/06_layout.rst`). Setup at SS misses by 62.1 ps on the register files' read paths into
-the probe, and 33 pins exceed the slew limit. Both stand in `signoff/pending`.
+The picture shows the placement and clock tree of the latest run (`runs/07_closure.rst`, run
+`L3`, at global route): cells coloured by unit, the register files in the north corners, each
+bank's compare region beside its pin channels, the level-one region in the south half and
+the port strip along the south edge.
+
+The block is not signed off. The RTL was frozen at `rtl-freeze` and changed once since, for
+closure, in the probe's compare (`4a0f572`, equivalent by proof and with an identical port
+trace). The last complete build, one `make signoff` from a clean checkout of `56469b5`
+(`runs/06_layout.rst`), gave a GDS whose routing, DRC, LVS and IR drop pass sign-off, with
+setup at SS 62.1 ps short on the register files' reads into the probe and 33 pins over the
+slew limit. Both stand in `signoff/pending`. The flow has since kept each bank's compare
+beside its macros and repairs in two rounds at global route, which reached +20.1 ps of setup
+and +9.3 ps of hold there (`runs/07_closure.rst`), but no layout with these changes has been
+routed in detail and signed off yet. Stepping B0 (the wait-on-store pins) exists as patches
+on a copy of the RTL, testbench and model (`eco/b0/`); its ECO on the routed A0 database is
+not written yet.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | WNS -62.1 ps, TNS -2.221 ns (sign-off); +44.4 ps at placement | `runs/06_layout.rst` |
-| Hold at FF | met | +2.2 ps (sign-off) | `runs/06_layout.rst` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | WNS -62.1 ps, TNS -2.221 ns (sign-off of `56469b5`); +20.1 ps at global route, not yet routed in detail (`01abeeb`) | `runs/06_layout.rst`, `runs/07_closure.rst` (`L3`) |
+| Hold at FF | met | +2.2 ps (sign-off of `56469b5`); +9.3 ps at global route (`01abeeb`) | `runs/06_layout.rst`, `runs/07_closure.rst` (`L3`) |
 | Standard-cell instances | about 48,000 | 48,915 at synthesis, 54,915 in the layout besides 3,316 taps (`L1_DEPTH` = 16) | `runs/06_layout.rst` |
 | Macros | 19 | 19 (18 `fakeregfile_32x46`, 1 `fakeregfile_64x64`) | same |
-| Outline | 2:1, 50% starting utilization | die 183.60 x 92.88 um, core 181.44 x 90.72 um, 49.4% at floorplan, 57.9% in the layout | `runs/06_layout.rst` |
+| Outline | 2:1, 50% starting utilization; die at most 17,053 um2 | die 183.60 x 92.88 um (17,052.8 um2), core 181.44 x 90.72 um, fixed in the floorplan; 49.4% at floorplan, 57.9% in the layout | `runs/06_layout.rst` |
 | SLVT share | at most 35% | 13.3% of the layout's cells | `runs/06_layout.rst` |
-| Stores drained per cycle (workload) | 1.0 | 1.0 (`FIGURE stores_per_cycle`) | `make bench`, commit `f23dfb3` |
-| Searches per cycle (workload) | 2.0 | 2.0 (`FIGURE searches_per_cycle`) | `make bench`, commit `f23dfb3` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `make mutants`, commit `f23dfb3` |
-| Line and branch coverage | 90% | 100% (543 of 543 lines) and 100% (206 of 206 branches) | `make function`, commit `83bac43` |
+| Stores drained per cycle (workload) | 1.0 | 1.0 (`FIGURE stores_per_cycle`) | `make function`, commit `4a0f572` |
+| Searches per cycle (workload) | 2.0 | 2.0 (`FIGURE searches_per_cycle`) | `make function`, commit `4a0f572` |
+| Stepping B0: testbench, and port trace against the frozen A0 trace | pass; identical but for the wait pins | bench 16 of 16 items; 1,600 cycles identical on 51 ports, the wait pins differ in 87 | `make b0-bench b0-trace`, commit `084fb46` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (the survivor, `acknowledge_level`, cannot be observed at the specified clocks: `doc/design_review.rst`) | `make function`, commit `4a0f572` |
+| Line and branch coverage | 90% | 100% and 100% | `make function`, commit `4a0f572` |
 | Static IR drop | 3% | 1.93% (13.5 mV, estimate, register file power) | `runs/06_layout.rst` |
 | Routing, DRC, LVS | clean | clean (0 router markers, 0 DRC markers, no shorts or opens) | `runs/06_layout.rst` |
 | Port registers from the mean clock arrival, clock slew at TT | within 30 ps, at most 60 ps | 21.9 ps, 37.7 ps | `runs/06_layout.rst` |
@@ -88,6 +101,11 @@ of the workload for the working tree and compares it with `tests/cases/freeze/rt
 the trace that `make freeze-trace` recorded from the tagged revision (commit `14005a6`). The trace
 is committed because a checkout need not carry the tag. Line and branch coverage is part of CI
 from the freeze.
+
+One change has been made since: `4a0f572` restructures the probe's compare for setup, with its
+reason in `doc/design_review.rst` (findings of the first layout). A Yosys equivalence proof of
+the old and new module closed every point, `make freeze-check` is identical, and sign-off's
+`equiv` proves each final netlist against the current RTL.
 
 ## Documents
 
