@@ -154,3 +154,48 @@ them on M2:
 
 Its second pass was stopped at 10% after 10 minutes, to give the threads to the padding
 trial below.
+
+The first layout's placement keeps one site of padding on each side of every cell in global
+placement but none in detailed placement, so legalization packs cells side by side again.
+``P`` legalized ``L3``'s global-route database with the same padding in detailed placement and
+routed it again (overflow 0, wire 634,031 µm against 613,454 µm for ``L2``), then ran the first
+detailed pass alone on 8 threads. It left 22,404 markers, against 22,434 for ``L2``, with the
+same mix (6,861 ``eolKeepOut`` and 3,418 ``Recheck`` on M2). It took 68 minutes, with the
+machine also running CI and ``P0``, so its time says nothing. Padding does not address the
+cause, and it was not taken. ``P0`` was stopped at 60% of its pass to give CI the threads.
+
+``P``'s marker report places the markers as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Area (µm²)
+     - Markers
+   * - Level-one region
+     - 4,648
+     - 11,880
+   * - North half between the compare regions (filter, migration, drain, commit, order macro)
+     - 4,137
+     - 5,217
+   * - South-west and south-east of the level-one region (filter, drain)
+     - 1,409 and 1,408
+     - 1,680 and 1,587
+   * - Bank 0 and bank 1 compare regions
+     - 558 and 553
+     - 450 and 477
+   * - Port strip
+     - 392
+     - 438
+   * - Register files with their pin channels
+     - 1,659 and 1,653
+     - 391 and 210
+
+Half the markers lie in the level-one region, and the densest 10 µm squares lie at its
+centre (x = 70 to 100 µm, y = 10 to 40 µm), where both search units gather 64 data bits and
+compare 41 address bits from every entry. The region is sized for 55% cell density (52.1% at
+placement), above the block's average of 54.1%, while the specification plans it below the
+average to leave room for stepping B0. The next change is therefore to size the level-one
+region for a lower density, which widens it from 107.6 µm toward the 130 µm that 45% gives,
+and to judge that by the first detailed pass. It was not run in this series. The macro pin
+channels and the port strip are not where the markers are.

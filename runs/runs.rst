@@ -208,3 +208,13 @@ Figures at macro pins rest on the typical-only macro views and are estimates.
      - see ``P0`` in the record
      - 58,738 instances
      - not counted
+   * - ``07_closure`` ``P`` (padding trial)
+     - ``01abeeb``, one site of padding in detailed placement
+     - first detailed pass
+     - -30.8
+     - -242.1
+     - -19.4
+     - 0
+     - 22,404 after the first detailed pass (68 min, 8 threads, shared)
+     - not counted
+     - not counted
