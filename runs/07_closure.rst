@@ -34,6 +34,10 @@ guide. Figures at macro pins rest on the typical-only macro views and are estima
      - ``4a0f572``
      - ``L2``'s tree, global route of ``01abeeb`` (two rounds)
      - the flow as committed
+   * - ``L4``
+     - ``4a0f572``
+     - ``L2``'s synthesis, level-one region sized for 45% density
+     - level-one density
    * - ``P``, ``P0``
      - ``4a0f572``
      - ``L3``'s global route legalized with one site of padding each side and routed again
@@ -197,5 +201,12 @@ compare 41 address bits from every entry. The region is sized for 55% cell densi
 placement), above the block's average of 54.1%, while the specification plans it below the
 average to leave room for stepping B0. The next change is therefore to size the level-one
 region for a lower density, which widens it from 107.6 µm toward the 130 µm that 45% gives,
-and to judge that by the first detailed pass. It was not run in this series. The macro pin
-channels and the port strip are not where the markers are.
+and to judge that by the first detailed pass. The macro pin channels and the port strip are
+not where the markers are.
+
+``L4`` took ``L2``'s synthesis through placement with the region sized for 45% instead of 55%.
+The region grew from 107.6 to 131.5 µm, its density at placement fell from 52.1% to 42.8%, and
+setup at placement was +40.1 ps against +42.2 ps for ``L2`` (hold +9.8 ps in both). The south
+corners beside it, which hold filter and drain cells, narrowed from about 37 to 25 µm. ``L4``
+was not taken further, so its effect on the first detailed pass is not known, and the change
+is not in the flow.

@@ -218,3 +218,13 @@ Figures at macro pins rest on the typical-only macro views and are estimates.
      - 22,404 after the first detailed pass (68 min, 8 threads, shared)
      - not counted
      - not counted
+   * - ``07_closure`` ``L4`` (level-one region at 45%)
+     - ``8ca725e`` with the region sized for 45% density
+     - placement
+     - +40.1
+     - 0.0
+     - +9.8
+     - not routed
+     - not routed
+     - 53,907
+     - 6,810
