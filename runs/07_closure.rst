@@ -210,3 +210,40 @@ setup at placement was +40.1 ps against +42.2 ps for ``L2`` (hold +9.8 ps in bot
 corners beside it, which hold filter and drain cells, narrowed from about 37 to 25 µm. ``L4``
 was not taken further, so its effect on the first detailed pass is not known, and the change
 is not in the flow.
+
+Trial placement of stepping B0
+------------------------------
+
+So that A0 is built with room for B0, A0 and B0 (``eco/b0/rtl.patch`` of ``084fb46``) were
+synthesized with the same scripts and placed from scratch with the flow of ``4a0f572``, on 2
+threads each. This is not the ECO, so the two placements differ by placement noise as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup at SS after placement (ps)
+     - A0
+     - B0
+   * - All level-one answer registers (``gen_search*forward*``)
+     - +46.5
+     - +48.0
+   * - Status registers, pipe 0 and pipe 1
+     - +157.6, +77.8
+     - +103.1, +175.1
+   * - Data registers, pipe 0 and pipe 1
+     - +46.5, +48.5
+     - +48.0, +87.5
+   * - Wait registers, pipe 0 and pipe 1
+     - none
+     - +129.6, +170.7
+   * - Worst setup, cells placed
+     - +44.2, 54,015
+     - +43.1, 52,496
+
+In pipe 0 of B0 the wait arrives at 969.6 ps, the status at 980.5 ps and the data at
+1,050.9 ps, so the wait logic does not lengthen the search's critical path. The logic that
+feeds only the wait registers is 159 cells (78 and 81 for the two pipes) besides the 10 new
+flops, against about 130 in the specification's estimate. The cells of the slot rule in
+``sq_level_one`` could not be told apart from synthesis noise, which moves a unit's count by
+up to about 1,000 cells between runs of the same RTL. The new flops were placed in the
+bottom rows, 11 to 31 µm east of their pipe's status registers.
