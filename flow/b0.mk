@@ -54,3 +54,92 @@ B0_WAIT_PORTS := fw0_wait,fw0_wait_index,fw1_wait,fw1_wait_index
 b0-trace: $(B0_DIR)/design.json
 	TRACE_BENCH_ROOT=$(B0_DIR) TRACE_PLUSARGS=+stepping=B0 $(RUN_TRACE) $(B0_DIR) $(TRACE_DIR)/b0 $(TRACE_DIR)/b0.trace
 	$(PYTHON) tests/trace/compare_traces.py $(FREEZE_TRACE) $(TRACE_DIR)/b0.trace --leave-out $(B0_WAIT_PORTS)
+
+# Stepping B0 layout, an ECO on A0's final database
+# The ECO takes A0's synthesized netlist, chain file and final database from BUILD, and writes
+# its database, chain file and final layout under BUILD/b0. B0_INPUT names another A0 database.
+B0_INPUT ?= $(BUILD)/final/store_queue.odb
+B0_LAYOUT_CASES := tests/cases/b0_layout
+B0_A0_DEF ?= $(BUILD)/final/store_queue.def
+
+.PHONY: b0-eco b0-finish b0-gds b0-check-layout b0-scan-shift
+
+b0-eco: $(B0_DIR)/eco/store_queue.odb
+b0-finish: $(B0_DIR)/final/store_queue.odb $(B0_DIR)/final/store_queue.gds
+b0-gds: $(B0_DIR)/final/store_queue.gds
+
+# Bring in B0's logic, place, clock, stitch and route it
+# A0 is frozen, so its files are read but never rebuilt from here.
+B0_A0_FILES := $(B0_INPUT) $(BUILD)/synth/store_queue.v $(BUILD)/stitch/chains.txt
+
+$(B0_DIR)/eco/store_queue.odb: flow/eco_b0.tcl flow/setup.tcl constraints/func.sdc
+	@for file in $(B0_A0_FILES); do \
+	  if [ ! -f $$file ]; then echo "b0-eco: A0's $$file is missing"; exit 1; fi; \
+	done
+	mkdir -p $(@D)
+	@echo "b0-eco: running flow/eco_b0.tcl on $(B0_INPUT), log in $(@D)/eco_b0.log"
+	@start=$$(date +%s); \
+	B0_INPUT=$(B0_INPUT) BUILD=$(BUILD) \
+	  $(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco_b0.tcl > $(@D)/eco_b0.log 2>&1; \
+	status=$$?; \
+	grep -E '^(eco_b0|check):' $(@D)/eco_b0.log; \
+	echo "b0-eco: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	if [ $$status -ne 0 ]; then tail -20 $(@D)/eco_b0.log; exit 1; fi
+
+# Finish B0 as A0 is finished, from the ECO's database, then trace its chains
+$(B0_DIR)/final/store_queue.odb: $(B0_DIR)/eco/store_queue.odb flow/finish.tcl
+	mkdir -p $(@D)
+	@echo "b0-finish: running flow/finish.tcl on $<, log in $(@D)/final.log"
+	@start=$$(date +%s); \
+	STAGE=final BUILD=$(B0_DIR) FINAL_INPUT=eco L1_DEPTH=$(L1_DEPTH) \
+	  $(OPENROAD) -no_init -exit -threads $(THREADS) flow/finish.tcl > $(@D)/final.log 2>&1; \
+	status=$$?; \
+	grep -E '^(final|check):' $(@D)/final.log; \
+	echo "b0-finish: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	if [ $$status -ne 0 ]; then tail -20 $(@D)/final.log; exit 1; fi
+	@mkdir -p $(B0_DIR)/check_layout
+	@STAGE=stitch_check ODB=$@ CHAINS=$(B0_DIR)/stitch/chains.txt BUILD=$(B0_DIR) \
+	  $(OPENROAD) -no_init -exit -threads $(THREADS) flow/stitch.tcl > $(B0_DIR)/check_layout/chains_final.log 2>&1; \
+	status=$$?; \
+	grep '^check:' $(B0_DIR)/check_layout/chains_final.log; \
+	if [ $$status -ne 0 ]; then exit 1; fi
+
+# Stream B0's layout as A0's is streamed
+$(B0_DIR)/final/store_queue.gds: $(B0_DIR)/final/store_queue.odb
+	$(PYTHON_EXE) $(ORFS_UTIL)/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(B0_DIR)/final/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(B0_DIR)/final
+	@echo "b0-gds: streaming $@, log in $(B0_DIR)/final/gds.log"
+	@GDS_ALLOW_EMPTY='fakeregfile_.*' $(KLAYOUT) -zz -rd design_name=store_queue \
+	  -rd in_def=$(B0_DIR)/final/store_queue.def -rd in_files="$(CELL_GDS)" -rd seal_file= \
+	  -rd out_file=$(B0_DIR)/final/partial.gds -rd tech_file=$(B0_DIR)/final/klayout.lyt -rd layer_map= \
+	  -r $(ORFS_UTIL)/def2stream.py > $(B0_DIR)/final/gds.log 2>&1; \
+	status=$$?; \
+	grep -E '^\[(ERROR|WARNING)\]' $(B0_DIR)/final/gds.log | sed 's/^/b0-gds: /'; \
+	if [ $$status -ne 0 ] || grep -q '^\[ERROR\]' $(B0_DIR)/final/gds.log; then \
+	  echo "b0-gds: failed with exit $$status"; exit 1; \
+	fi
+	mv $(B0_DIR)/final/partial.gds $@
+	@echo "b0-gds: written $@"
+
+# Check the new flops' clocks and chains and the cell counts against A0's final layout, then
+# expect the check to reject a layout with an unclocked, unchained flop and a new clock buffer
+b0-check-layout: $(B0_DIR)/final/store_queue.odb
+	$(PYTHON_EXE) scripts/check_b0_layout.py --a0 $(B0_A0_DEF) \
+	  --b0 $(B0_DIR)/final/store_queue.def --chains $(B0_DIR)/stitch/chains.txt
+	@echo "b0-check-layout: bad input $(B0_LAYOUT_CASES)/b0_unclocked_flop.def"
+	@mkdir -p $(B0_DIR)/check_layout
+	@$(PYTHON_EXE) scripts/check_b0_layout.py --a0 $(B0_LAYOUT_CASES)/a0.def \
+	  --b0 $(B0_LAYOUT_CASES)/b0_unclocked_flop.def --chains $(B0_LAYOUT_CASES)/chains.txt \
+	  > $(B0_DIR)/check_layout/b0_unclocked_flop.log 2>&1; \
+	status=$$?; \
+	grep 'FAIL' $(B0_DIR)/check_layout/b0_unclocked_flop.log; \
+	if [ $$status -ne 1 ] || ! grep -q "FAIL clock:" $(B0_DIR)/check_layout/b0_unclocked_flop.log \
+	    || ! grep -q "FAIL scan:" $(B0_DIR)/check_layout/b0_unclocked_flop.log; then \
+	  echo "b0-check-layout: b0_unclocked_flop.def was not rejected"; exit 1; \
+	fi; \
+	echo "b0-check-layout: b0_unclocked_flop.def rejected as expected"
+
+# Shift through every chain of B0's final layout with B0's chain file
+b0-scan-shift:
+	$(PYTHON) tests/scan/run_scan_shift.py --odb $(B0_DIR)/final/store_queue.odb \
+	  --chains $(B0_DIR)/stitch/chains.txt --out $(B0_DIR)/scan_shift/good

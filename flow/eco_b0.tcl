@@ -1,0 +1,2226 @@
+# Stepping B0 functional ECO
+
+source [file join [file dirname [info script]] setup.tcl]
+set stage_dir $build_dir/b0/eco
+file mkdir $stage_dir
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : $sdc_func}]
+set start_time [clock seconds]
+
+# Read A0's routed design at the slow and fast corners
+# The final database is the one that sign-off freezes, so it is the default
+# start. B0_INPUT names another, such as the detailed route.
+define_corners ss ff
+foreach corner {ss ff} {
+  foreach file [concat $lib_files($corner) $macro_libs] {
+    read_liberty -corner $corner $file
+  }
+}
+set input_db [expr {[info exists ::env(B0_INPUT)] && $::env(B0_INPUT) ne "" ?
+  $::env(B0_INPUT) : "$build_dir/final/store_queue.odb"}]
+read_db $input_db
+puts "eco_b0: reading $input_db"
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc plain_name {object} {
+  return [string map {\\ ""} [$object getName]]
+}
+
+proc is_sequential {master} {
+  return [regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]]
+}
+
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc is_inverter {inst} {
+  return [string match INV* [[$inst getMaster] getName]]
+}
+
+proc signal_iterms {inst io_type} {
+  set iterms {}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq $io_type} {
+      lappend iterms $iterm
+    }
+  }
+  return $iterms
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Find an instance by its plain name, with the brackets escaped as in the database
+proc find_inst {name} {
+  global block
+  return [$block findInst [string map {[ \\[ ] \\]} $name]]
+}
+
+proc require_inst {name} {
+  set inst [find_inst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 200 "eco_b0: $name is not in the database"
+  }
+  return $inst
+}
+
+# Create a cell, and a net on its output
+set new_cells {}
+set new_index 0
+proc new_cell {master_name inputs {output_pin ""} {output_net ""}} {
+  global block db new_cells new_index
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 201 "eco_b0: no master $master_name"
+  }
+  set inst [odb::dbInst_create $block $master b0_eco_$new_index]
+  foreach {pin net} $inputs {
+    [$inst findITerm $pin] connect $net
+  }
+  lappend new_cells $inst
+  set net NULL
+  if {$output_pin ne ""} {
+    set net [expr {$output_net ne "" ? $output_net : [odb::dbNet_create $block b0_eco_net_$new_index]}]
+    [$inst findITerm $output_pin] connect $net
+  }
+  incr new_index
+  return $net
+}
+
+# Logic simulation on words of patterns
+# Each net's value is an integer whose bits are independent patterns. The
+# library's output functions are compiled into procedures on such words.
+set sim_width 4096
+set sim_mask [expr {(1 << $sim_width) - 1}]
+array set cell_function {}
+
+proc function_inputs {function} {
+  set inputs {}
+  foreach name [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $function] {
+    if {$name ni $inputs} {
+      lappend inputs $name
+    }
+  }
+  return $inputs
+}
+
+# Return {procedure inputs} for an output pin of a library cell
+proc cell_function {master_name pin} {
+  global cell_function
+  set key $master_name/$pin
+  if {[info exists cell_function($key)]} {
+    return $cell_function($key)
+  }
+  set function ""
+  foreach cell [get_lib_cells $master_name] {
+    set iterator [$cell liberty_port_iterator]
+    while {[$iterator has_next]} {
+      set port [$iterator next]
+      if {[$port bus_name] eq $pin} {
+        set function [$port function]
+      }
+    }
+    $iterator finish
+    if {$function ne ""} {
+      break
+    }
+  }
+  if {$function eq ""} {
+    utl::error FLW 202 "eco_b0: no function for $master_name/$pin"
+  }
+  set inputs [function_inputs $function]
+  set body [string map {! ~ * & + |} $function]
+  foreach name $inputs {
+    regsub -all "\\m$name\\M" $body "\$$name" body
+  }
+  if {[string trim $function] eq "1"} {
+    set body "-1"
+  }
+  set procedure ::sim_[string map {/ _} $key]
+  proc $procedure $inputs "expr {($body) & \$::sim_mask}"
+  set cell_function($key) [list $procedure $inputs]
+  return $cell_function($key)
+}
+
+# Draw a word whose bits are 1 with a probability of 1/2, 1/4, 3/4 and so on
+proc random_word {} {
+  global sim_width
+  set word 0
+  for {set bit 0} {$bit < $sim_width} {incr bit 32} {
+    set word [expr {($word << 32) | int(rand() * 4294967296.0)}]
+  }
+  return $word
+}
+
+proc biased_word {probability} {
+  switch -- $probability {
+    1/2 {return [random_word]}
+    1/4 {return [expr {[random_word] & [random_word]}]}
+    1/8 {return [expr {[random_word] & [random_word] & [random_word]}]}
+    1/32 {return [expr {[random_word] & [random_word] & [random_word] & [random_word] & [random_word]}]}
+    3/4 {return [expr {[random_word] | [random_word]}]}
+    7/8 {return [expr {[random_word] | [random_word] | [random_word]}]}
+    15/16 {return [expr {[random_word] | [random_word] | [random_word] | [random_word]}]}
+  }
+  utl::error FLW 203 "eco_b0: no word of probability $probability"
+}
+
+# Draw the low half of the patterns with one probability and the high half with another
+proc split_word {low high} {
+  global sim_width
+  set half [expr {$sim_width / 2}]
+  set half_mask [expr {(1 << $half) - 1}]
+  return [expr {([biased_word $low] & $half_mask) | ([biased_word $high] & ~$half_mask)}]
+}
+
+# Give each register of the search's inputs a value
+# Each entry copies the load's address in an eighth of the patterns, and the
+# head lies low in one half of the patterns and high in the other, so that
+# the youngest match of either half is common enough for every entry.
+proc register_value {inst} {
+  global register_values entry_select sim_unit sim_mask forced_registers
+  set name [plain_name $inst]
+  if {[info exists forced_registers($name)]} {
+    return $forced_registers($name)
+  }
+  if {[info exists register_values($name)]} {
+    return $register_values($name)
+  }
+  if {[regexp {^u_level_one\.entry_addr\[(\d+)\]_reg$} $name -> index]} {
+    set entry [expr {$index / 41}]
+    set bit [expr {$index % 41}]
+    if {![info exists entry_select($entry)]} {
+      set entry_select($entry) [biased_word 1/8]
+    }
+    set load [register_value [require_inst "load_addr\[[expr {$sim_unit * 41 + $bit}]\]_reg"]]
+    set select $entry_select($entry)
+    set value [expr {($load & $select) | ([random_word] & ~$select & $sim_mask)}]
+  } elseif {[regexp {^u_level_one\.entry_mask\[} $name]} {
+    set value [biased_word 7/8]
+  } elseif {[regexp {^load_mask\[} $name]} {
+    set value [biased_word 1/4]
+  } elseif {[regexp {^u_level_one\.entry_valid\[} $name]} {
+    set value [biased_word 7/8]
+  } elseif {[regexp {^load_valid\[} $name]} {
+    set value [biased_word 7/8]
+  } elseif {$name eq "port_rst_n_reg"} {
+    set value [biased_word 15/16]
+  } elseif {$name eq "u_level_one.head\[4\]_reg"} {
+    set value [split_word 1/32 1/4]
+  } elseif {[regexp {^u_level_one\.head\[} $name]} {
+    set value [split_word 1/4 3/4]
+  } else {
+    set value [random_word]
+  }
+  set register_values($name) $value
+  return $value
+}
+
+# Start a new set of patterns for the search of one load pipe
+proc reset_simulation {unit seed} {
+  global sim_unit sim_values register_values entry_select
+  set sim_unit $unit
+  expr {srand($seed)}
+  array unset sim_values
+  array unset register_values
+  array unset entry_select
+  array set sim_values {}
+  array set register_values {}
+}
+
+# Cells of other units end the simulated cone unless they only buffer or invert
+proc outside_unit {inst} {
+  global sim_unit
+  set name [plain_name $inst]
+  if {[string first "gen_search\[$sim_unit\]." $name] == 0} {
+    return 0
+  }
+  return [regexp {^(u_|gen_)} $name]
+}
+
+proc sim_net {net} {
+  global sim_values sim_mask
+  if {[info exists sim_values($net)]} {
+    return $sim_values($net)
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    set value [expr {[llength [$net getBTerms]] > 0 ? [random_word] : 0}]
+  } else {
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    set pin [[$driver getMTerm] getName]
+    if {[$master isBlock]} {
+      set value [random_word]
+    } elseif {[is_sequential $master]} {
+      if {$pin eq "QN"} {
+        set value [expr {~[register_value $inst] & $sim_mask}]
+      } elseif {$pin eq "Q"} {
+        set value [register_value $inst]
+      } else {
+        set value 0
+      }
+    } elseif {[outside_unit $inst] && ![is_buffer $inst] && ![is_inverter $inst]} {
+      set value [random_word]
+    } else {
+      lassign [cell_function [$master getName] $pin] procedure inputs
+      set arguments {}
+      foreach input $inputs {
+        set input_net [[$inst findITerm $input] getNet]
+        lappend arguments [expr {$input_net eq "NULL" ? 0 : [sim_net $input_net]}]
+      }
+      set value [$procedure {*}$arguments]
+    }
+  }
+  set sim_values($net) $value
+  return $value
+}
+
+# Compute the search's internal functions from the register values, as the RTL does
+proc register_word {name} {
+  return [register_value [require_inst $name]]
+}
+
+proc search_model {unit} {
+  global sim_mask
+  set mask $sim_mask
+  set load_valid [register_word "load_valid\[$unit\]_reg"]
+  set reset_free [register_word port_rst_n_reg]
+  for {set bit 0} {$bit < 41} {incr bit} {
+    set load_addr($bit) [register_word "load_addr\[[expr {$unit * 41 + $bit}]\]_reg"]
+  }
+  for {set bit 0} {$bit < 8} {incr bit} {
+    set load_mask($bit) [register_word "load_mask\[[expr {$unit * 8 + $bit}]\]_reg"]
+  }
+  for {set bit 0} {$bit < 10} {incr bit} {
+    set load_age($bit) [register_word "load_age\[[expr {$unit * 10 + $bit}]\]_reg"]
+  }
+  for {set bit 0} {$bit < 5} {incr bit} {
+    set head($bit) [register_word "u_level_one.head\[$bit\]_reg"]
+  }
+
+  # Compare the load against every entry
+  for {set entry 0} {$entry < 16} {incr entry} {
+    set valid [register_word "u_level_one.entry_valid\[$entry\]_reg"]
+    set data_valid($entry) [register_word "u_level_one.entry_data_valid\[$entry\]_reg"]
+    set same_address $mask
+    for {set bit 0} {$bit < 41} {incr bit} {
+      set stored [register_word "u_level_one.entry_addr\[[expr {$entry * 41 + $bit}]\]_reg"]
+      set same_address [expr {$same_address & ~($stored ^ $load_addr($bit))}]
+    }
+    set overlap 0
+    set covers $mask
+    for {set bit 0} {$bit < 8} {incr bit} {
+      set stored [register_word "u_level_one.entry_mask\[[expr {$entry * 8 + $bit}]\]_reg"]
+      set overlap [expr {$overlap | ($stored & $load_mask($bit))}]
+      set covers [expr {$covers & ($stored | ~$load_mask($bit))}]
+    }
+    set borrow 0
+    set differs 0
+    for {set bit 0} {$bit < 10} {incr bit} {
+      set stored [register_word "u_level_one.entry_age\[[expr {$entry * 10 + $bit}]\]_reg"]
+      set differs [expr {$differs | ($stored ^ $load_age($bit))}]
+      if {$bit < 9} {
+        set borrow [expr {(~$load_age($bit) & $stored) | (~($load_age($bit) ^ $stored) & $borrow)}]
+      } else {
+        set top_differs [expr {$stored ^ $load_age($bit)}]
+      }
+    }
+    set older [expr {$differs & ~($top_differs ^ $borrow)}]
+    set match($entry) [expr {$valid & $older & $same_address & $overlap & $mask}]
+    set mask_covers($entry) [expr {$covers & $mask}]
+
+    # Take entries at or above the head as the upper half
+    set upper_half 0
+    for {set index 0} {$index <= $entry} {incr index} {
+      set equal $mask
+      for {set bit 0} {$bit < 5} {incr bit} {
+        set equal [expr {$equal & (($index >> $bit) & 1 ? $head($bit) : ~$head($bit))}]
+      }
+      set upper_half [expr {$upper_half | $equal}]
+    }
+    set upper($entry) [expr {$match($entry) & $upper_half & $mask}]
+    set lower($entry) [expr {$match($entry) & ~$upper_half & $mask}]
+  }
+
+  # Keep the youngest match of each half
+  set lower_any 0
+  for {set entry 0} {$entry < 16} {incr entry} {
+    set lower_any [expr {$lower_any | $lower($entry)}]
+  }
+  set model [dict create lower_any $lower_any reset_load [expr {$reset_free & $load_valid}]]
+  set found 0
+  set slot {0 0 0 0}
+  for {set entry 0} {$entry < 16} {incr entry} {
+    set lower_younger 0
+    set upper_younger 0
+    for {set other [expr {$entry + 1}]} {$other < 16} {incr other} {
+      set lower_younger [expr {$lower_younger | $lower($other)}]
+      set upper_younger [expr {$upper_younger | $upper($other)}]
+    }
+    set lower_youngest [expr {$lower($entry) & ~$lower_younger & $mask}]
+    set upper_youngest [expr {$upper($entry) & ~$upper_younger & $mask}]
+    set covered [expr {$data_valid($entry) & $mask_covers($entry)}]
+    set waiting [expr {~$data_valid($entry) & $mask_covers($entry) & $mask}]
+    dict set model take_lower$entry [expr {$lower_youngest & $covered}]
+    dict set model take_upper$entry [expr {$upper_youngest & $covered}]
+    dict set model take_upper_only$entry [expr {$upper_youngest & $covered & ~$lower_any & $mask}]
+    dict set model pending_lower$entry [expr {$lower_youngest & $waiting}]
+    dict set model pending_upper$entry [expr {$upper_youngest & $waiting}]
+    dict set model pending_upper_only$entry [expr {$upper_youngest & $waiting & ~$lower_any & $mask}]
+    set pending [expr {($lower_youngest | ($upper_youngest & ~$lower_any)) & $waiting & $mask}]
+    dict set model pending$entry $pending
+    dict set model pending_reset$entry [expr {$pending & $reset_free & $load_valid}]
+    set found [expr {$found | $pending}]
+    for {set bit 0} {$bit < 4} {incr bit} {
+      if {($entry >> $bit) & 1} {
+        lset slot $bit [expr {[lindex $slot $bit] | $pending}]
+      }
+    }
+  }
+  dict set model found $found
+  dict set model slot $slot
+  return $model
+}
+
+# Evaluate a cell output with some inputs fixed, as a truth table over the rest
+# The table's row r sets live input k to bit k of r.
+proc reduced_table {master_name pin fixed live} {
+  global sim_mask
+  lassign [cell_function $master_name $pin] procedure inputs
+  set rows [expr {1 << [llength $live]}]
+  set table_mask [expr {(1 << $rows) - 1}]
+  set arguments {}
+  foreach input $inputs {
+    if {[dict exists $fixed $input]} {
+      lappend arguments [expr {[dict get $fixed $input] ? $table_mask : 0}]
+    } else {
+      set k [lsearch -exact $live $input]
+      if {$k < 0} {
+        utl::error FLW 204 "eco_b0: input $input of $master_name is neither fixed nor live"
+      }
+      lappend arguments [table_column $k $rows]
+    }
+  }
+  set saved $sim_mask
+  set sim_mask $table_mask
+  set table [$procedure {*}$arguments]
+  set sim_mask $saved
+  return [list $table $table_mask]
+}
+
+proc table_column {k rows} {
+  set column 0
+  for {set row 0} {$row < $rows} {incr row} {
+    if {($row >> $k) & 1} {
+      set column [expr {$column | (1 << $row)}]
+    }
+  }
+  return $column
+}
+
+# Return clauses of up to three literals whose AND is the table, or "none"
+proc table_clauses {table table_mask count} {
+  if {$table == $table_mask} {
+    return {}
+  }
+  set rows [expr {1 << $count}]
+  set literals {}
+  for {set k 0} {$k < $count} {incr k} {
+    set column [table_column $k $rows]
+    lappend literals [list $k 0 $column] [list $k 1 [expr {~$column & $table_mask}]]
+  }
+  set clauses {}
+  set product $table_mask
+  foreach size {1 2 3} {
+    foreach clause [literal_subsets $literals $size] {
+      set sum 0
+      set variables {}
+      foreach literal $clause {
+        set sum [expr {$sum | [lindex $literal 2]}]
+        lappend variables [lindex $literal 0]
+      }
+      if {[llength [lsort -unique $variables]] < $size || ($table & ~$sum & $table_mask) != 0} {
+        continue
+      }
+      set implied 0
+      foreach kept $clauses {
+        if {[llength [lsearch -all -inline -not -exact [lmap l $kept {lrange $l 0 1}] {*}{}]] > 0} {
+          set subset 1
+          foreach literal $kept {
+            if {[lsearch -exact [lmap l $clause {lrange $l 0 1}] [lrange $literal 0 1]] < 0} {
+              set subset 0
+            }
+          }
+          if {$subset} {
+            set implied 1
+          }
+        }
+      }
+      if {!$implied} {
+        lappend clauses $clause
+        set product [expr {$product & $sum}]
+      }
+    }
+  }
+  if {$product != $table} {
+    return none
+  }
+  return [lmap clause $clauses {lmap literal $clause {lrange $literal 0 1}}]
+}
+
+proc literal_subsets {literals size} {
+  if {$size == 0} {
+    return [list {}]
+  }
+  set subsets {}
+  for {set i 0} {$i <= [llength $literals] - $size} {incr i} {
+    foreach rest [literal_subsets [lrange $literals [expr {$i + 1}] end] [expr {$size - 1}]] {
+      lappend subsets [concat [list [lindex $literals $i]] $rest]
+    }
+  }
+  return $subsets
+}
+
+# Entries whose data-valid register, and bits whose entry data registers, lie
+# in the cone of a net, as two bit masks
+proc leaf_dependence {net} {
+  global dependence
+  if {[info exists dependence($net)]} {
+    return $dependence($net)
+  }
+  set dependence($net) {0 0}
+  set valid 0
+  set data 0
+  set driver [net_driver $net]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[is_sequential $master]} {
+      set name [plain_name $inst]
+      if {[regexp {^u_level_one\.entry_data_valid\[(\d+)\]_reg$} $name -> entry]} {
+        set valid [expr {1 << $entry}]
+      } elseif {[regexp {^u_level_one\.entry_data\[(\d+)\]_reg$} $name -> index]} {
+        set data [expr {1 << ($index % 64)}]
+      }
+    } elseif {![$master isBlock] && !([outside_unit $inst] && ![is_buffer $inst] && ![is_inverter $inst])} {
+      foreach iterm [signal_iterms $inst INPUT] {
+        set input [$iterm getNet]
+        if {$input ne "NULL"} {
+          lassign [leaf_dependence $input] input_valid input_data
+          set valid [expr {$valid | $input_valid}]
+          set data [expr {$data | $input_data}]
+        }
+      }
+    }
+  }
+  set dependence($net) [list $valid $data]
+  return $dependence($net)
+}
+
+# Index the small cells of the search flavour by truth table and pin order,
+# so that a gate left with fewer live inputs can be rebuilt from a smaller cell
+set remap_cells {
+  INVx1 NAND2x1 NOR2x1 AND2x2 OR2x2 XOR2x1 XNOR2x1 AND3x1 OR3x1 NAND3x1 NOR3x1 AO21x1
+  AOI21x1 OA21x2 OAI21x1 MAJx2 AND4x1 OR4x1 AO22x1 AOI22x1 OA22x2 OAI22x1 AO211x2
+  AOI211x1 OA211x2 AO31x2 OA31x2 AND5x1 OR5x1 AO221x1 AOI221x1 OA221x2 AO32x1
+}
+
+proc permutations {items} {
+  if {[llength $items] <= 1} {
+    return [list $items]
+  }
+  set result {}
+  foreach item $items {
+    foreach rest [permutations [lsearch -all -inline -not -exact $items $item]] {
+      lappend result [concat [list $item] $rest]
+    }
+  }
+  return $result
+}
+
+proc remap_index {} {
+  global remap_cells remap_table
+  if {[array exists remap_table]} {
+    return
+  }
+  array set remap_table {}
+  foreach base $remap_cells {
+    set master [search_master $base]
+    lassign [cell_function $master Y] procedure inputs
+    foreach order [permutations $inputs] {
+      lassign [reduced_table $master Y {} $order] table
+      set key [llength $order],$table
+      if {![info exists remap_table($key)]} {
+        set remap_table($key) [list $master $order]
+      }
+    }
+  }
+}
+
+# Return {master pins} of the smallest cell with a truth table, or ""
+proc remap_cell {table count} {
+  global remap_table
+  remap_index
+  if {[info exists remap_table($count,$table)]} {
+    return $remap_table($count,$table)
+  }
+  return ""
+}
+
+# Derive nets under a substitution. A context "E" inverts entry E's data-valid
+# register and "E=1" holds it at 1; "E/B" or "E=1/B" also sets data bit B of
+# entry E to 1 and of every other entry to 0. A trial run counts the cells it
+# would add without adding them, so that the cheapest of several equal terms
+# can be chosen.
+set derive_trial 0
+set trial_cells 0
+set trial_index 0
+
+proc is_trial_net {net} {
+  return [string match trial* $net]
+}
+
+proc is_constant {net} {
+  return [expr {$net in {constant0 constant1}}]
+}
+
+proc context_parts {context} {
+  if {![regexp {^(\d+)(=1)?(?:/(\d+))?$} $context -> entry held bit]} {
+    utl::error FLW 206 "eco_b0: bad derivation context $context"
+  }
+  return [list $entry [expr {$held ne ""}] $bit]
+}
+
+proc affected {net context} {
+  if {[is_trial_net $net] || [is_constant $net]} {
+    return 0
+  }
+  lassign [context_parts $context] entry held bit
+  lassign [leaf_dependence $net] valid data
+  return [expr {(($valid >> $entry) & 1) || ($bit ne "" && (($data >> $bit) & 1))}]
+}
+
+proc make_cell {master_name inputs output_pin} {
+  global derive_trial trial_cells trial_index made_cells
+  regsub {x[0-9p]+(f|DC)?_ASAP7} $master_name {_ASAP7} kind
+  set key [list $derive_trial $kind $output_pin $inputs]
+  if {[info exists made_cells($key)]} {
+    return $made_cells($key)
+  }
+  if {$derive_trial} {
+    incr trial_cells
+    set net trial[incr trial_index]
+  } else {
+    set net [new_cell $master_name $inputs $output_pin]
+  }
+  global logic_levels
+  set level 0
+  foreach {pin source} $inputs {
+    set level [expr {max($level, [logic_level $source] + 1)}]
+  }
+  set logic_levels($net) $level
+  set made_cells($key) $net
+  if {[llength $inputs] > 0} {
+    global made_function
+    set pins [dict keys $inputs]
+    lassign [reduced_table $master_name $output_pin {} $pins] table
+    set made_function($net) [list $table [dict values $inputs]]
+  }
+  return $net
+}
+
+proc search_master {name} {
+  global vt_search
+  return ${name}_ASAP7_75t_[lindex $vt_search 0]
+}
+
+# Share one tie cell of each value among the derived gates
+proc tie_net {value} {
+  global derive_trial tie_nets tie_high_cell tie_low_cell
+  set key $derive_trial,$value
+  if {![info exists tie_nets($key)]} {
+    lassign [expr {$value ? $tie_high_cell : $tie_low_cell}] master pin
+    set tie_nets($key) [make_cell $master {} $pin]
+  }
+  return $tie_nets($key)
+}
+
+# Return a net that already carries the complement of a net, or "", through buffers
+proc existing_complement {net} {
+  global derive_trial complements
+  if {[info exists complements($derive_trial,$net)]} {
+    return $complements($derive_trial,$net)
+  }
+  if {[is_trial_net $net]} {
+    return ""
+  }
+  set root $net
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [net_driver $root]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      break
+    }
+    set root [[lindex [signal_iterms [$driver getInst] INPUT] 0] getNet]
+  }
+  set driver [net_driver $root]
+  if {$driver ne "NULL" && [is_inverter [$driver getInst]]} {
+    return [[lindex [signal_iterms [$driver getInst] INPUT] 0] getNet]
+  }
+  set frontier [list $root]
+  while {[llength $frontier] > 0} {
+    set current [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [$current getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [lindex [signal_iterms $inst OUTPUT] 0]
+      if {$output eq "" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      if {[is_inverter $inst]} {
+        return [$output getNet]
+      }
+      if {[is_buffer $inst]} {
+        lappend frontier [$output getNet]
+      }
+    }
+  }
+  return ""
+}
+
+proc complement_net {net} {
+  global derive_trial complements
+  if {[is_constant $net]} {
+    return [expr {$net eq "constant0" ? "constant1" : "constant0"}]
+  }
+  set key $derive_trial,$net
+  if {[info exists complements($key)]} {
+    return $complements($key)
+  }
+  global made_function
+  set result ""
+  if {[info exists made_function($net)]} {
+    lassign $made_function($net) table nets
+    set table_mask [expr {(1 << (1 << [llength $nets])) - 1}]
+    set remapped [remap_cell [expr {~$table & $table_mask}] [llength $nets]]
+    if {$remapped ne "" && [llength $nets] > 1} {
+      lassign $remapped master pins
+      set inputs {}
+      foreach pin $pins source $nets {
+        lappend inputs $pin $source
+      }
+      set result [make_cell $master $inputs Y]
+    }
+  }
+  if {$result eq "" && ![is_trial_net $net]} {
+    set driver [net_driver $net]
+    if {$driver ne "NULL" && [is_inverter [$driver getInst]]} {
+      set result [[lindex [signal_iterms [$driver getInst] INPUT] 0] getNet]
+    }
+    foreach iterm [$net getITerms] {
+      if {$result eq "" && [[$iterm getMTerm] getIoType] eq "INPUT" && [is_inverter [$iterm getInst]]} {
+        set output [[lindex [signal_iterms [$iterm getInst] OUTPUT] 0] getNet]
+        if {$output ne "NULL"} {
+          set result $output
+        }
+      }
+    }
+  }
+  if {$result eq ""} {
+    set result [make_cell [search_master INVx1] [list A $net] Y]
+  }
+  set complements($key) $result
+  return $result
+}
+
+# Return 0 or 1 when a list of items is constant, else ""
+proc items_constant {items} {
+  set all_one 1
+  foreach item $items {
+    if {[lindex $item 0] ne "constant"} {
+      set all_one 0
+    } elseif {[lindex $item 1] == 0} {
+      return 0
+    }
+  }
+  return [expr {$all_one ? 1 : ""}]
+}
+
+# Return the items of the complement of an AND of items
+proc negate_items {items} {
+  set constant [items_constant $items]
+  if {$constant ne ""} {
+    return [list [list constant [expr {1 - $constant}]]]
+  }
+  if {[llength $items] == 1} {
+    set item [lindex $items 0]
+    switch -- [lindex $item 0] {
+      negated {return [lindex $item 1]}
+      literal {return [list [list literal [lindex $item 1] [expr {1 - [lindex $item 2]}]]]}
+    }
+  }
+  return [list [list negated $items]]
+}
+
+# Express a derived net as an AND of items: {literal net inverted},
+# {any {{net inverted} ...}}, {negated items} or {constant value}. Gates that
+# only AND their derived inputs, or those inputs' complements, with clauses of
+# the other inputs are folded into the items, and so are their complements.
+proc derived_items {net context} {
+  global derive_trial derived_items_memo
+  set key $derive_trial,$net,$context
+  if {[info exists derived_items_memo($key)]} {
+    return $derived_items_memo($key)
+  }
+  if {![affected $net $context]} {
+    set items [list [list literal $net 0]]
+  } else {
+    lassign [context_parts $context] entry held bit
+    set driver [net_driver $net]
+    set inst [$driver getInst]
+    set inverted [expr {[[$driver getMTerm] getName] eq "QN"}]
+    if {[is_sequential [$inst getMaster]]} {
+      if {[regexp {^u_level_one\.entry_data\[(\d+)\]_reg$} [plain_name $inst] -> index]} {
+        set items [list [list constant [expr {($index / 64 == $entry) ^ $inverted}]]]
+      } elseif {$held} {
+        set items [list [list constant [expr {1 ^ $inverted}]]]
+      } else {
+        set items [list [list literal $net 1]]
+      }
+    } elseif {[is_buffer $inst]} {
+      set items [derived_items [[lindex [signal_iterms $inst INPUT] 0] getNet] $context]
+    } elseif {[is_inverter $inst]} {
+      set items [negate_items [derived_items [[lindex [signal_iterms $inst INPUT] 0] getNet] $context]]
+    } else {
+      set items [fold_gate $inst [[$driver getMTerm] getName] $context]
+    }
+  }
+  set derived_items_memo($key) $items
+  return $items
+}
+
+proc fold_gate {inst pin context} {
+  set master_name [[$inst getMaster] getName]
+  set fixed [dict create]
+  set dependent {}
+  set others {}
+  foreach iterm [signal_iterms $inst INPUT] {
+    set name [[$iterm getMTerm] getName]
+    set input [$iterm getNet]
+    if {$input ne "NULL" && [affected $input $context]} {
+      set items($name) [derived_items $input $context]
+      set constant [items_constant $items($name)]
+      if {$constant ne ""} {
+        dict set fixed $name $constant
+      } else {
+        lappend dependent $name
+      }
+    } else {
+      lappend others $name
+    }
+  }
+  set live [concat $dependent $others]
+  lassign [reduced_table $master_name $pin $fixed $live] table table_mask
+  if {$table == 0 || $table == $table_mask} {
+    return [list [list constant [expr {$table != 0}]]]
+  }
+
+  # Pass a single input straight through, or its complement
+  set rows [expr {1 << [llength $live]}]
+  for {set k 0} {$k < [llength $live]} {incr k} {
+    set column [table_column $k $rows]
+    set name [lindex $live $k]
+    set source_items [expr {$name in $dependent ? $items($name) :
+      [list [list literal [[$inst findITerm $name] getNet] 0]]}]
+    if {$table == $column} {
+      return $source_items
+    }
+    if {$table == (~$column & $table_mask)} {
+      return [negate_items $source_items]
+    }
+  }
+
+  # Fold the gate, or its complement, where it ANDs its derived inputs or
+  # their complements with clauses of the others
+  foreach complemented {0 1} {
+    set function [expr {$complemented ? ~$table & $table_mask : $table}]
+    set folded [fold_table $inst $function $live $dependent $others [array get items]]
+    if {$folded ne "none"} {
+      return [expr {$complemented ? [negate_items $folded] : $folded}]
+    }
+  }
+
+  # Rebuild the gate from the smallest cell with its reduced function, or else
+  # copy it with its derived inputs and tie the constant ones
+  set remapped [remap_cell $table [llength $live]]
+  if {$remapped ne ""} {
+    lassign $remapped master pins
+    set inputs {}
+    foreach pin $pins name $live {
+      lappend inputs $pin [expr {$name in $dependent ? [and_of_items $items($name)] :
+        [[$inst findITerm $name] getNet]}]
+    }
+    return [list [list literal [make_cell $master $inputs Y] 0]]
+  }
+  set inputs {}
+  foreach iterm [signal_iterms $inst INPUT] {
+    set name [[$iterm getMTerm] getName]
+    if {[dict exists $fixed $name]} {
+      lappend inputs $name [tie_net [dict get $fixed $name]]
+    } elseif {$name in $dependent} {
+      lappend inputs $name [and_of_items $items($name)]
+    } else {
+      lappend inputs $name [$iterm getNet]
+    }
+  }
+  return [list [list literal [make_cell $master_name $inputs $pin] 0]]
+}
+
+proc fold_table {inst table live dependent others item_list} {
+  array set items $item_list
+  if {[llength $dependent] == 0 || [llength $others] == 0 && [llength $dependent] == 1} {
+    return none
+  }
+  set rows [expr {1 << [llength $live]}]
+  set table_mask [expr {(1 << $rows) - 1}]
+  set enabling [dict create]
+  for {set k 0} {$k < [llength $dependent]} {incr k} {
+    set column [table_column $k $rows]
+    if {($table & ~$column & $table_mask) == 0} {
+      dict set enabling $k 1
+    } elseif {($table & $column) == 0} {
+      dict set enabling $k 0
+    } else {
+      return none
+    }
+  }
+
+  # Read the clauses of the others with every derived input enabling
+  set count [llength $others]
+  set other_rows [expr {1 << $count}]
+  set high 0
+  for {set row 0} {$row < $other_rows} {incr row} {
+    set full $row
+    set full [expr {$row << [llength $dependent]}]
+    dict for {k value} $enabling {
+      set full [expr {$full | ($value << $k)}]
+    }
+    if {($table >> $full) & 1} {
+      set high [expr {$high | (1 << $row)}]
+    }
+  }
+  set clauses [table_clauses $high [expr {(1 << $other_rows) - 1}] $count]
+  if {$clauses eq "none"} {
+    return none
+  }
+  set result {}
+  for {set k 0} {$k < [llength $dependent]} {incr k} {
+    set path_items $items([lindex $dependent $k])
+    lappend result {*}[expr {[dict get $enabling $k] ? $path_items : [negate_items $path_items]}]
+  }
+  foreach clause $clauses {
+    set group [lmap literal $clause {
+      list [[$inst findITerm [lindex $others [lindex $literal 0]]] getNet] [lindex $literal 1]
+    }]
+    if {[llength $group] == 1} {
+      lappend result [list literal {*}[lindex $group 0]]
+    } else {
+      lappend result [list any $group]
+    }
+  }
+  return $result
+}
+
+proc derived_net {net context} {
+  return [and_of_items [derived_items $net $context]]
+}
+
+# Count the gates from the registers to a net, which orders the inputs of
+# the AND and OR trees so that the latest input passes the fewest gates
+proc logic_level {net} {
+  global logic_levels
+  if {[info exists logic_levels($net)]} {
+    return $logic_levels($net)
+  }
+  if {[is_constant $net]} {
+    return 0
+  }
+  set logic_levels($net) 0
+  set level 0
+  set driver [net_driver $net]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![is_sequential $master]
+        && !([outside_unit $inst] && ![is_buffer $inst] && ![is_inverter $inst])} {
+      foreach iterm [signal_iterms $inst INPUT] {
+        if {[$iterm getNet] ne "NULL"} {
+          set level [expr {max($level, [logic_level [$iterm getNet]] + 1)}]
+        }
+      }
+    }
+  }
+  set logic_levels($net) $level
+  return $level
+}
+
+proc by_level {nets} {
+  return [lmap pair [lsort -integer -index 0 [lmap net $nets {list [logic_level $net] $net}]] {lindex $pair 1}]
+}
+
+# Build the AND of items from the AND and OR-AND cells of the search flavour
+proc and_of_items {items} {
+  set inputs {}
+  set negatives {}
+  set groups {}
+  foreach item $items {
+    switch -- [lindex $item 0] {
+      constant {
+        if {[lindex $item 1] == 0} {
+          return constant0
+        }
+        continue
+      }
+      negated {
+        set net [complement_net [and_of_items [lindex $item 1]]]
+      }
+      literal {
+        lassign $item - net inverted
+        if {$inverted && ![is_constant $net]} {
+          set complement [existing_complement $net]
+          if {$complement eq ""} {
+            if {$net ni $negatives} {
+              lappend negatives $net
+            }
+            continue
+          }
+          set net $complement
+        } elseif {$inverted} {
+          set net [complement_net $net]
+        }
+      }
+      any {
+        # An OR of complements without complements at hand is one NAND cell
+        set literals [lindex $item 1]
+        set bare [lmap literal $literals {
+          expr {[lindex $literal 1] && [existing_complement [lindex $literal 0]] eq "" ? 1 : [continue]}
+        }]
+        if {[llength $literals] in {2 3} && [llength $bare] == [llength $literals]} {
+          set connections {}
+          foreach pin {A B C} literal $literals {
+            if {$literal ne ""} {
+              lappend connections $pin [lindex $literal 0]
+            }
+          }
+          set net [make_cell [search_master [dict get {2 NAND2x1 3 NAND3x1} [llength $literals]]] \
+            $connections Y]
+        } else {
+          set group {}
+          foreach literal $literals {
+            lassign $literal net inverted
+            lappend group [expr {$inverted ? [complement_net $net] : $net}]
+          }
+          if {"constant1" ni $group} {
+            lappend groups [lsearch -all -inline -not -exact $group constant0]
+          }
+          continue
+        }
+      }
+    }
+    if {$net eq "constant0"} {
+      return constant0
+    }
+    if {$net ne "constant1" && $net ni $inputs} {
+      lappend inputs $net
+    }
+  }
+
+  # Take complemented inputs three and two at a time through NOR cells
+  while {[llength $negatives] > 1} {
+    set chunk [lrange $negatives 0 [expr {[llength $negatives] == 4 ? 1 : 2}]]
+    set negatives [lrange $negatives [llength $chunk] end]
+    set master [dict get {2 NOR2x1 3 NOR3x1} [llength $chunk]]
+    set connections {}
+    foreach pin {A B C} net $chunk {
+      if {$net ne ""} {
+        lappend connections $pin $net
+      }
+    }
+    lappend inputs [make_cell [search_master $master] $connections Y]
+  }
+  if {[llength $negatives] == 1} {
+    lappend inputs [complement_net [lindex $negatives 0]]
+  }
+  while {[llength $groups] > 0} {
+    set group [lindex $groups 0]
+    set groups [lrange $groups 1 end]
+    if {[llength $group] == 2 && [llength $inputs] >= 2} {
+      set net [make_cell [search_master OA211x2] [list A1 [lindex $group 0] A2 [lindex $group 1] \
+        B [lindex $inputs 0] C [lindex $inputs 1]] Y]
+      set inputs [lrange $inputs 2 end]
+    } elseif {[llength $group] == 2 && [llength [lindex $groups 0]] == 2} {
+      set other [lindex $groups 0]
+      set groups [lrange $groups 1 end]
+      set net [make_cell [search_master OA22x2] [list A1 [lindex $group 0] A2 [lindex $group 1] \
+        B1 [lindex $other 0] B2 [lindex $other 1]] Y]
+    } elseif {[llength $group] == 2 && [llength $inputs] == 1} {
+      set net [make_cell [search_master OA21x2] [list A1 [lindex $group 0] A2 [lindex $group 1] \
+        B [lindex $inputs 0]] Y]
+      set inputs {}
+    } elseif {[llength $group] == 3 && [llength $inputs] >= 1} {
+      set net [make_cell [search_master OA31x2] [list A1 [lindex $group 0] A2 [lindex $group 1] \
+        A3 [lindex $group 2] B1 [lindex $inputs 0]] Y]
+      set inputs [lrange $inputs 1 end]
+    } else {
+      set net [or_of_nets $group]
+    }
+    lappend inputs $net
+  }
+  set inputs [by_level $inputs]
+  while {[llength $inputs] > 1} {
+    set chunk [lrange $inputs 0 4]
+    set inputs [lrange $inputs 5 end]
+    set pins [lrange {A B C D E} 0 [expr {[llength $chunk] - 1}]]
+    set master [dict get {2 AND2x2 3 AND3x1 4 AND4x1 5 AND5x1} [llength $chunk]]
+    set connections {}
+    foreach pin $pins net $chunk {
+      lappend connections $pin $net
+    }
+    lappend inputs [make_cell [search_master $master] $connections Y]
+  }
+  return [expr {[llength $inputs] == 0 ? "constant1" : [lindex $inputs 0]}]
+}
+
+proc or_of_nets {nets} {
+  set nets [by_level $nets]
+  while {[llength $nets] > 1} {
+    set chunk [lrange $nets 0 4]
+    set nets [lrange $nets 5 end]
+    set pins [lrange {A B C D E} 0 [expr {[llength $chunk] - 1}]]
+    set master [dict get {2 OR2x2 3 OR3x1 4 OR4x1 5 OR5x1} [llength $chunk]]
+    set connections {}
+    foreach pin $pins net $chunk {
+      lappend connections $pin $net
+    }
+    lappend nets [make_cell [search_master $master] $connections Y]
+  }
+  return [lindex $nets 0]
+}
+
+# Find the nets that an entry's data bit reaches in a search, through up to a
+# number of gates, as {net depth}
+proc gather_nets {net unit depth} {
+  set nets {}
+  set frontier [list $net]
+  for {set level 1} {$level <= $depth} {incr level} {
+    set next {}
+    while {[llength $frontier] > 0} {
+      set current [lindex $frontier 0]
+      set frontier [lrange $frontier 1 end]
+      foreach iterm [$current getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[is_sequential [$inst getMaster]] || [$inst getMaster] eq "NULL"} {
+          continue
+        }
+        set output [lindex [signal_iterms $inst OUTPUT] 0]
+        if {$output eq "" || [$output getNet] eq "NULL"} {
+          continue
+        }
+        if {[is_buffer $inst] || [is_inverter $inst]} {
+          lappend frontier [$output getNet]
+        } elseif {[string first "gen_search\[$unit\]." [plain_name $inst]] == 0} {
+          lappend next [$output getNet]
+          lappend nets [list [$output getNet] $level]
+        }
+      }
+    }
+    set frontier [lsort -unique $next]
+  }
+  return $nets
+}
+
+# Simulate nets with entry E's data bit B at 1, the other entries' at 0, and
+# E's data-valid register inverted, which is the derivation context E/B
+proc forced_values {unit entry bit nets} {
+  global forced_registers sim_values sim_mask
+  array unset sim_values
+  for {set other 0} {$other < 16} {incr other} {
+    set forced_registers(u_level_one.entry_data\[[expr {$other * 64 + $bit}]\]_reg) \
+      [expr {$other == $entry ? $sim_mask : 0}]
+  }
+  set valid u_level_one.entry_data_valid\[$entry\]_reg
+  set forced_registers($valid) [expr {~[register_word $valid] & $sim_mask}]
+  set values {}
+  foreach net $nets {
+    lappend values [sim_net $net]
+  }
+  array unset forced_registers
+  array unset sim_values
+  return $values
+}
+
+# Choose the cheapest pending terms of every entry of a search
+# A net that an entry's data bit reaches is derived under the context E/B.
+# Where the derived net carries the pending term of one half, or of the whole
+# entry, it serves the trees. An upper term that may or may not hold the
+# lower-half veto is taken as lacking it, which the tree then applies again.
+proc search_terms {unit model} {
+  global sim_mask
+  set terms [dict create]
+  for {set entry 0} {$entry < 16} {incr entry} {
+    set candidates {}
+    foreach bit {0 32} {
+      set register [require_inst "u_level_one.entry_data\[[expr {$entry * 64 + $bit}]\]_reg"]
+      set found [gather_nets [[$register findITerm QN] getNet] $unit 6]
+      lappend found [list [forward_data_net $unit $bit] 9]
+      set nets [lsort -unique [lmap item $found {lindex $item 0}]]
+      foreach net $nets value [forced_values $unit $entry $bit $nets] {
+        foreach kind {pending_lower pending_upper pending_upper_only pending pending_reset} {
+          set target [dict get $model $kind$entry]
+          if {$value == $target} {
+            lappend candidates [list $kind 0 $net $bit]
+          } elseif {$value == (~$target & $sim_mask)} {
+            lappend candidates [list $kind 1 $net $bit]
+          }
+        }
+      }
+    }
+    set best [dict create]
+    foreach candidate $candidates {
+      lassign $candidate kind inverted net bit
+      set half [dict get {pending_lower lower pending_upper upper pending_upper_only upper
+        pending whole pending_reset whole} $kind]
+      set cost [expr {[whole_cost $net $entry/$bit] + $inverted}]
+      if {![dict exists $best $half] || $cost < [lindex [dict get $best $half] 0]} {
+        dict set best $half [list $cost $kind $inverted $net $bit]
+      }
+    }
+    set split ""
+    if {[dict exists $best lower] && [dict exists $best upper]} {
+      lassign [dict get $best lower] - - lower_inverted lower_net lower_bit
+      lassign [dict get $best upper] - - upper_inverted upper_net upper_bit
+      set split [expr {[pair_cost $lower_net $entry/$lower_bit $upper_net $entry/$upper_bit] +
+        $lower_inverted + $upper_inverted}]
+    }
+    if {[dict exists $best whole] && ($split eq "" || [lindex [dict get $best whole] 0] <= $split)} {
+      dict set terms $entry [dict create whole [lrange [dict get $best whole] 1 end] \
+        cost [lindex [dict get $best whole] 0]]
+    } elseif {$split ne ""} {
+      dict set terms $entry [dict create lower [lrange [dict get $best lower] 1 end] \
+        upper [lrange [dict get $best upper] 1 end] cost $split]
+    } else {
+      utl::error FLW 205 "eco_b0: no pending term for entry $entry of search $unit"
+    }
+  }
+  return $terms
+}
+
+proc forward_data_net {unit bit} {
+  set register [require_inst "gen_search\[$unit\].u_search.forward_data\[$bit\]_reg"]
+  return [[$register findITerm D] getNet]
+}
+
+proc clear_trial {} {
+  global derive_trial trial_cells derived_items_memo complements tie_nets made_cells
+  array unset derived_items_memo 1,*
+  array unset complements 1,*
+  array unset tie_nets 1,*
+  array unset made_cells "1 *"
+  set derive_trial 1
+  set trial_cells 0
+}
+
+proc pair_cost {first first_context second second_context} {
+  global derive_trial trial_cells
+  clear_trial
+  derived_net $first $first_context
+  derived_net $second $second_context
+  set derive_trial 0
+  return $trial_cells
+}
+
+proc whole_cost {net context} {
+  global derive_trial trial_cells
+  clear_trial
+  derived_net $net $context
+  set derive_trial 0
+  return $trial_cells
+}
+
+# Build a search's wait registers' next-state nets from its pending terms
+# Terms of kind pending_reset already hold the reset and load valid, the
+# others are ANDed with forward_valid's next state, and terms that lack the
+# lower-half veto are ANDed with the complement of the lower half's match.
+proc build_output {terms reset_load lower_none} {
+  set groups [dict create ready {} gated {} vetoed {}]
+  foreach term $terms {
+    lassign $term kind net
+    dict lappend groups [dict get {pending_reset ready pending gated pending_lower gated
+      pending_upper_only gated pending_upper vetoed} $kind] $net
+  }
+  set inputs [dict get $groups ready]
+  set gated [dict get $groups gated]
+  set vetoed [dict get $groups vetoed]
+  if {[llength $gated] > 0 && [llength $vetoed] > 0} {
+    lappend inputs [make_cell [search_master AO32x1] [list A1 [or_of_nets $vetoed] A2 $lower_none \
+      A3 $reset_load B1 [or_of_nets $gated] B2 $reset_load] Y]
+  } elseif {[llength $vetoed] > 0} {
+    lappend inputs [and_of_items [list [list literal [or_of_nets $vetoed] 0] \
+      [list literal $lower_none 0] [list literal $reset_load 0]]]
+  } elseif {[llength $gated] > 0} {
+    lappend inputs [and_of_items [list [list literal [or_of_nets $gated] 0] [list literal $reset_load 0]]]
+  }
+  return [or_of_nets $inputs]
+}
+
+proc build_search {unit} {
+  global sim_mask derive_trial
+  reset_simulation $unit 11
+  set model [search_model $unit]
+  set terms [search_terms $unit $model]
+  set reset_load [[[require_inst "gen_search\[$unit\].u_search.forward_valid_reg"] findITerm D] getNet]
+
+  # Find the lower half's match among the search's nets, for upper terms that need its veto
+  set lower_none ""
+  dict for {entry choice} $terms {
+    if {[dict exists $choice upper] && [lindex [dict get $choice upper] 0] eq "pending_upper"} {
+      set lower_none [lower_none_net $unit $model]
+      break
+    }
+  }
+
+  # Derive every entry's terms
+  set derive_trial 0
+  set entry_terms [dict create]
+  set cost 0
+  dict for {entry choice} $terms {
+    incr cost [dict get $choice cost]
+    foreach half {whole lower upper} {
+      if {[dict exists $choice $half]} {
+        lassign [dict get $choice $half] kind inverted net bit
+        set derived [derived_net $net $entry/$bit]
+        if {$inverted} {
+          set derived [complement_net $derived]
+        }
+        dict lappend entry_terms $entry [list $kind $derived]
+      }
+    }
+  }
+
+  # Gather the slot bits, then the wait flag from the slot bits and entry 0
+  set slot {}
+  for {set bit 0} {$bit < 4} {incr bit} {
+    set terms_of_bit {}
+    dict for {entry list} $entry_terms {
+      if {($entry >> $bit) & 1} {
+        lappend terms_of_bit {*}$list
+      }
+    }
+    lappend slot [build_output $terms_of_bit $reset_load $lower_none]
+  }
+  set wait_terms [lmap net $slot {list pending_reset $net}]
+  lappend wait_terms {*}[dict get $entry_terms 0]
+  set wait [build_output $wait_terms $reset_load $lower_none]
+  puts "eco_b0: search $unit derives its pending terms from [llength [dict keys $terms]] entries, estimated at $cost cells"
+  return [list $wait $slot]
+}
+
+proc lower_none_net {unit model} {
+  global block sim_mask
+  set target [expr {~[dict get $model lower_any] & $sim_mask}]
+  foreach inst [$block getInsts] {
+    if {[string first "gen_search\[$unit\]." [plain_name $inst]] != 0 || [is_sequential [$inst getMaster]]} {
+      continue
+    }
+    foreach iterm [signal_iterms $inst OUTPUT] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set value [sim_net $net]
+      if {$value == $target} {
+        return $net
+      }
+      if {$value == [dict get $model lower_any]} {
+        set positive $net
+      }
+    }
+  }
+  if {[info exists positive]} {
+    return [complement_net $positive]
+  }
+  utl::error FLW 207 "eco_b0: no net of search $unit carries the lower half's match"
+}
+
+# Check the new next-state nets on fresh patterns
+proc check_search {unit wait slot} {
+  global sim_mask
+  reset_simulation $unit 29
+  set model [search_model $unit]
+  set reset_load [dict get $model reset_load]
+  set failures 0
+  if {[sim_net $wait] != ([dict get $model found] & $reset_load)} {
+    puts "check: FAIL search $unit: the wait flag's next state differs from the RTL's"
+    incr failures
+  }
+  foreach net $slot expected [dict get $model slot] bit {0 1 2 3} {
+    if {[sim_net $net] != ($expected & $reset_load)} {
+      puts "check: FAIL search $unit: wait index bit $bit's next state differs from the RTL's"
+      incr failures
+    }
+  }
+  if {$failures == 0} {
+    puts "check: search $unit wait registers match the RTL on $::sim_width fresh patterns"
+  }
+  return $failures
+}
+
+# Net on a register's pin
+proc register_net {name pin} {
+  return [[[require_inst $name] findITerm $pin] getNet]
+}
+
+proc logic_master {name} {
+  global vt_logic
+  return ${name}_ASAP7_75t_[lindex $vt_logic 0]
+}
+
+# Put a new net between a register's QN and its loads, keeping the scan
+# input of the next chain flop on the register itself
+proc split_output {register} {
+  global block
+  set qn [[require_inst $register] findITerm QN]
+  set loads_net [$qn getNet]
+  set own_net [odb::dbNet_create $block "[$loads_net getName]_b0_own"]
+  $qn disconnect
+  $qn connect $own_net
+  foreach load [scan_inputs_behind $loads_net] {
+    $load disconnect
+    $load connect $own_net
+  }
+  return [list $own_net $loads_net]
+}
+
+# Scan inputs on a net, or behind buffers on it
+proc scan_inputs_behind {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend loads $iterm
+    } elseif {[is_buffer $inst]} {
+      set output [[lindex [signal_iterms $inst OUTPUT] 0] getNet]
+      if {$output ne "NULL"} {
+        lappend loads {*}[scan_inputs_behind $output]
+      }
+    }
+  }
+  return $loads
+}
+
+# Put a multiplexer in front of a register's D pin, taking value where select is 1
+proc select_into {register select select_complement value} {
+  global block
+  set d [[require_inst $register] findITerm D]
+  set old [$d getNet]
+  $d disconnect
+  if {$value eq "constant0"} {
+    set net [new_cell [logic_master AND2x2] [list A $old B $select_complement] Y]
+  } else {
+    set net [new_cell [logic_master AO22x1] [list A1 $select A2 $value B1 $select_complement B2 $old] Y]
+  }
+  $d connect $net
+}
+
+# Find a net of the synthesized netlist in the database
+# Placement removes synthesis buffers, and the net on a removed buffer's
+# output then goes by the name of the net on its input.
+proc find_signal {name} {
+  global block synth_netlist synth_statements
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    if {$net ne "NULL" && [net_driver $net] ne "NULL"} {
+      return $net
+    }
+    if {![info exists synth_statements]} {
+      set file [open $synth_netlist]
+      set synth_statements [split [read $file] ";"]
+      close $file
+    }
+    set found ""
+    foreach statement $synth_statements {
+      if {[string first ".Y($name)" [string map {"\\" "" " " "" "\n" ""} $statement]] >= 0} {
+        set found $statement
+        break
+      }
+    }
+    if {$found eq "" || ![regexp {^\s*(BUF\S*)\s+\S+\s*\(} $found]
+        || ![regexp {\.A\(\s*\\?([^ )]+)\s*\)} $found -> name]} {
+      break
+    }
+  }
+  utl::error FLW 208 "eco_b0: no net $name in the database"
+}
+
+proc build_level_one {} {
+  global block
+  set allocate_at_head [find_signal head_allocate]
+  set spill [find_signal spill]
+  set take [find_signal level_one_take]
+  set free [find_signal level_one_free]
+  set running [existing_complement [register_net port_rst_n_reg QN]]
+  if {$running eq ""} {
+    utl::error FLW 209 "eco_b0: no net carries port_rst_n"
+  }
+  set not_allocating [existing_complement $allocate_at_head]
+  if {$not_allocating eq ""} {
+    set not_allocating [new_cell [logic_master INVx1] [list A $allocate_at_head] Y]
+  }
+
+  # Allocate at the age's slot into an empty level one
+  # Every load of tail takes the slot instead, which equals tail except when
+  # an allocate finds the level one empty. The RTL uses tail only there.
+  for {set bit 0} {$bit < 5} {incr bit} {
+    lassign [split_output "u_level_one.tail\[$bit\]_reg"] own loads
+    if {$bit < 4} {
+      new_cell [logic_master AO22x1] [list A1 $allocate_at_head A2 [register_net "store_age\[$bit\]_reg" QN] \
+        B1 $not_allocating B2 $own] Y $loads
+    } else {
+      new_cell [logic_master OR2x2] [list A $allocate_at_head B $own] Y $loads
+    }
+  }
+
+  # Point head, head_plus and the drain pointer at the new store
+  # The store's valid flag is not reset, so the selects hold port_rst_n as well.
+  set no_start [new_cell [logic_master NAND2x1] [list A $allocate_at_head B $running] Y]
+  set head_load [new_cell [logic_master NOR3x1] [list A $no_start B $spill C $free] Y]
+  set head_hold [new_cell [logic_master OR3x1] [list A $no_start B $spill C $free] Y]
+  set drain_load [new_cell [logic_master NOR3x1] [list A $no_start B $spill C $take] Y]
+  set drain_hold [new_cell [logic_master OR3x1] [list A $no_start B $spill C $take] Y]
+  for {set bit 0} {$bit < 5} {incr bit} {
+    set age constant0
+    if {$bit < 4} {
+      set age [existing_complement [register_net "store_age\[$bit\]_reg" QN]]
+      if {$age eq ""} {
+        utl::error FLW 210 "eco_b0: no net carries store_age\[$bit\]"
+      }
+    }
+    set tail_next [register_net "u_level_one.tail\[$bit\]_reg" D]
+    select_into "u_level_one.head\[$bit\]_reg" $head_load $head_hold $age
+    select_into "u_level_one.head_plus\[$bit\]_reg" $head_load $head_hold \
+      [expr {$bit < 4 ? $tail_next : "constant0"}]
+    if {[find_inst "u_level_one.drain_pointer\[$bit\]_reg"] ne "NULL"} {
+      select_into "u_level_one.drain_pointer\[$bit\]_reg" $drain_load $drain_hold $age
+    }
+  }
+}
+
+# Add a search's wait registers and drive their ports
+# Each register is a scan flop like forward_status, whose QN drives the port
+# through an inverter. The inverter takes the name and the site of the tie
+# cell that held the port, which has the same width, so no cell of A0 moves
+# or goes.
+proc build_wait_registers {unit wait slot} {
+  global block new_cells new_flops
+  set status [require_inst "gen_search\[$unit\].u_search.forward_status\[0\]_reg"]
+  set scan_enable [[$status findITerm SE] getNet]
+  set port_inverter [$::db findMaster [logic_master INVx1]]
+  set registers [list forward_wait_reg $wait fw${unit}_wait]
+  foreach bit {0 1 2 3} net $slot {
+    lappend registers "forward_wait_index\[$bit\]_reg" $net "fw${unit}_wait_index\[$bit\]"
+  }
+  foreach {register next port} $registers {
+    set name [string map {[ \\[ ] \\]} "gen_search\[$unit\].u_search.$register"]
+    if {[$block findInst $name] ne "NULL"} {
+      utl::error FLW 212 "eco_b0: $name is already in the database"
+    }
+    set flop [odb::dbInst_create $block [$status getMaster] $name]
+    lappend new_cells $flop
+    [$flop findITerm D] connect $next
+    [$flop findITerm SE] connect $scan_enable
+    set output [odb::dbNet_create $block "${name}_qn"]
+    [$flop findITerm QN] connect $output
+    lappend new_flops [list $flop $unit]
+
+    # Replace the port's tie cell by the inverter
+    set port_net [[$block findBTerm $port] getNet]
+    set driver [net_driver $port_net]
+    if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      utl::error FLW 213 "eco_b0: port $port is not tied off"
+    }
+    set tie [$driver getInst]
+    if {[[$tie getMaster] getWidth] != [$port_inverter getWidth]} {
+      utl::error FLW 216 "eco_b0: [$tie getName] and [$port_inverter getName] differ in width"
+    }
+    set tie_name [$tie getName]
+    set location [$tie getLocation]
+    set orient [$tie getOrient]
+    set placement_status [$tie getPlacementStatus]
+    odb::dbInst_destroy $tie
+    set inverter [odb::dbInst_create $block $port_inverter $tie_name]
+    $inverter setOrient $orient
+    $inverter setLocation {*}$location
+    $inverter setPlacementStatus $placement_status
+    [$inverter findITerm A] connect $output
+    [$inverter findITerm Y] connect $port_net
+    puts "eco_b0: $tie_name turned from a tie cell into the inverter that drives $port"
+  }
+}
+
+# Place the new cells where their connections lie
+# Each cell starts at the mean of its inputs' drivers and its output's loads,
+# with the driver of its latest input counted three times, so that the late
+# paths stay short. A flop follows its D input alone, since its output has
+# time to reach the port. Cells among new cells only take their neighbours'
+# places over a few rounds.
+proc seed_locations {cells} {
+  set placed [dict create]
+  for {set round 0} {$round < 6} {incr round} {
+    foreach inst $cells {
+      set points {}
+      set latest ""
+      foreach iterm [signal_iterms $inst INPUT] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ne "CLOCK"
+            && ($latest eq "" || [logic_level $net] > [logic_level $latest])} {
+          set latest $net
+        }
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+          continue
+        }
+        set input [expr {[[$iterm getMTerm] getIoType] eq "INPUT"}]
+        if {!$input && [is_sequential [$inst getMaster]]} {
+          continue
+        }
+        set weight [expr {$net eq $latest ? 3 : 1}]
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          set drives [expr {[[$other getMTerm] getIoType] eq "OUTPUT"}]
+          if {$neighbour eq $inst || [[$neighbour getMaster] isBlock] || $drives != $input} {
+            continue
+          }
+          if {[lsearch -exact $cells $neighbour] >= 0} {
+            if {![dict exists $placed $neighbour]} {
+              continue
+            }
+            lassign [dict get $placed $neighbour] x y
+          } else {
+            lassign [$neighbour getLocation] x y
+          }
+          for {set copy 0} {$copy < $weight} {incr copy} {
+            lappend points [list $x $y]
+          }
+        }
+        foreach bterm [$net getBTerms] {
+          set box [[lindex [$bterm getBPins] 0] getBBox]
+          lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+      }
+      if {[llength $points] > 0} {
+        set sum_x 0
+        set sum_y 0
+        foreach point $points {
+          incr sum_x [lindex $point 0]
+          incr sum_y [lindex $point 1]
+        }
+        dict set placed $inst [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+      }
+    }
+  }
+  foreach inst $cells {
+    if {![dict exists $placed $inst]} {
+      utl::error FLW 214 "eco_b0: [$inst getName] has no placed neighbour"
+    }
+    $inst setLocation {*}[dict get $placed $inst]
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Clock each new flop from the nearest leaf net of its search's forward_status registers
+proc connect_clocks {} {
+  global new_flops clock_report
+  set clock_report {}
+  foreach entry $new_flops {
+    lassign $entry flop unit
+    lassign [$flop getLocation] x y
+    set best ""
+    foreach bit {0 1} {
+      set status [require_inst "gen_search\[$unit\].u_search.forward_status\[$bit\]_reg"]
+      set leaf [[$status findITerm CLK] getNet]
+      set driver [net_driver $leaf]
+      if {$driver eq "NULL"} {
+        utl::error FLW 215 "eco_b0: the clock net of [$status getName] has no driver"
+      }
+      lassign [[$driver getInst] getLocation] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $leaf $driver]
+      }
+    }
+    lassign $best distance leaf driver
+    [$flop findITerm CLK] connect $leaf
+    lappend clock_report [list [$flop getName] [$leaf getName] [[$driver getInst] getName]]
+    puts "eco_b0: [$flop getName] clocked by [$leaf getName] from [[$driver getInst] getName]"
+  }
+}
+
+# Read a chain file into {index {clock flops polarities}}, the out link's polarity last
+proc read_chains {file_name} {
+  set chains [dict create]
+  set file [open $file_name]
+  foreach line [split [read $file] "\n"] {
+    set fields [split [string trim $line]]
+    switch -- [lindex $fields 0] {
+      chain {
+        set index [lindex $fields 1]
+        set clock [lindex $fields 3]
+        set flops {}
+        set polarity {}
+      }
+      flop {
+        lappend flops [lindex $fields 2]
+        lappend polarity [lindex $fields 3]
+      }
+      out {
+        lappend polarity [lindex $fields 2]
+        dict set chains $index [list $clock $flops $polarity]
+      }
+    }
+  }
+  close $file
+  return $chains
+}
+
+proc write_chains {file_name chains} {
+  set file [open $file_name w]
+  puts $file "# Scan chains in shift order, one flop line per stage, with the polarity of the link into its SI"
+  dict for {index chain} $chains {
+    lassign $chain clock flops polarity
+    puts $file "chain $index clock $clock in scan_in\[$index\] out scan_out\[$index\] flops [llength $flops]"
+    set position 0
+    foreach flop $flops link [lrange $polarity 0 end-1] {
+      puts $file "flop $position $flop $link"
+      incr position
+    }
+    puts $file "out scan_out\[$index\] [lindex $polarity end]"
+  }
+  close $file
+}
+
+# Put each new flop into a shortest clk chain, after that chain's nearest flop
+# The clk chains then differ in length by one flop at most, as stitched. The
+# new flop takes over its neighbour's scan link, buffers included, and drives
+# the link that the neighbour drove.
+proc insert_into_chains {chains} {
+  global new_flops scan_report
+  set scan_report {}
+  foreach entry $new_flops {
+    set flop [lindex $entry 0]
+    lassign [$flop getLocation] x y
+    set shortest ""
+    dict for {index chain} $chains {
+      if {[lindex $chain 0] eq "clk" && ($shortest eq "" || [llength [lindex $chain 1]] < $shortest)} {
+        set shortest [llength [lindex $chain 1]]
+      }
+    }
+    set best ""
+    dict for {index chain} $chains {
+      lassign $chain clock flops polarity
+      if {$clock ne "clk" || [llength $flops] != $shortest} {
+        continue
+      }
+      set position 0
+      foreach name $flops {
+        lassign [[require_inst [string map {\\ ""} $name]] getLocation] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $index $position]
+        }
+        incr position
+      }
+    }
+    lassign $best distance index position
+    lassign [dict get $chains $index] clock flops polarity
+
+    # Find the scan input that the neighbour drives
+    if {$position == [llength $flops] - 1} {
+      set next [[require_inst "scan_out_buffer_$index"] findITerm A]
+    } else {
+      set next [[require_inst [string map {\\ ""} [lindex $flops [expr {$position + 1}]]]] findITerm SI]
+    }
+    set link [$next getNet]
+    $next disconnect
+    [$flop findITerm SI] connect $link
+    $next connect [[$flop findITerm QN] getNet]
+
+    set flops [linsert $flops [expr {$position + 1}] [$flop getName]]
+    set polarity [linsert $polarity [expr {$position + 1}] inverted]
+    dict set chains $index [list $clock $flops $polarity]
+    lappend scan_report [list [$flop getName] $index [expr {$position + 1}] [lindex $flops $position]]
+    puts [format "eco_b0: %s joins chain %d at position %d after %s, %.1f um away" [$flop getName] \
+      $index [expr {$position + 1}] [lindex $flops $position] \
+      [expr {double($distance) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
+  }
+  return $chains
+}
+
+# Read the constraints and routing settings of the routed design
+set ::clock_tree_built 1
+read_sdc $sdc
+source $rc_setup
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_routing_layer-$max_routing_layer
+set_dont_use $dont_use_cells
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-$max_routing_layer 0.15
+set route_changes [expr {![info exists ::env(B0_ROUTE)] || $::env(B0_ROUTE) ne "0"}]
+if {$route_changes && ![grt::have_routes]} {
+  puts "check: FAIL $input_db has no route guides"
+  exit 1
+}
+
+# Note every cell's master and place, and every net's pins
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+foreach inst [$block getInsts] {
+  set placed([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set connected([$net getName]) [net_pins $net]
+  }
+}
+
+# Note the cells that drive nothing in A0, which the sweep leaves
+set dead_in_a0 [dict create]
+foreach inst [$block getInsts] {
+  set outputs [signal_iterms $inst OUTPUT]
+  set used [expr {[llength $outputs] == 0}]
+  foreach output $outputs {
+    set net [$output getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      set used 1
+    }
+  }
+  if {!$used} {
+    dict set dead_in_a0 [$inst getName] 1
+  }
+}
+
+# Take out the fill, to be put back where the new cells leave room
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    odb::dbInst_destroy $inst
+  }
+}
+puts "eco_b0: [llength $fillers] fill cells taken out"
+
+# Follow the changes from here in the global router
+if {$route_changes} {
+  global_route -start_incremental
+}
+
+# Build the level one's allocation at the age's slot
+set start [clock seconds]
+set new_flops {}
+build_level_one
+set level_one_cells [llength $new_cells]
+puts "eco_b0: level one changed with $level_one_cells cells"
+
+# Build each search's wait registers
+set failures 0
+foreach unit {0 1} {
+  set before [llength $new_cells]
+  lassign [build_search $unit] wait slot
+  incr failures [check_search $unit $wait $slot]
+  build_wait_registers $unit $wait $slot
+  puts "eco_b0: search $unit changed with [expr {[llength $new_cells] - $before}] cells"
+}
+if {$failures > 0} {
+  puts "check: FAIL $failures wait register functions differ from the RTL"
+  exit 1
+}
+puts "eco_b0: logic built in [expr {[clock seconds] - $start}] s"
+
+# Remove cells that drive nothing any more, leaving those that drove nothing in A0
+proc sweep_dead_cells {{spared {}}} {
+  global block new_cells
+  set removed {}
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [is_sequential $master] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]
+          || [dict exists $spared [$inst getName]]} {
+        continue
+      }
+      set outputs [signal_iterms $inst OUTPUT]
+      if {[llength $outputs] == 0} {
+        continue
+      }
+      set used 0
+      foreach output $outputs {
+        set net [$output getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+          set used 1
+        }
+      }
+      if {!$used} {
+        lappend removed [$inst getName]
+        set new_cells [lsearch -all -inline -not -exact $new_cells $inst]
+        foreach output $outputs {
+          set net [$output getNet]
+          odb::dbInst_destroy $inst
+          if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+          }
+          break
+        }
+        set changed 1
+      }
+    }
+  }
+  return $removed
+}
+set swept [sweep_dead_cells $dead_in_a0]
+puts "eco_b0: [llength $swept] cells that drive nothing removed: [lsort $swept]"
+
+# Place the new cells with every other cell locked
+proc place_new_cells {} {
+  global block placed
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[info exists placed([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+seed_locations $new_cells
+place_new_cells
+
+# Clock the new flops and put them into the scan chains
+connect_clocks
+set chains [insert_into_chains [read_chains $build_dir/stitch/chains.txt]]
+file mkdir $build_dir/b0/stitch
+write_chains $build_dir/b0/stitch/chains.txt $chains
+puts "eco_b0: written $build_dir/b0/stitch/chains.txt"
+
+# Report the timing of the new logic on estimated wires
+proc report_new_paths {when} {
+  global new_flops stage_dir
+  set pins {}
+  foreach entry $new_flops {
+    lappend pins [get_pins -of_objects [get_cells [[lindex $entry 0] getName]] -filter "name == D"]
+  }
+  report_checks -path_delay max -corner ss -to $pins -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $stage_dir/new_setup_ss_$when.rpt
+  report_checks -path_delay max -corner ss -through [get_ports {fw0_wait* fw1_wait*}] -group_path_count 3 \
+    -digits 1 >> $stage_dir/new_setup_ss_$when.rpt
+  report_checks -path_delay min -corner ff -to $pins -group_path_count 3 -digits 1 > $stage_dir/new_hold_ff_$when.rpt
+  set setup {}
+  set hold {}
+  foreach pin $pins {
+    lappend setup [get_property $pin slack_max]
+    lappend hold [get_property $pin slack_min]
+  }
+  puts [format "eco_b0: %s, new flops' setup slack %.1f ps at SS and hold slack %.1f ps at FF at worst" \
+    $when [tcl::mathfunc::min {*}$setup] [tcl::mathfunc::min {*}$hold]]
+}
+
+# Size up the new cells on the new flops' late paths
+# The repair commands act on the whole design, so the new cells on each path
+# that misses the margin take the next drive strength instead, a few rounds
+# over. Cells of A0 keep their sizes, and no buffer goes in.
+proc next_size {master_name} {
+  global db
+  if {![regexp {^(.*)x([0-9p]+)(f?)_(ASAP7_75t_.*)$} $master_name -> base size suffix tail]} {
+    return ""
+  }
+  set sizes {1 2 3 4 5 6 8 10 12}
+  set value [string map {p .} $size]
+  foreach next $sizes {
+    if {$next > $value} {
+      set master [$db findMaster ${base}x${next}${suffix}_$tail]
+      if {$master ne "NULL"} {
+        return $master
+      }
+    }
+  }
+  return ""
+}
+
+proc new_flop_slack {} {
+  global new_flops
+  set slacks {}
+  foreach entry $new_flops {
+    lappend slacks [get_property [get_pins -of_objects [get_cells [[lindex $entry 0] getName]] \
+      -filter "name == D"] slack_max]
+  }
+  return [tcl::mathfunc::min {*}$slacks]
+}
+
+# A round that leaves the worst slack lower than before is taken back, which
+# ends the sizing.
+proc size_new_paths {margin} {
+  global new_flops new_cells
+  set sized 0
+  for {set round 0} {$round < 4} {incr round} {
+    set before [new_flop_slack]
+    set swaps {}
+    foreach entry $new_flops {
+      set pin [get_pins -of_objects [get_cells [[lindex $entry 0] getName]] -filter "name == D"]
+      if {[get_property $pin slack_max] >= $margin} {
+        continue
+      }
+      foreach path_end [find_timing_paths -to $pin -path_delay max -corner ss] {
+        foreach point [get_property $path_end points] {
+          set path_pin [get_property $point pin]
+          if {[get_property $path_pin direction] ne "output"} {
+            continue
+          }
+          set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $path_pin]]]
+          if {$inst eq "NULL" || [lsearch -exact $new_cells $inst] < 0 || [is_sequential [$inst getMaster]]} {
+            continue
+          }
+          set smaller [$inst getMaster]
+          set larger [next_size [$smaller getName]]
+          if {$larger ne "" && [$inst swapMaster $larger]} {
+            lappend swaps $inst $smaller
+          }
+        }
+      }
+    }
+    if {[llength $swaps] == 0} {
+      break
+    }
+    estimate_parasitics -placement
+    if {[new_flop_slack] < $before} {
+      foreach {inst smaller} $swaps {
+        $inst swapMaster $smaller
+      }
+      estimate_parasitics -placement
+      break
+    }
+    incr sized [expr {[llength $swaps] / 2}]
+  }
+  return $sized
+}
+
+set start [clock seconds]
+estimate_parasitics -placement
+report_new_paths before_sizing
+set sized [size_new_paths 10]
+place_new_cells
+estimate_parasitics -placement
+report_new_paths after_sizing
+puts "eco_b0: $sized sizes raised on the new logic in [expr {[clock seconds] - $start}] s"
+
+# Stop after placement when asked, for a look at the placed change
+if {!$route_changes} {
+  write_db $stage_dir/store_queue.placed.odb
+  puts "eco_b0: written $stage_dir/store_queue.placed.odb, routing left out"
+  exit 0
+}
+
+# Find the nets whose pins changed, and the nets of new, resized or moved cells
+set dirty [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[info exists placed($name)] && $placed($name) eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set dirty [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![info exists connected($name)] || $connected($name) ne [net_pins $net]} {
+    dict set dirty $name $net
+  }
+}
+
+# Drop the wires of those nets, then route them globally
+proc destroy_wires {nets} {
+  set count 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+set destroyed [destroy_wires [dict values $dirty]]
+puts "eco_b0: [dict size $dirty] nets touched, $destroyed wires removed"
+global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+if {[file exists $stage_dir/congestion.rpt] && [file size $stage_dir/congestion.rpt] > 0} {
+  puts "check: FAIL incremental global route overflows, see $stage_dir/congestion.rpt"
+  exit 1
+}
+
+# Route in detail
+# The router can stop with DRT-1231 on a pin of an untouched net that lost its
+# access point, so that net's wire is removed too and the route run again.
+# A trial may stop after a few passes with DRT_END_ITER, as in the route stage.
+file delete -force $stage_dir/drc.rpt
+set end_iteration {}
+if {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne ""} {
+  set end_iteration [list -droute_end_iter $::env(DRT_END_ITER)]
+}
+set start [clock seconds]
+set route_log ""
+for {set attempt 1} {$attempt <= 4} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $stage_dir/drc.rpt -drc_report_iter_step 10 -verbose 1 {*}$end_iteration
+  } message]
+  set log [utl::teeStringEnd]
+  append route_log $log
+  if {!$failed} {
+    break
+  }
+  if {![regexp {Pin (\S+) does not have access point} "$log\n$message" -> pin]} {
+    puts "check: FAIL detailed route stopped: $message"
+    exit 1
+  }
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    puts "check: FAIL detailed route stopped on $pin, which has no net"
+    exit 1
+  }
+  set net [$iterm getNet]
+  destroy_wires [list $net]
+  puts "eco_b0: DRT-1231 on $pin, wire of [$net getName] removed, routing again"
+}
+if {$failed} {
+  puts "check: FAIL detailed route still stops after [expr {$attempt - 1}] attempts"
+  exit 1
+}
+puts "eco_b0: detailed route took [expr {[clock seconds] - $start}] s"
+set markers ""
+foreach line [split $route_log "\n"] {
+  regexp {DRT-0199\]\s+Number of violations = (\d+)} $line -> markers
+}
+if {$markers eq ""} {
+  puts "check: FAIL no marker count in the detailed route log"
+  exit 1
+}
+puts "check: detailed route left $markers markers"
+
+# Put the fill back where no new cell lies, and fill the rest of the rows
+set rows [dict create]
+foreach inst $new_cells {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set restored 0
+foreach filler $fillers {
+  lassign $filler name master_name x y orient
+  set master [$db findMaster $master_name]
+  set overlap 0
+  if {[dict exists $rows $y]} {
+    set right [expr {$x + [$master getWidth]}]
+    foreach span [dict get $rows $y] {
+      if {[lindex $span 0] < $right && [lindex $span 1] > $x} {
+        set overlap 1
+        break
+      }
+    }
+  }
+  if {!$overlap} {
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+}
+filler_placement [lsearch -all -inline $fill_cells FILLER*]
+global_connect
+check_placement -verbose
+puts "eco_b0: $restored of [llength $fillers] fill cells put back, the rest of the rows filled"
+
+# Count the cells added, removed, resized and moved
+set counts [dict create added 0 removed 0 resized 0 moved 0]
+set present [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set present $name 1
+  if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {![info exists placed($name)]} {
+    dict incr counts added
+    continue
+  }
+  lassign $placed($name) master x y orient
+  if {$master ne [[$inst getMaster] getName]} {
+    dict incr counts resized
+  }
+  if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+    dict incr counts moved
+  }
+}
+foreach name [array names placed] {
+  if {![dict exists $present $name] && ![regexp {^(FILLER|DECAP)} [lindex $placed($name) 0]]} {
+    dict incr counts removed
+  }
+}
+puts [format "eco_b0: cells added %d, removed %d, resized %d, moved %d, fill cells apart" \
+  {*}[dict values $counts]]
+
+# Write the database
+write_db $stage_dir/store_queue.odb
+puts "eco_b0: written $stage_dir/store_queue.odb after [expr {[clock seconds] - $start_time}] s"
+if {$markers > 0} {
+  file rename -force $stage_dir/store_queue.odb $stage_dir/store_queue.failed.odb
+  puts "check: FAIL detailed route left $markers markers, database kept as store_queue.failed.odb"
+  exit 1
+}
