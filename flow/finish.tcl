@@ -5,9 +5,9 @@ set stage_dir $build_dir/final
 file mkdir $stage_dir
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : $sdc_func}]
 
-# Read the routed design at the slow and fast corners, from the route stage or,
-# with FINAL_INPUT=eco, from the post-route repair
-set final_input [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "route"}]
+# Read the routed design at the slow and fast corners, from the post-route repair or,
+# with FINAL_INPUT=route, from the detailed route
+set final_input [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "eco"}]
 if {$final_input ni {route eco}} {
   utl::error FLW 62 "FINAL_INPUT must be route or eco, not '$final_input'"
 }

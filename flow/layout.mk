@@ -41,8 +41,8 @@ $(BUILD)/route/store_queue.odb: $(BUILD)/global/store_queue.odb flow/route.tcl
 $(BUILD)/eco/store_queue.odb: $(BUILD)/route/store_queue.odb flow/eco.tcl
 	$(call run_stage,eco,flow/eco.tcl)
 
-# The final stage reads the detailed route, or the post-route repair with FINAL_INPUT=eco
-export FINAL_INPUT ?= route
+# The final stage reads the post-route repair, or the detailed route with FINAL_INPUT=route
+export FINAL_INPUT ?= eco
 
 $(BUILD)/final/store_queue.odb: $(BUILD)/$(FINAL_INPUT)/store_queue.odb flow/finish.tcl
 	$(call run_stage,final,flow/finish.tcl)
