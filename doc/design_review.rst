@@ -96,7 +96,7 @@ First review
      - serious
      - The array and search units take the middle of the south half, 90 µm wide up to
        depth 24 and 120 µm at depth 32, widened further where their synthesized cells would
-       fill more than 55%. The port and result registers take the rows along the south
+       fill more than 45%. The port and result registers take the rows along the south
        edge.
      - First placement run record (density map and layout picture of the region), not yet
        run. At depth 16 the first synthesis gives these units about 2,300 µm² of cells.

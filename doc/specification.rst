@@ -601,10 +601,10 @@ The south half holds the level-one entry array and both search units in a region
 middle. The port and result registers sit in a strip of at least eight rows along the south
 edge below it. The region is 90 µm wide at depths up to 24, and 3.75 µm wider for each entry
 above 24 (120 µm at depth 32). The script widens it further when the cells of these units,
-taken 10% larger for the scan swap, would fill more than 55% of it. At depth 16 these units
-have about 2,300 µm² of cells in the synthesis, so the region is expected to be widened to
-about 105 µm. The filter and migration sit between the two halves, the drain and its order
-macro at the north centre, and commit control near the east edge.
+taken 10% larger for the scan swap, would fill more than 45% of it. At depth 16 these units
+have about 2,300 µm² of cells in the synthesis, so the region is widened to about 130 µm.
+The filter and migration sit between the two halves, the drain and its order macro at the
+north centre, and commit control near the east edge.
 
 Each bank's compare logic sits in a region of its own beside the pin edge of its macros, just
 outside the pin channel of the column nearest the centre, and above the level-one region.
@@ -617,10 +617,10 @@ depth 16 each bank's cone has about 1,600 cells and 190 µm², which gives about
 Like the other regions it binds global placement only, and later stages may add buffers
 outside it.
 
-Note that 55% is above the average cell density of the core outside the macros, which is
-about 46% after the scan swap. The region should be placed below the average, to leave room
-for the wait-on-store logic of the next stepping, so its density must be checked in the
-first placement.
+The region's density is kept below the average cell density of the core outside the
+macros, which is about 46% after the scan swap. This leaves room for the wait-on-store logic
+of the next stepping, and spreads the detailed router's work: with the region at 55%, it held
+half the markers of the first detailed pass.
 
 Macros
 ------

@@ -262,14 +262,16 @@ if {$depth eq ""} {
 # Widen the level-one region beyond depth 24 by 30 um for every eight entries
 set region_width [expr {90.0 + max(0, $depth - 24) * 30.0 / 8}]
 
-# Widen it further where its cells would fill more than 55% after the scan swap
+# Widen it further where its cells would fill more than 45% after the scan swap
+# The region stays below the core's average density, to leave room for the wait-on-store
+# logic of stepping B0 and to spread the router's work in the densest logic.
 set region_top [expr {$core_bottom + round($core_height / 2.0 / $row_height) * $row_height}]
 set level_one_area 0.0
 foreach inst $level_one_cells {
   set master [$inst getMaster]
   set level_one_area [expr {$level_one_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set needed_width [expr {1.1 * $level_one_area / 0.55 / ($region_top - $strip_top)}]
+set needed_width [expr {1.1 * $level_one_area / 0.45 / ($region_top - $strip_top)}]
 if {$needed_width > $region_width} {
   puts [format "floorplan: level-one region widened from %.1f to %.1f um for %.0f um2 of cells" \
     $region_width $needed_width $level_one_area]
