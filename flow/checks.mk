@@ -6,11 +6,15 @@ CHECK_THREADS := 2
 TRACE_DIR := $(BUILD)/trace
 RUN_TRACE := CHECK_THREADS=$(CHECK_THREADS) PYTHON=$(PYTHON) tests/trace/run_trace.sh
 
-.PHONY: xcheck trace trace-compare trace-selftest
+.PHONY: xcheck b0-xcheck trace trace-compare trace-selftest
 
 # Four-state reset check, then the broken copy it must reject
 xcheck:
 	$(PYTHON) tests/xcheck/run_xcheck.py --out $(BUILD)/xcheck
+
+# Four-state reset check of the patched B0 copy
+b0-xcheck: $(BUILD)/b0/design.json
+	$(PYTHON) tests/xcheck/run_xcheck.py --root $(BUILD)/b0 --out $(BUILD)/b0/xcheck
 
 # Trace the workload run on the working tree
 trace:

@@ -9,8 +9,11 @@ import shutil
 import subprocess
 import sys
 
-ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-BENCH = os.path.join(ROOT, "tests", "xcheck", "xcheck_tb.sv")
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+BENCH = os.path.join(REPOSITORY, "tests", "xcheck", "xcheck_tb.sv")
+
+# Folder of the design.json and RTL under test, the repository unless --root names a copy
+ROOT = REPOSITORY
 MODELS = ["rtl/models/fakeregfile_32x46.v", "rtl/models/fakeregfile_64x64.v"]
 CHECKS = ["control_known", "data_known", "zero_in_reset", "traffic_ran"]
 TIME_LIMIT_S = 50
@@ -19,7 +22,7 @@ TIME_LIMIT_S = 50
 ICARUS_MAJOR = 13
 
 # The broken copy replaces one design file and must fail this check
-BROKEN_FILE = "tests/cases/xcheck/sq_commit_no_reset.sv"
+BROKEN_FILE = os.path.join(REPOSITORY, "tests", "cases", "xcheck", "sq_commit_no_reset.sv")
 BROKEN_REPLACES = "rtl/sq_commit.sv"
 BROKEN_MUST_FAIL = "control_known"
 
@@ -98,8 +101,13 @@ def run_bench(image, log_path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--out", default=os.path.join(ROOT, "build", "xcheck"))
+    parser.add_argument("--out", default=os.path.join(REPOSITORY, "build", "xcheck"))
+    parser.add_argument("--root", default=REPOSITORY,
+                        help="folder holding the design.json and RTL to check, such as a patched copy")
     options = parser.parse_args()
+    global ROOT
+    ROOT = os.path.abspath(options.root)
+    print(f"xcheck: design from {os.path.join(ROOT, 'design.json')}")
     out = os.path.abspath(options.out)
     os.makedirs(out, exist_ok=True)
     passed = 0
