@@ -69,3 +69,4 @@ include model/model.mk
 include flow/checks.mk
 include flow/signoff_checks.mk
 include flow/b0.mk
+include flow/handoff.mk

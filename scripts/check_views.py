@@ -7,6 +7,7 @@ import re
 import sys
 
 SUPPLY_PINS = ("VDD", "VSS")
+SUPPLY_TYPES = {"VDD": "primary_power", "VSS": "primary_ground"}
 CORNER_ORDER = ("ss", "tt", "ff")
 SCALING_SHARE = 0.8
 TOKEN = re.compile(r'"[^"]*"|[(){}:;,]|[^\s(){}:;,"]+')
@@ -37,6 +38,7 @@ class Group:
         self.kind = kind
         self.args = args
         self.attributes = {}
+        self.repeated = {}
         self.groups = []
 
     def find(self, kind):
@@ -78,6 +80,7 @@ def parse_liberty(path):
             position += 1
         else:
             stack[-1].attributes.setdefault(token, args)
+            stack[-1].repeated.setdefault(token, []).append(args)
             if position < len(tokens) and tokens[position] == ";":
                 position += 1
     if len(stack) != 1:
@@ -260,6 +263,48 @@ def check_lef(report, ports, lef_pins, lef_size, die):
     report.note(f"lef: {len(lef_pins)} pins")
 
 
+def check_supplies(report, corner, library, cell, pins, ports):
+    voltages = {}
+    for args in library.repeated.get("voltage_map", []):
+        if len(args) == 2:
+            voltages[args[0]] = float(args[1])
+    if "nom_voltage" not in library.attributes:
+        report.fail(f"{corner}: no nom_voltage")
+    nominal = float(library.attributes.get("nom_voltage", 0))
+    expected = {"VDD": nominal, "VSS": 0.0}
+    pg_pins = {group.args[0]: group for group in cell.find("pg_pin")}
+
+    # Check each supply's pg_pin and voltage map
+    for name, pg_type in SUPPLY_TYPES.items():
+        if name in pins:
+            report.fail(f"{corner}: {name} is a plain {pins[name].attributes.get('direction', '')} pin, not a pg_pin")
+            continue
+        if name not in pg_pins:
+            report.fail(f"{corner}: no pg_pin {name}")
+            continue
+        attributes = pg_pins[name].attributes
+        if attributes.get("pg_type") != pg_type:
+            report.fail(f"{corner}: pg_pin {name} has pg_type {attributes.get('pg_type')}, not {pg_type}")
+        voltage_name = attributes.get("voltage_name")
+        if voltage_name not in voltages:
+            report.fail(f"{corner}: pg_pin {name} names voltage {voltage_name}, which has no voltage_map")
+        elif abs(voltages[voltage_name] - expected[name]) > 0.001:
+            report.fail(f"{corner}: {name} maps to {voltages[voltage_name]:g} V, "
+                        f"expected {expected[name]:g} V (nom_voltage {nominal:g})")
+        else:
+            report.note(f"{corner}: pg_pin {name}, {pg_type} at {voltages[voltage_name]:g} V")
+    extra = sorted(set(pg_pins) - set(SUPPLY_TYPES))
+    if extra:
+        report.fail(f"{corner}: {len(extra)} pg_pins that are no supply of the block, first {first(extra)}")
+
+    # Check that every signal pin names both supplies
+    unrelated = sorted(name for name in ports if name in pins
+                       and (pins[name].attributes.get("related_power_pin") != "VDD"
+                            or pins[name].attributes.get("related_ground_pin") != "VSS"))
+    if unrelated:
+        report.fail(f"{corner}: {len(unrelated)} pins without VDD and VSS as related supplies, first {first(unrelated)}")
+
+
 def check_liberty(report, corner, path, ports, cell_name, load):
     library = parse_liberty(path).find("library")
     cells = [cell for cell in library[0].find("cell") if cell.args[0] == cell_name] if library else []
@@ -267,6 +312,7 @@ def check_liberty(report, corner, path, ports, cell_name, load):
         report.fail(f"{corner}: no cell {cell_name} in {path}")
         return None
     pins = liberty_pins(cells[0])
+    check_supplies(report, corner, library[0], cells[0], pins, ports)
     missing = sorted(name for name in ports if name not in pins)
     if missing:
         report.fail(f"{corner}: pins missing for {len(missing)} of {len(ports)} ports, first {first(missing)}")

@@ -6,6 +6,8 @@ library (store_queue_ff) {
   voltage_unit                   : "1v";
   nom_temperature                : 25.0;
   nom_voltage                    : 0.77;
+  voltage_map (VDD, 0.77);
+  voltage_map (VSS, 0.0);
 
   lu_table_template(template_1) {
     variable_1 : total_output_net_capacitance;
@@ -23,6 +25,8 @@ library (store_queue_ff) {
     area : 17052.768 
     is_macro_cell : true;
     pin("clk") {
+      related_power_pin : VDD;
+      related_ground_pin : VSS;
       direction : input;
       clock : true;
       capacitance : 15.0773;
@@ -48,6 +52,8 @@ library (store_queue_ff) {
       }
     }
     pin("dc_valid") {
+      related_power_pin : VDD;
+      related_ground_pin : VSS;
       direction : output;
       capacitance : 0.1727;
       timing() {
@@ -71,19 +77,21 @@ library (store_queue_ff) {
         }
       }
     }
-    pin("VSS") {
-      direction : input;
-      capacitance : 0.0000;
+    pg_pin("VSS") {
+      voltage_name : VSS;
+      pg_type : primary_ground;
     }
-    pin("VDD") {
-      direction : input;
-      capacitance : 0.0000;
+    pg_pin("VDD") {
+      voltage_name : VDD;
+      pg_type : primary_power;
     }
     bus("dc_data") {
       bus_type : dc_data;
       direction : output;
       capacitance : 0.0000;
     pin("dc_data[1]") {
+      related_power_pin : VDD;
+      related_ground_pin : VSS;
       direction : output;
       capacitance : 0.1727;
       timing() {
@@ -108,6 +116,8 @@ library (store_queue_ff) {
       }
     }
     pin("dc_data[0]") {
+      related_power_pin : VDD;
+      related_ground_pin : VSS;
       direction : output;
       capacitance : 0.1727;
       timing() {

@@ -83,6 +83,7 @@ takes the flow through global placement, holds the placed design to the floorpla
 | `make layout-picture` | the final DEF drawn into `build/final/store_queue.png`, cells coloured by unit, with the macros, pin channels, regions, pins and clock tree |
 | `make signoff` | everything from the RTL to the GDS, then the own scripts on the final layout (`scan-shift`, `xcheck`, `layout-figures`, `trace`, `trace-selftest`, `views`, `check-views`) and the whole `signoff run` |
 | `make views`, `make check-views` | LEF abstract and one Liberty model per corner, each corner in its own session, and their check |
+| `make handoff` | one folder for each stepping, `build/handoff/a0` and `build/handoff/b0`, with the GDS, database, abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin table and the port trace comparisons of the RTL and the final netlist (`doc/integration.rst`) |
 | `make check-layout` | chain and stage checks on the stitched and clock-tree databases, with their bad inputs |
 | `make synth-depths` | synthesis at several `L1_DEPTH` values |
 | `make model` | the Murphi protocol models (outside CI) |
