@@ -41,7 +41,7 @@ Hand-off package
    * - ``store_queue.spef``
      - Extracted parasitics of the routed block
    * - ``store_queue_func.sdc``, ``store_queue_shift.sdc``
-     - The block's constraints of both modes, exactly as sign-off reads them
+     - The block's constraints of both modes, with the port budgets resolved on this layout
    * - ``store_queue_pins.csv``
      - Every signal pin with its direction, edge, layer and centre in µm
    * - ``trace_rtl.txt``, ``trace_netlist.txt``, ``trace_netlist_rtl.txt``,
@@ -86,10 +86,12 @@ model after it is written. The two pins become ``pg_pin`` groups (``primary_powe
 pin names them as ``related_power_pin`` and ``related_ground_pin``. The model's area is not
 that of the outline, so take the outline from the abstract.
 
-The SDC files call ``at_mean_arrival`` from the sign-off command's SDC helpers, which
-measures the mean clock arrival at the port registers of the layout that is loaded. They
-load only where that helper is installed. The Liberty models carry the resulting port
-timing, so you need the SDC only to rerun the block's own timing.
+The project's own SDC takes each port budget from the mean clock arrival at the port
+registers, by a procedure of the sign-off command. The hand-off copies are written by the
+timer after reading that SDC on the final layout, so they hold the resulting figures and
+load without that procedure. Each port delay refers to the register clock pin that carries
+the mean arrival (``-reference_pin``). The Liberty models carry the same port timing, so you
+need the SDC only to rerun the block's own timing.
 
 
 Clocks and resets

@@ -98,7 +98,10 @@ handoff-$(1): $(call view_files,$(1)) $(final_$(1))/store_queue.gds \
 		$(HANDOFF_DIR)/$(1)/trace_rtl.txt $(HANDOFF_DIR)/$(1)/trace_netlist.txt $(HANDOFF_DIR)/$(1)/trace_netlist_rtl.txt
 	cp $(final_$(1))/store_queue.gds $(final_$(1))/store_queue.odb $(final_$(1))/store_queue.v \
 	  $(final_$(1))/store_queue.spef $(HANDOFF_DIR)/$(1)/
-	$(foreach mode,$(HANDOFF_MODES),cp constraints/$(mode).sdc $(HANDOFF_DIR)/$(1)/store_queue_$(mode).sdc;)
+	$(foreach mode,$(HANDOFF_MODES),STAGE=sdc MODE=$(mode) FINAL_DIR=$(final_$(1)) VIEWS_DIR=$(HANDOFF_DIR)/$(1) \
+	  BUILD=$(BUILD) $(OPENROAD) -no_init -exit -threads $(THREADS) flow/views.tcl > $(VIEW_LOGS)/$(1)/sdc_$(mode).log 2>&1 \
+	  || { tail -5 $(VIEW_LOGS)/$(1)/sdc_$(mode).log; exit 1; };)
+	$(foreach mode,$(HANDOFF_MODES),grep -q '^views: written' $(VIEW_LOGS)/$(1)/sdc_$(mode).log;)
 	$(OPENROAD) -python -no_splash -exit scripts/pin_table.py --odb $(final_$(1))/store_queue.odb \
 	  --out $(HANDOFF_DIR)/$(1)/store_queue_pins.csv --south-order flow/south_pins.txt
 	cd $(HANDOFF_DIR)/$(1) && rm -f SHA256SUMS && sha256sum * > SHA256SUMS

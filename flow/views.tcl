@@ -16,6 +16,27 @@ if {$stage eq "abstract"} {
   exit
 }
 
+# Write a mode's constraints with the port budgets resolved
+# The project's SDC takes its port budgets from the layout's mean clock arrival by a
+# procedure of the sign-off tool, which integration does not have. The written copy
+# holds the figures that this layout gave at SS.
+if {$stage eq "sdc"} {
+  set mode $::env(MODE)
+  suppress_message STA 1212
+  define_corners ss
+  foreach file [concat $lib_files(ss) $macro_libs] {
+    read_liberty -corner ss $file
+  }
+  read_db $final_dir/store_queue.odb
+  set ::clock_tree_built 1
+  read_sdc $project_root/constraints/$mode.sdc
+  source $rc_setup
+  read_spef -corner ss $final_dir/store_queue.spef
+  write_sdc -digits 1 $stage_dir/store_queue_$mode.sdc
+  puts "views: written $stage_dir/store_queue_$mode.sdc from constraints/$mode.sdc"
+  exit
+}
+
 # Read the final database at one corner
 # Each corner gets a session of its own. With several corners loaded, the fast
 # model takes the slow corner's clock-to-output times.
