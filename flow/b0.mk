@@ -57,10 +57,12 @@ b0-trace: $(B0_DIR)/design.json
 
 # Stepping B0 layout, an ECO on A0's final database
 # The ECO takes A0's synthesized netlist, chain file and final database from BUILD, and writes
-# its database, chain file and final layout under BUILD/b0. B0_INPUT names another A0 database.
+# its database, chain file and final layout under BUILD/b0. B0_INPUT names another A0 database,
+# such as the global route's, and the layout check compares B0 with the DEF that the ECO writes
+# of its input.
 B0_INPUT ?= $(BUILD)/final/store_queue.odb
 B0_LAYOUT_CASES := tests/cases/b0_layout
-B0_A0_DEF ?= $(BUILD)/final/store_queue.def
+B0_A0_DEF ?= $(B0_DIR)/eco/a0.def
 
 .PHONY: b0-eco b0-finish b0-gds b0-check-layout b0-scan-shift
 
@@ -87,16 +89,24 @@ $(B0_DIR)/eco/store_queue.odb: flow/eco_b0.tcl flow/setup.tcl constraints/func.s
 	if [ $$status -ne 0 ]; then tail -20 $(@D)/eco_b0.log; exit 1; fi
 
 # Finish B0 as A0 is finished, from the ECO's database, then trace its chains
+# A change on a global-route A0 has no wires to extract, so the layout that the ECO wrote to
+# eco/unrouted is taken as it is.
 $(B0_DIR)/final/store_queue.odb: $(B0_DIR)/eco/store_queue.odb flow/finish.tcl
 	mkdir -p $(@D)
-	@echo "b0-finish: running flow/finish.tcl on $<, log in $(@D)/final.log"
-	@start=$$(date +%s); \
-	STAGE=final BUILD=$(B0_DIR) FINAL_INPUT=eco L1_DEPTH=$(L1_DEPTH) \
-	  $(OPENROAD) -no_init -exit -threads $(THREADS) flow/finish.tcl > $(@D)/final.log 2>&1; \
-	status=$$?; \
-	grep -E '^(final|check):' $(@D)/final.log; \
-	echo "b0-finish: exit $$status after $$(( $$(date +%s) - start )) s"; \
-	if [ $$status -ne 0 ]; then tail -20 $(@D)/final.log; exit 1; fi
+	@if [ -f $(B0_DIR)/eco/unrouted/store_queue.odb ]; then \
+	  echo "b0-finish: taking $(B0_DIR)/eco/unrouted, routed globally only and not extracted"; \
+	  cp $(B0_DIR)/eco/unrouted/store_queue.def $(B0_DIR)/eco/unrouted/store_queue.v $(@D)/ && \
+	  cp $(B0_DIR)/eco/unrouted/store_queue.odb $@ || exit 1; \
+	else \
+	  echo "b0-finish: running flow/finish.tcl on $<, log in $(@D)/final.log"; \
+	  start=$$(date +%s); \
+	  STAGE=final BUILD=$(B0_DIR) FINAL_INPUT=eco L1_DEPTH=$(L1_DEPTH) \
+	    $(OPENROAD) -no_init -exit -threads $(THREADS) flow/finish.tcl > $(@D)/final.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(final|check):' $(@D)/final.log; \
+	  echo "b0-finish: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	  if [ $$status -ne 0 ]; then tail -20 $(@D)/final.log; exit 1; fi; \
+	fi
 	@mkdir -p $(B0_DIR)/check_layout
 	@STAGE=stitch_check ODB=$@ CHAINS=$(B0_DIR)/stitch/chains.txt BUILD=$(B0_DIR) \
 	  $(OPENROAD) -no_init -exit -threads $(THREADS) flow/stitch.tcl > $(B0_DIR)/check_layout/chains_final.log 2>&1; \

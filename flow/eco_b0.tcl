@@ -3,12 +3,13 @@
 source [file join [file dirname [info script]] setup.tcl]
 set stage_dir $build_dir/b0/eco
 file mkdir $stage_dir
+file delete -force $stage_dir/unrouted
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : $sdc_func}]
 set start_time [clock seconds]
 
-# Read A0's routed design at the slow and fast corners
+# Read A0's design at the slow and fast corners
 # The final database is the one that sign-off freezes, so it is the default
-# start. B0_INPUT names another, such as the detailed route.
+# start. B0_INPUT names another, such as the detailed or the global route.
 define_corners ss ff
 foreach corner {ss ff} {
   foreach file [concat $lib_files($corner) $macro_libs] {
@@ -194,7 +195,7 @@ proc register_value {inst} {
   if {[info exists register_values($name)]} {
     return $register_values($name)
   }
-  if {[regexp {^u_level_one\.entry_addr\[(\d+)\]_reg$} $name -> index]} {
+  if {[regexp {^u_level_one\.entry_addr\[(\d+)\]_reg$} $name -> index] && $sim_unit ne "all"} {
     set entry [expr {$index / 41}]
     set bit [expr {$index % 41}]
     if {![info exists entry_select($entry)]} {
@@ -203,6 +204,8 @@ proc register_value {inst} {
     set load [register_value [require_inst "load_addr\[[expr {$sim_unit * 41 + $bit}]\]_reg"]]
     set select $entry_select($entry)
     set value [expr {($load & $select) | ([random_word] & ~$select & $sim_mask)}]
+  } elseif {[regexp {^u_level_one\.count\[} $name]} {
+    set value [biased_word 1/8]
   } elseif {[regexp {^u_level_one\.entry_mask\[} $name]} {
     set value [biased_word 7/8]
   } elseif {[regexp {^load_mask\[} $name]} {
@@ -239,6 +242,9 @@ proc reset_simulation {unit seed} {
 # Cells of other units end the simulated cone unless they only buffer or invert
 proc outside_unit {inst} {
   global sim_unit
+  if {$sim_unit eq "all"} {
+    return 0
+  }
   set name [plain_name $inst]
   if {[string first "gen_search\[$sim_unit\]." $name] == 0} {
     return 0
@@ -616,6 +622,9 @@ proc make_cell {master_name inputs output_pin} {
   if {[info exists made_cells($key)]} {
     return $made_cells($key)
   }
+  if {$derive_trial && [info exists made_cells([lreplace $key 0 0 0])]} {
+    return $made_cells([lreplace $key 0 0 0])
+  }
   if {$derive_trial} {
     incr trial_cells
     set net trial[incr trial_index]
@@ -647,6 +656,9 @@ proc search_master {name} {
 proc tie_net {value} {
   global derive_trial tie_nets tie_high_cell tie_low_cell
   set key $derive_trial,$value
+  if {$derive_trial && [info exists tie_nets(0,$value)]} {
+    return $tie_nets(0,$value)
+  }
   if {![info exists tie_nets($key)]} {
     lassign [expr {$value ? $tie_high_cell : $tie_low_cell}] master pin
     set tie_nets($key) [make_cell $master {} $pin]
@@ -707,6 +719,9 @@ proc complement_net {net} {
   set key $derive_trial,$net
   if {[info exists complements($key)]} {
     return $complements($key)
+  }
+  if {$derive_trial && [info exists complements(0,$net)]} {
+    return $complements(0,$net)
   }
   global made_function
   set result ""
@@ -1173,60 +1188,66 @@ proc forced_values {unit entry bit nets} {
   return $values
 }
 
-# Choose the cheapest pending terms of every entry of a search
+# Choose the cheapest pending terms of an entry of a search
 # A net that an entry's data bit reaches is derived under the context E/B.
 # Where the derived net carries the pending term of one half, or of the whole
 # entry, it serves the trees. An upper term that may or may not hold the
 # lower-half veto is taken as lacking it, which the tree then applies again.
-proc search_terms {unit model} {
+# A pair of half terms is taken over a whole term, because whole terms need
+# OR gates of their own in every slot bit. Cells that earlier entries built
+# count as free, so that the choice follows what is already there.
+proc entry_terms {unit model entry} {
   global sim_mask
-  set terms [dict create]
-  for {set entry 0} {$entry < 16} {incr entry} {
-    set candidates {}
-    foreach bit {0 32} {
-      set register [require_inst "u_level_one.entry_data\[[expr {$entry * 64 + $bit}]\]_reg"]
-      set found [gather_nets [[$register findITerm QN] getNet] $unit 6]
-      lappend found [list [forward_data_net $unit $bit] 9]
-      set nets [lsort -unique [lmap item $found {lindex $item 0}]]
-      foreach net $nets value [forced_values $unit $entry $bit $nets] {
-        foreach kind {pending_lower pending_upper pending_upper_only pending pending_reset} {
-          set target [dict get $model $kind$entry]
-          if {$value == $target} {
-            lappend candidates [list $kind 0 $net $bit]
-          } elseif {$value == (~$target & $sim_mask)} {
-            lappend candidates [list $kind 1 $net $bit]
-          }
+  set candidates {}
+  foreach bit {0 32} {
+    set register [require_inst "u_level_one.entry_data\[[expr {$entry * 64 + $bit}]\]_reg"]
+    set found [gather_nets [[$register findITerm QN] getNet] $unit 6]
+    lappend found [list [forward_data_net $unit $bit] 9]
+    set nets [lsort -unique [lmap item $found {lindex $item 0}]]
+    foreach net $nets value [forced_values $unit $entry $bit $nets] {
+      foreach kind {pending_lower pending_upper pending_upper_only pending pending_reset} {
+        set target [dict get $model $kind$entry]
+        if {$value == $target} {
+          lappend candidates [list $kind 0 $net $bit]
+        } elseif {$value == (~$target & $sim_mask)} {
+          lappend candidates [list $kind 1 $net $bit]
         }
       }
     }
-    set best [dict create]
-    foreach candidate $candidates {
-      lassign $candidate kind inverted net bit
-      set half [dict get {pending_lower lower pending_upper upper pending_upper_only upper
-        pending whole pending_reset whole} $kind]
-      set cost [expr {[whole_cost $net $entry/$bit] + $inverted}]
-      if {![dict exists $best $half] || $cost < [lindex [dict get $best $half] 0]} {
-        dict set best $half [list $cost $kind $inverted $net $bit]
+  }
+
+  # Rank the candidates of each half by their own cost
+  set ranked [dict create]
+  foreach candidate $candidates {
+    lassign $candidate kind inverted net bit
+    set half [dict get {pending_lower lower pending_upper upper pending_upper_only upper
+      pending whole pending_reset whole} $kind]
+    dict lappend ranked $half [list [expr {[whole_cost $net $entry/$bit] + $inverted}] $kind $inverted $net $bit]
+  }
+  set best [dict create]
+  dict for {half list} $ranked {
+    dict set ranked $half [lsort -integer -index 0 $list]
+    dict set best $half [lindex [dict get $ranked $half] 0]
+  }
+
+  # Try the cheapest few of each half in pairs, counting their shared factor once
+  if {[dict exists $best lower] && [dict exists $best upper]} {
+    set split ""
+    foreach lower [lrange [dict get $ranked lower] 0 3] {
+      foreach upper [lrange [dict get $ranked upper] 0 3] {
+        set cost [pair_cost [lrange $lower 1 end] [lrange $upper 1 end] $entry]
+        if {$split eq "" || $cost < $split} {
+          set split $cost
+          set choice [dict create lower [lrange $lower 1 end] upper [lrange $upper 1 end] cost $cost]
+        }
       }
     }
-    set split ""
-    if {[dict exists $best lower] && [dict exists $best upper]} {
-      lassign [dict get $best lower] - - lower_inverted lower_net lower_bit
-      lassign [dict get $best upper] - - upper_inverted upper_net upper_bit
-      set split [expr {[pair_cost $lower_net $entry/$lower_bit $upper_net $entry/$upper_bit] +
-        $lower_inverted + $upper_inverted}]
-    }
-    if {[dict exists $best whole] && ($split eq "" || [lindex [dict get $best whole] 0] <= $split)} {
-      dict set terms $entry [dict create whole [lrange [dict get $best whole] 1 end] \
-        cost [lindex [dict get $best whole] 0]]
-    } elseif {$split ne ""} {
-      dict set terms $entry [dict create lower [lrange [dict get $best lower] 1 end] \
-        upper [lrange [dict get $best upper] 1 end] cost $split]
-    } else {
-      utl::error FLW 205 "eco_b0: no pending term for entry $entry of search $unit"
-    }
+    return $choice
   }
-  return $terms
+  if {[dict exists $best whole]} {
+    return [dict create whole [lrange [dict get $best whole] 1 end] cost [lindex [dict get $best whole] 0]]
+  }
+  utl::error FLW 205 "eco_b0: no pending term for entry $entry of search $unit"
 }
 
 proc forward_data_net {unit bit} {
@@ -1244,13 +1265,12 @@ proc clear_trial {} {
   set trial_cells 0
 }
 
-proc pair_cost {first first_context second second_context} {
-  global derive_trial trial_cells
-  clear_trial
-  derived_net $first $first_context
-  derived_net $second $second_context
+proc pair_cost {lower upper entry} {
+  global derive_trial
+  set derive_trial 1
+  set cost [lindex [derive_pair $lower $upper $entry] 2]
   set derive_trial 0
-  return $trial_cells
+  return $cost
 }
 
 proc whole_cost {net context} {
@@ -1265,16 +1285,13 @@ proc whole_cost {net context} {
 # Terms of kind pending_reset already hold the reset and load valid, the
 # others are ANDed with forward_valid's next state, and terms that lack the
 # lower-half veto are ANDed with the complement of the lower half's match.
-proc build_output {terms reset_load lower_none} {
-  set groups [dict create ready {} gated {} vetoed {}]
-  foreach term $terms {
-    lassign $term kind net
-    dict lappend groups [dict get {pending_reset ready pending gated pending_lower gated
-      pending_upper_only gated pending_upper vetoed} $kind] $net
-  }
-  set inputs [dict get $groups ready]
-  set gated [dict get $groups gated]
-  set vetoed [dict get $groups vetoed]
+proc term_group {kind} {
+  return [dict get {pending_reset ready pending gated pending_lower gated
+    pending_upper_only gated pending_upper vetoed} $kind]
+}
+
+proc combine_groups {ready gated vetoed reset_load lower_none} {
+  set inputs $ready
   if {[llength $gated] > 0 && [llength $vetoed] > 0} {
     lappend inputs [make_cell [search_master AO32x1] [list A1 [or_of_nets $vetoed] A2 $lower_none \
       A3 $reset_load B1 [or_of_nets $gated] B2 $reset_load] Y]
@@ -1287,56 +1304,177 @@ proc build_output {terms reset_load lower_none} {
   return [or_of_nets $inputs]
 }
 
+proc build_output {terms reset_load lower_none} {
+  set groups [dict create ready {} gated {} vetoed {}]
+  foreach term $terms {
+    lassign $term kind net
+    dict lappend groups [term_group $kind] $net
+  }
+  return [combine_groups [dict get $groups ready] [dict get $groups gated] [dict get $groups vetoed] \
+    $reset_load $lower_none]
+}
+
+# Encode the slot bits of each group of terms
+# Entries whose slot has both bits of a pair set (3, 7, 11 and 15 for bits 0
+# and 1, 12 to 15 for bits 2 and 3) share one OR gate between the two bits,
+# which saves a cell in each pair and group.
+proc encode_slot {entry_terms reset_load lower_none} {
+  set bit_nets {}
+  foreach group {ready gated vetoed} {
+    set sets {}
+    for {set bit 0} {$bit < 4} {incr bit} {
+      set nets {}
+      dict for {entry list} $entry_terms {
+        if {($entry >> $bit) & 1} {
+          foreach term $list {
+            lassign $term kind net
+            if {[term_group $kind] eq $group && $net ni $nets} {
+              lappend nets $net
+            }
+          }
+        }
+      }
+      lappend sets $nets
+    }
+    foreach {first second} {0 1 2 3} {
+      set common [lmap net [lindex $sets $first] {expr {$net in [lindex $sets $second] ? $net : [continue]}}]
+      if {[llength $common] < 2} {
+        continue
+      }
+      set shared [or_of_nets $common]
+      foreach bit [list $first $second] {
+        set rest [lmap net [lindex $sets $bit] {expr {$net in $common ? [continue] : $net}}]
+        lset sets $bit [concat $rest [list $shared]]
+      }
+    }
+    dict set bit_nets $group $sets
+  }
+  set slot {}
+  for {set bit 0} {$bit < 4} {incr bit} {
+    lappend slot [combine_groups [lindex [dict get $bit_nets ready] $bit] \
+      [lindex [dict get $bit_nets gated] $bit] [lindex [dict get $bit_nets vetoed] $bit] $reset_load $lower_none]
+  }
+  return $slot
+}
+
 proc build_search {unit} {
   global sim_mask derive_trial
   reset_simulation $unit 11
   set model [search_model $unit]
-  set terms [search_terms $unit $model]
   set reset_load [[[require_inst "gen_search\[$unit\].u_search.forward_valid_reg"] findITerm D] getNet]
 
-  # Find the lower half's match among the search's nets, for upper terms that need its veto
-  set lower_none ""
-  dict for {entry choice} $terms {
-    if {[dict exists $choice upper] && [lindex [dict get $choice upper] 0] eq "pending_upper"} {
-      set lower_none [lower_none_net $unit $model]
-      break
-    }
-  }
-
-  # Derive every entry's terms
+  # Choose and derive each entry's terms in turn
   set derive_trial 0
   set entry_terms [dict create]
   set cost 0
-  dict for {entry choice} $terms {
+  set vetoed 0
+  for {set entry 0} {$entry < 16} {incr entry} {
+    set choice [entry_terms $unit $model $entry]
     incr cost [dict get $choice cost]
-    foreach half {whole lower upper} {
-      if {[dict exists $choice $half]} {
-        lassign [dict get $choice $half] kind inverted net bit
-        set derived [derived_net $net $entry/$bit]
-        if {$inverted} {
-          set derived [complement_net $derived]
-        }
-        dict lappend entry_terms $entry [list $kind $derived]
+    if {[dict exists $choice whole]} {
+      lassign [dict get $choice whole] kind inverted net bit
+      set derived [derived_net $net $entry/$bit]
+      if {$inverted} {
+        set derived [complement_net $derived]
+      }
+      dict lappend entry_terms $entry [list $kind $derived]
+    } else {
+      lassign [derive_pair [dict get $choice lower] [dict get $choice upper] $entry] lower upper
+      dict lappend entry_terms $entry [list [lindex [dict get $choice lower] 0] $lower] \
+        [list [lindex [dict get $choice upper] 0] $upper]
+      if {[lindex [dict get $choice upper] 0] eq "pending_upper"} {
+        set vetoed 1
       }
     }
   }
 
-  # Gather the slot bits, then the wait flag from the slot bits and entry 0
-  set slot {}
-  for {set bit 0} {$bit < 4} {incr bit} {
-    set terms_of_bit {}
-    dict for {entry list} $entry_terms {
-      if {($entry >> $bit) & 1} {
-        lappend terms_of_bit {*}$list
-      }
-    }
-    lappend slot [build_output $terms_of_bit $reset_load $lower_none]
-  }
+  # Find the lower half's match among the search's nets, for upper terms that need its veto
+  set lower_none [expr {$vetoed ? [lower_none_net $unit $model] : ""}]
+
+  # Encode the slot bits, then take the wait flag from the slot bits and entry 0
+  set slot [encode_slot $entry_terms $reset_load $lower_none]
   set wait_terms [lmap net $slot {list pending_reset $net}]
   lappend wait_terms {*}[dict get $entry_terms 0]
   set wait [build_output $wait_terms $reset_load $lower_none]
-  puts "eco_b0: search $unit derives its pending terms from [llength [dict keys $terms]] entries, estimated at $cost cells"
+  puts "eco_b0: search $unit derives its pending terms from 16 entries, estimated at $cost cells"
   return [list $wait $slot]
+}
+
+# Derive an entry's lower and upper terms, each given as {kind inverted net bit}
+# Both terms hold the entry's mask cover and its inverted data-valid flag, so
+# the AND of items they have in common can be built once to feed both. Which
+# of the common items go into that AND is tried in trial runs: all of them,
+# all but one, or none.
+proc derive_pair {lower upper entry} {
+  global derive_trial trial_cells
+  set saved $derive_trial
+  set best ""
+  foreach choice [shared_choices $lower $upper $entry] {
+    clear_trial
+    pair_nets $lower $upper $entry $choice
+    if {$best eq "" || $trial_cells < [lindex $best 0]} {
+      set best [list $trial_cells $choice]
+    }
+  }
+  set derive_trial $saved
+  set nets [pair_nets $lower $upper $entry [lindex $best 1]]
+  return [list {*}$nets [lindex $best 0]]
+}
+
+# Return the choices of shared items: none, all, or all but the one at an index
+proc shared_choices {lower upper entry} {
+  set common [common_items $lower $upper $entry]
+  set choices [list none]
+  if {[llength $common] >= 2} {
+    lappend choices all
+  }
+  if {[llength $common] >= 3} {
+    for {set index 0} {$index < [llength $common]} {incr index} {
+      lappend choices $index
+    }
+  }
+  return $choices
+}
+
+proc common_items {lower upper entry} {
+  lassign $lower - lower_inverted lower_net lower_bit
+  lassign $upper - upper_inverted upper_net upper_bit
+  set common {}
+  if {$lower_inverted || $upper_inverted} {
+    return $common
+  }
+  set upper_items [derived_items $upper_net $entry/$upper_bit]
+  foreach item [derived_items $lower_net $entry/$lower_bit] {
+    if {$item in $upper_items && $item ni $common && [lindex $item 0] ne "constant"} {
+      lappend common $item
+    }
+  }
+  return $common
+}
+
+proc pair_nets {lower upper entry choice} {
+  lassign $lower - lower_inverted lower_net lower_bit
+  lassign $upper - upper_inverted upper_net upper_bit
+  set lower_items [derived_items $lower_net $entry/$lower_bit]
+  set upper_items [derived_items $upper_net $entry/$upper_bit]
+  set shared {}
+  if {$choice ne "none"} {
+    set shared [common_items $lower $upper $entry]
+    if {$choice ne "all"} {
+      set shared [lreplace $shared $choice $choice]
+    }
+  }
+  if {[llength $shared] > 0} {
+    set factor [list literal [and_of_items $shared] 0]
+    set lower_items [concat [lmap item $lower_items {expr {$item in $shared ? [continue] : $item}}] [list $factor]]
+    set upper_items [concat [lmap item $upper_items {expr {$item in $shared ? [continue] : $item}}] [list $factor]]
+  }
+  set nets {}
+  foreach items [list $lower_items $upper_items] inverted [list $lower_inverted $upper_inverted] {
+    set net [and_of_items $items]
+    lappend nets [expr {$inverted ? [complement_net $net] : $net}]
+  }
+  return $nets
 }
 
 proc lower_none_net {unit model} {
@@ -1485,51 +1623,362 @@ proc build_level_one {} {
   set spill [find_signal spill]
   set take [find_signal level_one_take]
   set free [find_signal level_one_free]
-  set running [existing_complement [register_net port_rst_n_reg QN]]
-  if {$running eq ""} {
-    utl::error FLW 209 "eco_b0: no net carries port_rst_n"
+
+  # Take port_rst_n from an inverter of its own
+  # A0's inverter of the register drives the reset tree, which is late at the
+  # filter's clock gates, so the selects below stay off it.
+  set running [new_cell [logic_master INVx1] [list A [register_net port_rst_n_reg QN]] Y]
+
+  # Drive the change's selects through a buffer and an inverter of their own
+  # A0's allocate-at-head gate is a small cell late in the allocate path, and
+  # some twenty more loads on it would slow every path through it.
+  set allocate_at_head [new_cell [logic_master BUFx4] [list A $allocate_at_head] Y]
+  set not_allocating [new_cell [logic_master INVx2] [list A $allocate_at_head] Y]
+
+  # Simulate the level one, with the spill, take and free drawn at random
+  reset_simulation all 17
+  global control_values
+  set control_values {}
+  foreach net [list $spill $take $free] {
+    lappend control_values $net [random_word]
   }
-  set not_allocating [existing_complement $allocate_at_head]
-  if {$not_allocating eq ""} {
-    set not_allocating [new_cell [logic_master INVx1] [list A $allocate_at_head] Y]
-  }
+  restart_values
 
   # Allocate at the age's slot into an empty level one
   # Every load of tail takes the slot instead, which equals tail except when
   # an allocate finds the level one empty. The RTL uses tail only there.
+  set slots {}
   for {set bit 0} {$bit < 5} {incr bit} {
-    lassign [split_output "u_level_one.tail\[$bit\]_reg"] own loads
-    if {$bit < 4} {
-      new_cell [logic_master AO22x1] [list A1 $allocate_at_head A2 [register_net "store_age\[$bit\]_reg" QN] \
-        B1 $not_allocating B2 $own] Y $loads
-    } else {
-      new_cell [logic_master OR2x2] [list A $allocate_at_head B $own] Y $loads
+    lassign [split_output "u_level_one.tail\[$bit\]_reg"] own late
+    set age [expr {$bit < 4 ? [register_net "store_age\[$bit\]_reg" QN] : ""}]
+    slot_cell $allocate_at_head $not_allocating $age $own $late
+    lappend slots [list $own $late $age]
+  }
+
+  # Select the slot by the count test alone on the loads away from tail's next state
+  # The allocate arrives late, while the count test is early, and the decode of
+  # the allocated entry uses the slot only under an allocate. Only the pins
+  # near tail's D pins, where tail holds its value without an allocate, keep
+  # the select by the allocate. Simulation of tail's next state decides each bit.
+  lassign [level_one_empty] empty occupied
+  set tail_d [lmap bit {0 1 2 3 4} {register_net "u_level_one.tail\[$bit\]_reg" D}]
+  restart_values
+  set expected [lmap net $tail_d {sim_net $net}]
+  foreach slot $slots {
+    lassign $slot own late age
+    set near [near_pins $tail_d $late]
+    set early [odb::dbNet_create $block "[$late getName]_early"]
+    foreach iterm [$late getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "INPUT" && $iterm ni $near} {
+        $iterm disconnect
+        $iterm connect $early
+      }
     }
+    slot_cell $empty $occupied $age $own $early
+    restart_values
+    if {[lmap net $tail_d {sim_net $net}] eq $expected} {
+      if {[llength [$late getITerms]] == 1} {
+        remove_driver $late
+      }
+      puts "eco_b0: [$late getName] keeps the select by the allocate on [llength $near] pins"
+      continue
+    }
+    foreach iterm [$early getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+        $iterm disconnect
+        $iterm connect $late
+      }
+    }
+    remove_driver $early
+    restart_values
+    puts "eco_b0: [$late getName] keeps the select by the allocate on every pin"
   }
 
   # Point head, head_plus and the drain pointer at the new store
-  # The store's valid flag is not reset, so the selects hold port_rst_n as well.
-  set no_start [new_cell [logic_master NAND2x1] [list A $allocate_at_head B $running] Y]
-  set head_load [new_cell [logic_master NOR3x1] [list A $no_start B $spill C $free] Y]
-  set head_hold [new_cell [logic_master OR3x1] [list A $no_start B $spill C $free] Y]
-  set drain_load [new_cell [logic_master NOR3x1] [list A $no_start B $spill C $take] Y]
-  set drain_hold [new_cell [logic_master OR3x1] [list A $no_start B $spill C $take] Y]
+  # Each register takes the new value in place of its own in the hold term of
+  # its next state, so that A0's reset and pop logic keep their priority. A
+  # register without such a term takes a select in front of its D pin, which
+  # must hold port_rst_n as well, since the store's valid flag is not reset.
+  # The allocate is drawn at random too from here on, because tail's choices,
+  # which compare against its derived value, are made.
+  lappend control_values [find_signal head_allocate] [random_word]
+  restart_values
+  set controls [dict create running $running spill $spill allocate $allocate_at_head \
+    head $free drain $take]
   for {set bit 0} {$bit < 5} {incr bit} {
-    set age constant0
+    set age [list constant0 constant1]
     if {$bit < 4} {
-      set age [existing_complement [register_net "store_age\[$bit\]_reg" QN]]
-      if {$age eq ""} {
+      set age_complement [register_net "store_age\[$bit\]_reg" QN]
+      set age [list [buffered_copy [existing_complement $age_complement]] $age_complement]
+      if {[lindex $age 0] eq ""} {
         utl::error FLW 210 "eco_b0: no net carries store_age\[$bit\]"
       }
     }
-    set tail_next [register_net "u_level_one.tail\[$bit\]_reg" D]
-    select_into "u_level_one.head\[$bit\]_reg" $head_load $head_hold $age
-    select_into "u_level_one.head_plus\[$bit\]_reg" $head_load $head_hold \
-      [expr {$bit < 4 ? $tail_next : "constant0"}]
+    set tail_next [list constant0 constant1]
+    if {$bit < 4} {
+      set tail_next [list [register_net "u_level_one.tail\[$bit\]_reg" D] ""]
+    }
+    load_at_allocate "u_level_one.head\[$bit\]_reg" $age head $controls $not_allocating
+    load_at_allocate "u_level_one.head_plus\[$bit\]_reg" $tail_next head $controls $not_allocating
     if {[find_inst "u_level_one.drain_pointer\[$bit\]_reg"] ne "NULL"} {
-      select_into "u_level_one.drain_pointer\[$bit\]_reg" $drain_load $drain_hold $age
+      load_at_allocate "u_level_one.drain_pointer\[$bit\]_reg" $age drain $controls $not_allocating
     }
   }
+}
+
+# Return the output of a buffer on a net, or the net itself
+# The age's inverter starts the allocate path, so the selects take their age
+# from a buffer behind it where A0 has one.
+proc buffered_copy {net} {
+  if {$net eq ""} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getIoType] eq "INPUT" && [is_buffer $inst]} {
+      return [[lindex [signal_iterms $inst OUTPUT] 0] getNet]
+    }
+  }
+  return $net
+}
+
+# Drive a net with the slot's bit, or its complement as on tail's QN
+proc slot_cell {select hold age own net} {
+  if {$age ne ""} {
+    new_cell [logic_master AO22x1] [list A1 $select A2 $age B1 $hold B2 $own] Y $net
+  } else {
+    new_cell [logic_master OR2x2] [list A $select B $own] Y $net
+  }
+}
+
+proc remove_driver {net} {
+  global new_cells
+  set inst [[net_driver $net] getInst]
+  set new_cells [lsearch -all -inline -not -exact $new_cells $inst]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+
+# Find the pins on a net that reach one of some D nets through gates with no other load
+proc near_pins {d_nets net} {
+  set pins {}
+  set frontier $d_nets
+  for {set depth 0} {$depth < 4 && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach current $frontier {
+      set driver [net_driver $current]
+      if {$driver eq "NULL" || [is_sequential [[$driver getInst] getMaster]]} {
+        continue
+      }
+      foreach iterm [signal_iterms [$driver getInst] INPUT] {
+        set input [$iterm getNet]
+        if {$input eq $net} {
+          lappend pins $iterm
+        } elseif {$input ne "NULL" && [llength [$input getITerms]] == 2} {
+          lappend next $input
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $pins
+}
+
+# Find the nets that tell an empty level one and an occupied one, as
+# {empty occupied}, among the inputs of the allocate-at-head gate
+proc level_one_empty {} {
+  global sim_mask
+  set empty $sim_mask
+  for {set bit 0} {$bit < 6} {incr bit} {
+    set empty [expr {$empty & ~[register_word "u_level_one.count\[$bit\]_reg"]}]
+  }
+  set driver [net_driver [find_signal head_allocate]]
+  foreach iterm [signal_iterms [$driver getInst] INPUT] {
+    set net [$iterm getNet]
+    if {[sim_net $net] == $empty} {
+      return [list $net [complement_net $net]]
+    }
+    if {[sim_net $net] == (~$empty & $sim_mask)} {
+      return [list [complement_net $net] $net]
+    }
+  }
+  utl::error FLW 217 "eco_b0: no input of the allocate-at-head gate tells an empty level one"
+}
+
+# Find the pins in a register's next-state cone that its own output reaches,
+# through buffers and inverters, as {iterm inverted}. Only pins whose path to
+# the D pin has no other load are taken, so that no other logic changes.
+proc own_pins {register} {
+  set inst [require_inst $register]
+  set own [dict create [[$inst findITerm QN] getNet] 1]
+  set frontier [list [[$inst findITerm QN] getNet] 1]
+  while {[llength $frontier] > 0} {
+    set frontier [lassign $frontier net inverted]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[[$iterm getMTerm] getIoType] ne "INPUT" || !([is_buffer $load] || [is_inverter $load])} {
+        continue
+      }
+      set output [[lindex [signal_iterms $load OUTPUT] 0] getNet]
+      if {$output ne "NULL" && ![dict exists $own $output]} {
+        set polarity [expr {[is_inverter $load] ? !$inverted : $inverted}]
+        dict set own $output $polarity
+        lappend frontier $output $polarity
+      }
+    }
+  }
+  set pins {}
+  set nets [list [[$inst findITerm D] getNet]]
+  for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set gate [$driver getInst]
+      if {[is_sequential [$gate getMaster]] || [[$gate getMaster] isBlock]} {
+        continue
+      }
+      foreach iterm [signal_iterms $gate INPUT] {
+        set input [$iterm getNet]
+        if {$input eq "NULL"} {
+          continue
+        }
+        if {[dict exists $own $input]} {
+          lappend pins [list $iterm [dict get $own $input]]
+        } else {
+          lappend next $input
+        }
+      }
+    }
+    set nets $next
+  }
+  return $pins
+}
+
+# Simulate the level one afresh, with the controls drawn at random rather
+# than derived, so that every combination of them is covered. A hold term
+# that A0 shares with a register's pop or take logic then shows up as a
+# difference.
+proc restart_values {} {
+  global sim_values control_values
+  array unset sim_values
+  array set sim_values $control_values
+}
+
+# Load a register with a value, given as {net complement}, when a store is
+# allocated into an empty level one
+proc load_at_allocate {register value kind controls not_allocating} {
+  global sim_values sim_mask new_cells
+  set d [[require_inst $register] findITerm D]
+  set allocate [dict get $controls allocate]
+  set load [expr {[sim_net $allocate] & [sim_net [dict get $controls running]] &
+    ~[sim_net [dict get $controls spill]] & ~[sim_net [dict get $controls $kind]] & $sim_mask}]
+  set before [sim_net [$d getNet]]
+
+  # Try the hold term first, and keep it when simulation shows the select's function
+  foreach candidate [own_pins $register] {
+    lassign $candidate iterm inverted
+    set old [$iterm getNet]
+    set source [lindex $value $inverted]
+    if {$source eq ""} {
+      set source [complement_net [lindex $value [expr {!$inverted}]]]
+    }
+    $iterm disconnect
+    if {$source eq "constant0"} {
+      set net [new_cell [logic_master AND2x2] [list A $not_allocating B $old] Y]
+    } elseif {$source eq "constant1"} {
+      set net [new_cell [logic_master OR2x2] [list A $allocate B $old] Y]
+    } else {
+      set net [new_cell [logic_master AO22x1] [list A1 $allocate A2 $source B1 $not_allocating B2 $old] Y]
+    }
+    $iterm connect $net
+    restart_values
+    set expected [expr {($load & [value_word [lindex $value 0]]) | (~$load & $before & $sim_mask)}]
+    if {[sim_net [$d getNet]] == $expected} {
+      puts "eco_b0: $register loads the new value through [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      return
+    }
+    $iterm disconnect
+    $iterm connect $old
+    set cell [lindex $new_cells end]
+    set new_cells [lrange $new_cells 0 end-1]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+    restart_values
+  }
+
+  # Otherwise select in front of the D pin
+  select_into $register [load_select $kind $controls] [load_select $kind $controls 1] [lindex $value 0]
+  puts "eco_b0: $register loads the new value through a select on its D pin"
+}
+
+proc value_word {net} {
+  global sim_mask
+  switch -- $net {
+    constant0 {return 0}
+    constant1 {return $sim_mask}
+  }
+  return [sim_net $net]
+}
+
+# Build the select of a register kind and its complement
+# Where A0 already has the NOR of spill and the kind's pop, which the D pins'
+# hold terms use, the select is an AND3 and a NAND3 of it with the allocate
+# and port_rst_n. Otherwise it is built from the allocate and port_rst_n.
+proc load_select {kind controls {complement 0}} {
+  global load_selects sim_mask
+  if {![info exists load_selects($kind)]} {
+    set allocate [dict get $controls allocate]
+    set running [dict get $controls running]
+    set spill [dict get $controls spill]
+    set pop [dict get $controls $kind]
+    set quiet [net_with_value $pop [expr {~([sim_net $spill] | [sim_net $pop]) & $sim_mask}]]
+    if {$quiet ne ""} {
+      set inputs [list A $allocate B $running C $quiet]
+      set load_selects($kind) [list [new_cell [logic_master AND3x1] $inputs Y] \
+        [new_cell [logic_master NAND3x1] $inputs Y]]
+    } else {
+      if {![info exists load_selects(start)]} {
+        set load_selects(start) [new_cell [logic_master NAND2x1] [list A $allocate B $running] Y]
+      }
+      set inputs [list A $load_selects(start) B $spill C $pop]
+      set load_selects($kind) [list [new_cell [logic_master NOR3x1] $inputs Y] \
+        [new_cell [logic_master OR3x1] $inputs Y]]
+    }
+  }
+  return [lindex $load_selects($kind) $complement]
+}
+
+# Find a net that a gate fed by a net drives, through buffers, with a value in simulation
+proc net_with_value {net word} {
+  set frontier [list $net]
+  for {set depth 0} {$depth < 3 && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach current $frontier {
+      foreach iterm [$current getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[is_sequential [$inst getMaster]] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        set output [lindex [signal_iterms $inst OUTPUT] 0]
+        if {$output eq "" || [$output getNet] eq "NULL"} {
+          continue
+        }
+        if {[is_buffer $inst]} {
+          lappend next [$output getNet]
+        } elseif {[sim_net [$output getNet]] == $word} {
+          return [$output getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return ""
 }
 
 # Add a search's wait registers and drive their ports
@@ -1731,9 +2180,41 @@ proc write_chains {file_name chains} {
 # The clk chains then differ in length by one flop at most, as stitched. The
 # new flop takes over its neighbour's scan link, buffers included, and drives
 # the link that the neighbour drove.
+# Link a new flop after a chain's flop at a position, and return the link's net
+proc link_flop {flop chains index position} {
+  set flops [lindex [dict get $chains $index] 1]
+  if {$position == [llength $flops] - 1} {
+    set next [[require_inst "scan_out_buffer_$index"] findITerm A]
+  } else {
+    set next [[require_inst [string map {\\ ""} [lindex $flops [expr {$position + 1}]]]] findITerm SI]
+  }
+  set link [$next getNet]
+  $next disconnect
+  [$flop findITerm SI] connect $link
+  $next connect [[$flop findITerm QN] getNet]
+  return $link
+}
+
+# Return the hold slack of the link into a new flop at a position, and take the link back
+proc link_hold {flop chains index position} {
+  set link [link_flop $flop $chains $index $position]
+  set hold [get_property [get_pins -of_objects [get_cells [$flop getName]] -filter "name == SI"] slack_min]
+  set flops [lindex [dict get $chains $index] 1]
+  if {$position == [llength $flops] - 1} {
+    set next [[require_inst "scan_out_buffer_$index"] findITerm A]
+  } else {
+    set next [[require_inst [string map {\\ ""} [lindex $flops [expr {$position + 1}]]]] findITerm SI]
+  }
+  [$flop findITerm SI] disconnect
+  $next disconnect
+  $next connect $link
+  return $hold
+}
+
 proc insert_into_chains {chains} {
   global new_flops scan_report
   set scan_report {}
+  estimate_parasitics -placement
   foreach entry $new_flops {
     set flop [lindex $entry 0]
     lassign [$flop getLocation] x y
@@ -1743,7 +2224,7 @@ proc insert_into_chains {chains} {
         set shortest [llength [lindex $chain 1]]
       }
     }
-    set best ""
+    set candidates {}
     dict for {index chain} $chains {
       lassign $chain clock flops polarity
       if {$clock ne "clk" || [llength $flops] != $shortest} {
@@ -1752,34 +2233,44 @@ proc insert_into_chains {chains} {
       set position 0
       foreach name $flops {
         lassign [[require_inst [string map {\\ ""} $name]] getLocation] fx fy
-        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-          set best [list $distance $index $position]
-        }
+        lappend candidates [list [expr {abs($fx - $x) + abs($fy - $y)}] $index $position]
         incr position
       }
     }
-    lassign $best distance index position
-    lassign [dict get $chains $index] clock flops polarity
 
-    # Find the scan input that the neighbour drives
-    if {$position == [llength $flops] - 1} {
-      set next [[require_inst "scan_out_buffer_$index"] findITerm A]
-    } else {
-      set next [[require_inst [string map {\\ ""} [lindex $flops [expr {$position + 1}]]]] findITerm SI]
+    # Take the nearest neighbour whose link into the new flop keeps its hold time
+    # A neighbour on an earlier clock leaf than the new flop breaks the hold
+    # time of the short link, so the thirty nearest are tried by slack. Where
+    # none keeps it, the nearest is taken and a buffer delays the link.
+    set sorted [lsort -integer -index 0 $candidates]
+    set chosen [lindex $sorted 0]
+    foreach candidate [lrange $sorted 0 29] {
+      if {[link_hold $flop $chains {*}[lrange $candidate 1 2]] >= 2} {
+        set chosen $candidate
+        break
+      }
     }
-    set link [$next getNet]
-    $next disconnect
-    [$flop findITerm SI] connect $link
-    $next connect [[$flop findITerm QN] getNet]
+    lassign $chosen distance index position
+    lassign [dict get $chains $index] clock flops polarity
+    set link [link_flop $flop $chains $index $position]
+    set hold [get_property [get_pins -of_objects [get_cells [$flop getName]] -filter "name == SI"] slack_min]
+    if {$hold < 2} {
+      [$flop findITerm SI] disconnect
+      set delayed [new_cell [logic_master BUFx2] [list A $link] Y]
+      [$flop findITerm SI] connect $delayed
+      [lindex $::new_cells end] setLocation {*}[$flop getLocation]
+      [lindex $::new_cells end] setPlacementStatus PLACED
+      set hold [get_property [get_pins -of_objects [get_cells [$flop getName]] -filter "name == SI"] slack_min]
+      puts "eco_b0: [[lindex $::new_cells end] getName] delays the scan link into [$flop getName]"
+    }
 
     set flops [linsert $flops [expr {$position + 1}] [$flop getName]]
     set polarity [linsert $polarity [expr {$position + 1}] inverted]
     dict set chains $index [list $clock $flops $polarity]
     lappend scan_report [list [$flop getName] $index [expr {$position + 1}] [lindex $flops $position]]
-    puts [format "eco_b0: %s joins chain %d at position %d after %s, %.1f um away" [$flop getName] \
-      $index [expr {$position + 1}] [lindex $flops $position] \
-      [expr {double($distance) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
+    puts [format "eco_b0: %s joins chain %d at position %d after %s, %.1f um away, hold slack %.1f ps" \
+      [$flop getName] $index [expr {$position + 1}] [lindex $flops $position] \
+      [expr {double($distance) / [[ord::get_db_block] getDbUnitsPerMicron]}] $hold]
   }
   return $chains
 }
@@ -1819,6 +2310,20 @@ foreach net [$block getNets] {
     set connected([$net getName]) [net_pins $net]
   }
 }
+
+# Write A0's layout as read, for the layout check's comparison
+write_def $stage_dir/a0.def
+
+# Tell a detailed route from a global one
+# Only a database with detailed wires is routed in detail after the change.
+# On a global-route database the change is routed globally only.
+set detailed_wires 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    incr detailed_wires
+  }
+}
+puts "eco_b0: $detailed_wires nets of $input_db have detailed wires"
 
 # Note the cells that drive nothing in A0, which the sweep leaves
 set dead_in_a0 [dict create]
@@ -1961,8 +2466,10 @@ proc report_new_paths {when} {
     lappend setup [get_property $pin slack_max]
     lappend hold [get_property $pin slack_min]
   }
+  set worst [list [tcl::mathfunc::min {*}$setup] [tcl::mathfunc::min {*}$hold]]
   puts [format "eco_b0: %s, new flops' setup slack %.1f ps at SS and hold slack %.1f ps at FF at worst" \
-    $when [tcl::mathfunc::min {*}$setup] [tcl::mathfunc::min {*}$hold]]
+    $when {*}$worst]
+  return $worst
 }
 
 # Size up the new cells on the new flops' late paths
@@ -2105,54 +2612,68 @@ if {[file exists $stage_dir/congestion.rpt] && [file size $stage_dir/congestion.
   exit 1
 }
 
-# Route in detail
+# Report the new paths on the global route's wires
+estimate_parasitics -global_routing
+lassign [report_new_paths global_route] setup_slack hold_slack
+if {$setup_slack < 0 || $hold_slack < 0} {
+  puts [format "check: FAIL new flops' slack %.1f ps (setup) and %.1f ps (hold) on the global route" \
+    $setup_slack $hold_slack]
+  exit 1
+}
+
+# Route in detail where A0 is routed in detail
 # The router can stop with DRT-1231 on a pin of an untouched net that lost its
 # access point, so that net's wire is removed too and the route run again.
 # A trial may stop after a few passes with DRT_END_ITER, as in the route stage.
-file delete -force $stage_dir/drc.rpt
-set end_iteration {}
-if {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne ""} {
-  set end_iteration [list -droute_end_iter $::env(DRT_END_ITER)]
-}
-set start [clock seconds]
-set route_log ""
-for {set attempt 1} {$attempt <= 4} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $stage_dir/drc.rpt -drc_report_iter_step 10 -verbose 1 {*}$end_iteration
-  } message]
-  set log [utl::teeStringEnd]
-  append route_log $log
-  if {!$failed} {
-    break
+set markers 0
+if {$detailed_wires == 0} {
+  puts "eco_b0: detailed route left out, since A0 is routed globally only"
+} else {
+  file delete -force $stage_dir/drc.rpt
+  set end_iteration {}
+  if {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne ""} {
+    set end_iteration [list -droute_end_iter $::env(DRT_END_ITER)]
   }
-  if {![regexp {Pin (\S+) does not have access point} "$log\n$message" -> pin]} {
-    puts "check: FAIL detailed route stopped: $message"
+  set start [clock seconds]
+  set route_log ""
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $stage_dir/drc.rpt -drc_report_iter_step 10 -verbose 1 {*}$end_iteration
+    } message]
+    set log [utl::teeStringEnd]
+    append route_log $log
+    if {!$failed} {
+      break
+    }
+    if {![regexp {Pin (\S+) does not have access point} "$log\n$message" -> pin]} {
+      puts "check: FAIL detailed route stopped: $message"
+      exit 1
+    }
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      puts "check: FAIL detailed route stopped on $pin, which has no net"
+      exit 1
+    }
+    set net [$iterm getNet]
+    destroy_wires [list $net]
+    puts "eco_b0: DRT-1231 on $pin, wire of [$net getName] removed, routing again"
+  }
+  if {$failed} {
+    puts "check: FAIL detailed route still stops after [expr {$attempt - 1}] attempts"
     exit 1
   }
-  set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    puts "check: FAIL detailed route stopped on $pin, which has no net"
+  puts "eco_b0: detailed route took [expr {[clock seconds] - $start}] s"
+  set markers ""
+  foreach line [split $route_log "\n"] {
+    regexp {DRT-0199\]\s+Number of violations = (\d+)} $line -> markers
+  }
+  if {$markers eq ""} {
+    puts "check: FAIL no marker count in the detailed route log"
     exit 1
   }
-  set net [$iterm getNet]
-  destroy_wires [list $net]
-  puts "eco_b0: DRT-1231 on $pin, wire of [$net getName] removed, routing again"
+  puts "check: detailed route left $markers markers"
 }
-if {$failed} {
-  puts "check: FAIL detailed route still stops after [expr {$attempt - 1}] attempts"
-  exit 1
-}
-puts "eco_b0: detailed route took [expr {[clock seconds] - $start}] s"
-set markers ""
-foreach line [split $route_log "\n"] {
-  regexp {DRT-0199\]\s+Number of violations = (\d+)} $line -> markers
-}
-if {$markers eq ""} {
-  puts "check: FAIL no marker count in the detailed route log"
-  exit 1
-}
-puts "check: detailed route left $markers markers"
 
 # Put the fill back where no new cell lies, and fill the rest of the rows
 set rows [dict create]
@@ -2187,8 +2708,9 @@ global_connect
 check_placement -verbose
 puts "eco_b0: $restored of [llength $fillers] fill cells put back, the rest of the rows filled"
 
-# Count the cells added, removed, resized and moved
+# Count the cells added, removed, resized and moved, and the added ones by kind
 set counts [dict create added 0 removed 0 resized 0 moved 0]
+set kinds [dict create logic 0 flops 0 buffers 0]
 set present [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -2198,6 +2720,8 @@ foreach inst [$block getInsts] {
   }
   if {![info exists placed($name)]} {
     dict incr counts added
+    set master [$inst getMaster]
+    dict incr kinds [expr {[is_sequential $master] ? "flops" : [is_buffer $inst] || [is_inverter $inst] ? "buffers" : "logic"}]
     continue
   }
   lassign $placed($name) master x y orient
@@ -2215,6 +2739,39 @@ foreach name [array names placed] {
 }
 puts [format "eco_b0: cells added %d, removed %d, resized %d, moved %d, fill cells apart" \
   {*}[dict values $counts]]
+puts [format "eco_b0: cells added by kind: logic %d, flops %d, buffers and inverters %d" {*}[dict values $kinds]]
+set changed [expr {[dict get $counts added] + [dict get $counts resized]}]
+if {$changed > 250} {
+  puts "check: FAIL $changed cells added or resized, more than the 250 that the specification allows"
+} else {
+  puts "check: $changed cells added or resized, within the 250 that the specification allows"
+}
+
+# Write the final layout of a change that is routed globally only
+# Extraction needs detailed wires, so the final stage cannot run on it. Its
+# nets that share an instance's name are renamed as there, and the layout
+# goes to unrouted/, which b0.mk takes as the final one.
+if {$detailed_wires == 0} {
+  file mkdir $stage_dir/unrouted
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+      $net rename ${name}_net
+    }
+  }
+  write_db $stage_dir/unrouted/store_queue.odb
+  write_def $stage_dir/unrouted/store_queue.def
+  set physical_masters {}
+  foreach lib [$db getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        lappend physical_masters [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical_masters $stage_dir/unrouted/store_queue.v
+  puts "eco_b0: written $stage_dir/unrouted/store_queue.odb, .def and .v, not extracted"
+}
 
 # Write the database
 write_db $stage_dir/store_queue.odb

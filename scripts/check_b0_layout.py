@@ -7,6 +7,7 @@ import sys
 
 FILL_MASTERS = re.compile(r"^(FILLER|DECAP)")
 FLOP_MASTERS = re.compile(r"^(DFF|SDF)")
+BUFFER_MASTERS = re.compile(r"^(BUF|HB|INV)")
 MACRO_MASTERS = re.compile(r"^fakeregfile_")
 CLOCK_CELL_MASTERS = re.compile(r"^(CKINV|ICG)")
 DRIVER_PINS = ("Y", "GCLK", "QN", "Q")
@@ -133,6 +134,11 @@ def compare(report, a0, b0):
     for kind, names in counts.items():
         sample = ", ".join(sorted(names)[:5])
         report.note(f"cells {kind} {len(names)}" + (f" ({sample}{', ...' if len(names) > 5 else ''})" if names else ""))
+    masters = [b0.components[name][0] for name in counts["added"]]
+    flops = sum(1 for master in masters if FLOP_MASTERS.match(master))
+    buffers = sum(1 for master in masters if BUFFER_MASTERS.match(master))
+    report.note(f"cells added by kind: logic {len(masters) - flops - buffers}, flops {flops}, "
+                f"buffers and inverters {buffers}")
     return counts
 
 

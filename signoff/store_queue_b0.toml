@@ -2,9 +2,11 @@ include = "signoff/store_queue.limits.toml"
 name = "store_queue_b0"
 design = "$build/b0/design_b0.json"
 
-# Build folder of the flow, so that a run in another folder can be judged with -D build=FOLDER
+# Build folder of the flow, so that a run in another folder can be judged with -D build=FOLDER,
+# and A0's database that the ECO started from, which is A0's final one unless -D a0=FILE names another
 [vars]
 build = "build"
+a0 = "$build/final/store_queue.odb"
 
 [files]
 synth = "$build/b0/synth/store_queue.v"
@@ -61,9 +63,15 @@ reason = "read data held on clk while the acknowledge is high, and captured on r
 
 # The ECO starts from A0's routed database
 [frozen]
-start = "$build/final/store_queue.odb"
+start = "$a0"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "stepping B0 is an ECO on A0's layout, which freezes the ports, pins and their order, the outline, the macros, the clock tree and every placed cell"
+except = [
+  # Each search's wait flag register, a new sink of the leaf net of its forward_status registers
+  "gen_search*.u_search.forward_wait_reg",
+  # Each search's four wait index registers, new sinks of the same leaf net
+  "gen_search*.u_search.forward_wait_index*_reg",
+]
+reason = "stepping B0 is an ECO on A0's layout, which freezes the ports, pins and their order, the outline, the macros, the clock tree and every placed cell; the ten wait registers that B0 adds are the only new sinks of A0's clock tree, each on the leaf net that clocks its search's forward_status registers"
 
 # ECO limits: at most 250 cells added or resized, at most 2% of A0's 54,915 standard cells moved
 [[goal]]
