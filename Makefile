@@ -45,14 +45,20 @@ unit:
 early: $(BUILD)/gpl/store_queue.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/gpl/store_queue.odb --out $(BUILD)/signoff/early -j $(THREADS)
 
-# Rebuild to GDS, run the own scripts on the final layout, then the whole sign-off.
-# The own scripts come first, so that they run whatever the verdict is.
+# Rebuild A0 to GDS and B0 from A0's final layout, run the own scripts on both, then both
+# sign-offs. The own scripts come first, so that they run whatever the verdicts are, and
+# B0's sign-off runs whatever A0's verdict is.
 signoff: gds
 	$(MAKE) scan-shift SCAN_STAGE=final BUILD=$(BUILD)
 	$(MAKE) xcheck layout-figures STAGE=final BUILD=$(BUILD)
 	$(MAKE) trace trace-selftest BUILD=$(BUILD)
+	$(MAKE) b0-gds b0-check-layout b0-scan-shift b0-xcheck b0-trace BUILD=$(BUILD) THREADS=$(THREADS)
+	$(MAKE) layout-figures-good STAGE=final BUILD=$(BUILD)/b0
 	$(MAKE) views check-views BUILD=$(BUILD) THREADS=$(THREADS)
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/full -j $(THREADS)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/full -j $(THREADS) || status=1; \
+	signoff run $(B0_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/b0 -j $(THREADS) || status=1; \
+	exit $$status
 
 # Build the documents, failing on any warning
 docs:
