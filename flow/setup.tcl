@@ -47,7 +47,7 @@ foreach macro $macro_names {
 # SDC puts a 10% derate on those instances.
 set corners {ss ff tt}
 set corner_tag [dict create ss SS ff FF tt TT]
-set corner_temperature [dict create ss 100 ff 25 tt 0]
+set corner_temperature [dict create ss 100 ff 0 tt 25]
 set corner_voltage [dict create ss 0.63 ff 0.77 tt 0.70]
 foreach corner $corners {
     set tag [dict get $corner_tag $corner]
