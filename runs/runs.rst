@@ -228,3 +228,33 @@ Figures at macro pins rest on the typical-only macro views and are estimates.
      - not routed
      - 53,907
      - 6,810
+   * - ``08_signoff`` (placement)
+     - ``c297260``, one ``make signoff THREADS=12``
+     - placement
+     - +40.1
+     - 0.0
+     - +9.8
+     - not routed
+     - not routed
+     - 53,907
+     - 6,810
+   * - ``08_signoff`` (clock tree)
+     - as above
+     - clock tree
+     - +42.0
+     - 0.0
+     - +4.5
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+   * - ``08_signoff`` (global route)
+     - as above
+     - global route, detailed route unfinished
+     - -22.9
+     - -95.5
+     - +8.0
+     - 0
+     - 12 after pass 6 (3 h 12 min on 12 threads), not converging
+     - 59,249 instances
+     - not counted

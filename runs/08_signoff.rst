@@ -1,0 +1,149 @@
+Layout with the level-one region at 45%
+=======================================
+
+This run is one ``make signoff THREADS=12`` from a clean checkout of ``c297260``, the first
+with the post-route repair (``eco``) as a regular stage and with the level-one region sized
+for 45% density. It began at 19:27 and was still running when this record was written, so
+the record stops where the run had got to (see the last section). Figures at macro pins
+rest on the typical-only macro views and are estimates.
+
+Changes from ``07_closure``
+---------------------------
+
+The level-one region is sized so that its cells, taken 10% larger for the scan swap, fill
+45% of it instead of 55%. The plan asks for a region below the core's average density, to
+leave room for stepping B0, and the first detailed pass of ``07_closure`` (``L2``) put half
+its markers there. The region grew from 107.6 to 131.5 µm. The final stage now reads the
+database of the ``eco`` stage, which repairs slew, capacitance, setup and hold on the
+extracted routes and routes the changed nets again.
+
+Results by stage
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+     - ``07_closure`` (``L2``/``L3``)
+     - This run
+   * - Placement
+     - Setup WNS at SS, hold WNS at FF (ps)
+     - +42.2, +9.8
+     - +40.1, +9.8
+   * - Placement
+     - Level-one region density
+     - 52.1%
+     - 42.8%
+   * - Clock tree
+     - Setup WNS at SS, hold WNS at FF (ps)
+     - +43.5, +6.5
+     - +42.0, +4.5
+   * - Global route
+     - Time of the first global route
+     - 978 s
+     - 403 s
+   * - Global route
+     - Setup at SS before repair (ps)
+     - -94.9
+     - -129.7
+   * - Global route
+     - Setup / TNS at SS after two rounds (ps)
+     - +20.1 / 0.0 (``L3``)
+     - -22.9 / -95.5
+   * - Global route
+     - Hold at FF after two rounds (ps)
+     - +9.3 (``L3``)
+     - +8.0
+   * - Detailed route
+     - Markers after the first pass, and its time
+     - 22,434 in 56 min on 8 threads (``L2``)
+     - 23,445 in 28 min on 12 threads
+
+Both rounds of the global-route repair reached +20 ps on the estimates, and each lost it
+again once the repaired nets were routed: round 1 fell to -48.3 ps and round 2 to -22.9 ps.
+The endpoints that miss after round 2 are no longer the probe's reads. They are the counters
+of filter table 1, on the path from the watermark compare in ``u_reg_port`` through the
+migration's spill decision to the counters' increment, behind two buffers with 33 loads each:
+
+.. code-block:: text
+
+   436.1 ^ u_reg_port.watermark[0]_reg/CLK
+   934.9 v place4407/Y (BUFx6f_ASAP7_75t_SL, 33 loads)
+  1082.5 ^ u_filter._16698_/Y (NAND2x2_ASAP7_75t_SL)     147.5 ps
+  1165.2 ^ place4207/Y (BUFx5_ASAP7_75t_L, 33 loads)
+  1445.6 ^ u_filter.gen_table[1].gen_group[6].gen_counter[1].counter[7]_reg/D
+   -22.9 ps slack at global route
+
+The filter and drain cells sit in the south corners beside the level-one region, which the
+wider region narrowed from about 37 to 25 µm, so the spill's fan-out to the counters crosses a
+longer distance. The ``eco`` stage repairs this on the extracted routes.
+
+Detailed routing
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Markers
+     - Time
+   * - 0
+     - 23,445
+     - 28.4 min
+   * - 1
+     - 4,470
+     - 42.6 min
+   * - 2
+     - 3,708
+     - 37.5 min
+   * - 3
+     - 203
+     - 24.5 min
+   * - 4
+     - 34
+     - 10.0 min
+   * - 5 (guide tiles)
+     - 13
+     - 21.7 min
+   * - 6 (guide tiles)
+     - 12
+     - 24.3 min
+
+The sparser region did not lower the markers of the first pass (23,445 against 22,434), and
+their kinds hardly changed: M2 end-of-line keep-out is still the largest (7,161), then M2 and
+M3 ``Recheck``, M3 metal spacing and M2 shorts. The router's reports of passes 1 and 2, binned
+in 20 x 15 µm tiles, put most markers in the south half between x 40 and 160 µm, densest at
+x 60 to 100 µm and y 15 to 45 µm, the middle of the two search units, and about 100 to 150 a
+tile in the port strip below. So the markers follow the search units' wiring (each load
+address and age fanning out to 16 comparators, and the 64-bit gathers), not the cell density.
+The passes over guide tiles from pass 5 on ran on about one thread (25.7 CPU minutes in
+21.7 minutes), so the last dozen markers took as long as the first pass.
+
+The twelve markers left after pass 6 lie in the level-one region (x 71 to 88 µm, y 11 to
+33 µm), and every one but two involves a clock net: the roots of the entries' gated clocks
+(``clknet_0_u_level_one.gen_entry[N].address_clk`` and ``data_clk``) and ``clknet_0_clk``,
+as shorts or spacing against signal nets on M2 to M5 and against the VSS and VDD straps on
+M4. Clock nets are routed from M4 up, so each clock pin in the region is reached by a via
+stack through M2 and M3 among the search units' signal wires.
+
+.. figure:: 08_signoff.png
+
+   Placement of this run by unit, with the level-one region (131.5 x 43.2 µm) in the south
+   half, the register files in the north corners and the filter spread around them.
+
+Where the run stopped
+---------------------
+
+Detailed routing had run for 3 h 24 min and was in pass 7 with 12 markers when this record
+was written, each pass over guide tiles taking about 24 minutes on one thread. The stage was
+not converging, so nothing after it ran: the ``eco`` stage (whose detailed route on a routed
+database has still never run), the final stage, the GDS, the own scripts, the views and the
+sign-off. The latest sign-off therefore remains that of ``06_layout``. Stepping B0's ECO,
+which ``make signoff`` of later commits runs after A0, has run only on a global-route copy
+of A0.
+
+Before the next full run, the findings above point at two changes: bound the number of
+detailed passes and let the ``eco`` stage's incremental route take the last markers, and
+route the gated clocks of the level-one entries from a lower layer, or spread their root
+buffers, so that their via stacks no longer meet the search wiring. Neither has been tried.

@@ -7,31 +7,37 @@ two, two banks of three ways by 32 sets in 18 register-file macros, behind a cou
 Committed stores drain to the data cache in age order, one per cycle, with their order kept in
 a 19th macro. The block is flat, with 19 macros and about 54,000 placed standard cells.
 
-![Placement and clock tree](runs/07_closure.png)
+![Placement](runs/08_signoff.png)
 
-The picture shows the placement and clock tree of the latest run (`runs/07_closure.rst`, run
-`L3`, at global route): cells coloured by unit, the register files in the north corners, each
-bank's compare region beside its pin channels, the level-one region in the south half and
-the port strip along the south edge.
+The picture shows the placement of the latest run (`runs/08_signoff.rst`): cells coloured by
+unit, the register files in the north corners, each bank's compare region beside its pin
+channels, the level-one region in the south half and the port strip along the south edge.
 
 The block is not signed off. The RTL was frozen at `rtl-freeze` and changed once since, for
 closure, in the probe's compare (`4a0f572`, equivalent by proof and with an identical port
 trace). The last complete build, one `make signoff` from a clean checkout of `56469b5`
 (`runs/06_layout.rst`), gave a GDS whose routing, DRC, LVS and IR drop pass sign-off, with
 setup at SS 62.1 ps short on the register files' reads into the probe and 33 pins over the
-slew limit. Both stand in `signoff/pending`. The flow has since kept each bank's compare
-beside its macros and repairs in two rounds at global route, which reached +20.1 ps of setup
-and +9.3 ps of hold there (`runs/07_closure.rst`), but no layout with these changes has been
-routed in detail and signed off yet. Stepping B0 (the wait-on-store pins) exists as patches
-on a copy of the RTL, testbench and model (`eco/b0/`); its ECO on the routed A0 database is
-not written yet.
+slew limit. Both stand in `signoff/pending`. The latest `make signoff`, of `c297260`
+(`runs/08_signoff.rst`), has the level-one region at 45% density and the post-route repair
+as a regular stage. It reached -22.9 ps of setup and +8.0 ps of hold at global route, on the
+filter's counters, and its detailed routing did not converge (12 markers at the gated clocks
+of the level-one entries after 3.4 hours), so no stage after it ran.
+
+Stepping B0 (the wait-on-store pins) exists as patches on a copy of the RTL, testbench and
+model (`eco/b0/`) and as an ECO script on A0's database (`flow/eco_b0.tcl`). On a copy of A0 at
+global route, the ECO adds 238 cells and turns 10 tie cells into inverters (248 of the 250
+allowed), moves none, and passes sign-off's `equiv` and `frozen` checks, the scan shift and
+its own layout check. With it, setup at SS on the global-route estimates falls from +20.1 to
+-22.3 ps on A0's own search path. It has not run on a detailed-routed A0, and B0 is not
+signed off.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | WNS -62.1 ps, TNS -2.221 ns (sign-off of `56469b5`); +20.1 ps at global route, not yet routed in detail (`01abeeb`) | `runs/06_layout.rst`, `runs/07_closure.rst` (`L3`) |
-| Hold at FF | met | +2.2 ps (sign-off of `56469b5`); +9.3 ps at global route (`01abeeb`) | `runs/06_layout.rst`, `runs/07_closure.rst` (`L3`) |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | WNS -62.1 ps, TNS -2.221 ns (sign-off of `56469b5`); -22.9 ps at global route of `c297260`, not routed to the end | `runs/06_layout.rst`, `runs/08_signoff.rst` |
+| Hold at FF | met | +2.2 ps (sign-off of `56469b5`); +8.0 ps at global route of `c297260` | `runs/06_layout.rst`, `runs/08_signoff.rst` |
 | Standard-cell instances | about 48,000 | 48,915 at synthesis, 54,915 in the layout besides 3,316 taps (`L1_DEPTH` = 16) | `runs/06_layout.rst` |
 | Macros | 19 | 19 (18 `fakeregfile_32x46`, 1 `fakeregfile_64x64`) | same |
 | Outline | 2:1, 50% starting utilization; die at most 17,053 um2 | die 183.60 x 92.88 um (17,052.8 um2), core 181.44 x 90.72 um, fixed in the floorplan; 49.4% at floorplan, 57.9% in the layout | `runs/06_layout.rst` |
@@ -39,6 +45,7 @@ not written yet.
 | Stores drained per cycle (workload) | 1.0 | 1.0 (`FIGURE stores_per_cycle`) | `make function`, commit `4a0f572` |
 | Searches per cycle (workload) | 2.0 | 2.0 (`FIGURE searches_per_cycle`) | `make function`, commit `4a0f572` |
 | Stepping B0: testbench, and port trace against the frozen A0 trace | pass; identical but for the wait pins | bench 16 of 16 items; 1,600 cycles identical on 51 ports, the wait pins differ in 87 | `make b0-bench b0-trace`, commit `084fb46` |
+| Stepping B0: cells added or resized, instances moved | at most 250; at most 2% | 248 (238 added, 10 resized), 0 moved, on a global-route copy of A0 (not yet on a routed A0) | `make b0-eco b0-check-layout`, commit `a74829e` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (the survivor, `acknowledge_level`, cannot be observed at the specified clocks: `doc/design_review.rst`) | `make function`, commit `4a0f572` |
 | Line and branch coverage | 90% | 100% and 100% | `make function`, commit `4a0f572` |
 | Static IR drop | 3% | 1.93% (13.5 mV, estimate, register file power) | `runs/06_layout.rst` |
@@ -76,12 +83,13 @@ takes the flow through global placement, holds the placed design to the floorpla
 | `make function` | the same with coverage and mutants, as CI runs it |
 | `make freeze-check` | port trace of the working tree against the recorded trace of the frozen RTL |
 | `make freeze-trace` | records the frozen RTL's trace again from the tag (`tests/cases/freeze/`) |
-| `make synth`, `make floorplan`, `make scan`, `make gpl`, `make place`, `make stitch`, `make cts`, `make global`, `make route`, `make eco`, `make finish` | flow stages, each saving `build/STAGE/store_queue.odb` (`finish` writes `build/final/`); `eco` repairs slew, setup and hold on the extracted routes and routes the changes again; `finish` reads it only with `FINAL_INPUT=eco` |
+| `make synth`, `make floorplan`, `make scan`, `make gpl`, `make place`, `make stitch`, `make cts`, `make global`, `make route`, `make eco`, `make finish` | flow stages, each saving `build/STAGE/store_queue.odb` (`finish` writes `build/final/`); `eco` repairs slew, setup and hold on the extracted routes and routes the changes again; `finish` reads it, or the detailed route with `FINAL_INPUT=route` |
 | `make gds` | the final database streamed to `build/final/store_queue.gds` |
 | `make b0-rtl`, `make b0-synth` | stepping B0: copies the RTL, testbench and model to `build/b0/`, applies the patches in `eco/b0/`, and synthesizes the patched RTL |
 | `make b0-bench`, `make b0-unit`, `make b0-trace` | the B0 testbench through `signoff run signoff/store_queue_b0.toml --only lock,design,bench`, the patched model's unit tests, and the B0 workload trace compared with the frozen A0 trace on every port but `fw0_wait*` and `fw1_wait*` |
 | `make layout-picture` | the final DEF drawn into `build/final/store_queue.png`, cells coloured by unit, with the macros, pin channels, regions, pins and clock tree |
-| `make signoff` | everything from the RTL to the GDS, then the own scripts on the final layout (`scan-shift`, `xcheck`, `layout-figures`, `trace`, `trace-selftest`, `views`, `check-views`) and the whole `signoff run` |
+| `make signoff` | everything from the RTL to A0's GDS, then B0 by the ECO on A0's final database, the own scripts on both (`scan-shift`, `xcheck`, `layout-figures`, `trace`, `trace-selftest`, `b0-check-layout`, `views`, `check-views`), and the whole `signoff run` of `store_queue` and of `store_queue_b0` |
+| `make b0-eco`, `make b0-finish`, `make b0-check-layout`, `make b0-scan-shift`, `make b0-xcheck` | stepping B0's ECO on A0's final database (`B0_INPUT` names another), its fill, extraction and GDS, the check of its new flops' clocks and chains and of the cell counts, its scan shift and its four-state reset check |
 | `make views`, `make check-views` | LEF abstract and one Liberty model per corner, each corner in its own session, and their check |
 | `make handoff` | one folder for each stepping, `build/handoff/a0` and `build/handoff/b0`, with the GDS, database, abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin table and the port trace comparisons of the RTL and the final netlist (`doc/integration.rst`) |
 | `make check-layout` | chain and stage checks on the stitched and clock-tree databases, with their bad inputs |
