@@ -3,8 +3,9 @@ Layout with the level-one region at 45%
 
 This run is one ``make signoff THREADS=12`` from a clean checkout of ``c297260``, the first
 with the post-route repair (``eco``) as a regular stage and with the level-one region sized
-for 45% density. It began at 19:27 and was still running when this record was written, so
-the record stops where the run had got to (see the last section). Figures at macro pins
+for 45% density. Detailed routing ended clean after 3 h 53 min, and the run was in the
+``eco`` stage when this record was written, so the record stops there (see the last
+section). Figures at macro pins
 rest on the typical-only macro views and are estimates.
 
 Changes from ``07_closure``
@@ -77,7 +78,10 @@ migration's spill decision to the counters' increment, behind two buffers with 3
 
 The filter and drain cells sit in the south corners beside the level-one region, which the
 wider region narrowed from about 37 to 25 µm, so the spill's fan-out to the counters crosses a
-longer distance. The ``eco`` stage repairs this on the extracted routes.
+longer distance. Before the incremental route of round 2, the counters were not among the 20
+worst endpoints, which all had +20.1 ps or more. The routes of the spill's fan-out nets, not
+the repair itself, lost them at least 43 ps. The ``eco`` stage would repair this on the
+extracted routes.
 
 Detailed routing
 ----------------
@@ -109,6 +113,18 @@ Detailed routing
    * - 6 (guide tiles)
      - 12
      - 24.3 min
+   * - 7 (guide tiles)
+     - 3
+     - 18.6 min
+   * - 8 to 10 (guide tiles)
+     - 2, 2, 2
+     - 4.1, 2.2, 2.4 min
+   * - 11 (stubborn tiles)
+     - 0
+     - 16.3 min
+   * - All
+     - 0
+     - 3 h 52 min (14,197 s)
 
 The sparser region did not lower the markers of the first pass (23,445 against 22,434), and
 their kinds hardly changed: M2 end-of-line keep-out is still the largest (7,161), then M2 and
@@ -120,30 +136,58 @@ address and age fanning out to 16 comparators, and the 64-bit gathers), not the 
 The passes over guide tiles from pass 5 on ran on about one thread (25.7 CPU minutes in
 21.7 minutes), so the last dozen markers took as long as the first pass.
 
-The twelve markers left after pass 6 lie in the level-one region (x 71 to 88 µm, y 11 to
+The twelve markers left after pass 6 lay in the level-one region (x 71 to 88 µm, y 11 to
 33 µm), and every one but two involves a clock net: the roots of the entries' gated clocks
 (``clknet_0_u_level_one.gen_entry[N].address_clk`` and ``data_clk``) and ``clknet_0_clk``,
 as shorts or spacing against signal nets on M2 to M5 and against the VSS and VDD straps on
 M4. Clock nets are routed from M4 up, so each clock pin in the region is reached by a via
-stack through M2 and M3 among the search units' signal wires.
+stack through M2 and M3 among the search units' signal wires. Passes 5 to 11 took 1 h 50 min
+for these last markers.
 
 .. figure:: 08_signoff.png
 
    Placement of this run by unit, with the level-one region (131.5 x 43.2 µm) in the south
    half, the register files in the north corners and the filter spread around them.
 
+Timing on the routed wires
+--------------------------
+
+The ``eco`` stage extracts the routed database before it repairs. On those parasitics, setup
+at SS reads -119.9 ps (TNS -5,877.6 ps), hold at FF +0.84 ps, and 4 pins are over the slew
+limit. Global route had estimated -22.9 ps, so the level-one search lost about 140 ps from
+the estimates to the extracted wires, against about 14 ps from the flow's last figure to
+sign-off in ``06_layout``. Every failing endpoint but a few is a ``forward_data`` register of
+search 0:
+
+.. code-block:: text
+
+    387.7 ^ load_addr[9]_reg/CLK
+   1034.5 v gen_search[0].u_search._5542_/Y (OR5x1, youngest select)   120.8 ps, 23.9 fF
+   1229.9 v place4259/Y (BUFx6f, 17 loads)
+   1390.0 v place4258/Y (BUFx12f, 20 loads, 42.3 fF)                  160.1 ps
+   1494.7 v gen_search[0].u_search._6592_/Y (AO221x1)                 104.7 ps
+   1592.5 v gen_search[0].u_search.forward_data[18]_reg/D
+   -119.9 ps slack at SS on the extracted routes
+
+The select buffers' nets reach the 64-bit gather across the region, which is now 131.5 µm
+wide instead of 107.6 µm, so the gather's wires are likely longer than at 55%. Which part of the
+140 ps is the wire length and which the difference between the global router's estimates and
+the extraction has not been separated. The repair of the ``eco`` stage (setup margin 5 ps)
+resized 162 cells (68 up, 94 to a faster threshold), cloned 2, swapped pins on 29 and
+buffered 32 nets for slew, and ended at +5.0 ps on its own estimates for the changed nets.
+
 Where the run stopped
 ---------------------
 
-Detailed routing had run for 3 h 24 min and was in pass 7 with 12 markers when this record
-was written, each pass over guide tiles taking about 24 minutes on one thread. The stage was
-not converging, so nothing after it ran: the ``eco`` stage (whose detailed route on a routed
-database has still never run), the final stage, the GDS, the own scripts, the views and the
-sign-off. The latest sign-off therefore remains that of ``06_layout``. Stepping B0's ECO,
-which ``make signoff`` of later commits runs after A0, has run only on a global-route copy
-of A0.
+The detailed route took 3 h 53 min on 12 threads, against 170 min for ``06_layout`` and the
+90 minutes aimed at. When this record was written the ``eco`` stage had just started, so its
+figures, the final stage, the GDS, the own scripts, the views and the sign-off are not in
+this record, and the latest complete sign-off remains that of ``06_layout``. Stepping B0's
+ECO, which ``make signoff`` of later commits runs after A0, was started on a copy of this
+run's routed database, the first time on a detailed-routed A0, and had not finished either.
 
-Before the next full run, the findings above point at two changes: bound the number of
-detailed passes and let the ``eco`` stage's incremental route take the last markers, and
-route the gated clocks of the level-one entries from a lower layer, or spread their root
-buffers, so that their via stacks no longer meet the search wiring. Neither has been tried.
+The findings above point at two changes before the next full run. One is to bound the
+number of detailed passes and let the ``eco`` stage's incremental route take the last
+markers. The other is to route the gated clocks of the level-one entries from a lower layer,
+or spread their root buffers, so that their via stacks no longer meet the search wiring.
+Neither has been tried.

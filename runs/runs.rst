@@ -248,13 +248,13 @@ Figures at macro pins rest on the typical-only macro views and are estimates.
      - not routed
      - not counted
      - not counted
-   * - ``08_signoff`` (global route)
+   * - ``08_signoff`` (global and detailed route)
      - as above
-     - global route, detailed route unfinished
+     - detailed route; eco stage unfinished
      - -22.9
      - -95.5
      - +8.0
      - 0
-     - 12 after pass 6 (3 h 12 min on 12 threads), not converging
+     - 0 after 12 passes (3 h 52 min on 12 threads)
      - 59,249 instances
      - not counted

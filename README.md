@@ -21,8 +21,10 @@ setup at SS 62.1 ps short on the register files' reads into the probe and 33 pin
 slew limit. Both stand in `signoff/pending`. The latest `make signoff`, of `c297260`
 (`runs/08_signoff.rst`), has the level-one region at 45% density and the post-route repair
 as a regular stage. It reached -22.9 ps of setup and +8.0 ps of hold at global route, on the
-filter's counters, and its detailed routing did not converge (12 markers at the gated clocks
-of the level-one entries after 3.4 hours), so no stage after it ran.
+filter's counters, and routed clean in 3 h 53 min, the last markers lingering at the gated
+clocks of the level-one entries. On the extracted routes setup read -119.9 ps, on the
+level-one gather, about 140 ps below the global-route estimate. The post-route repair,
+GDS and sign-off of that run are not recorded yet.
 
 Stepping B0 (the wait-on-store pins) exists as patches on a copy of the RTL, testbench and
 model (`eco/b0/`) and as an ECO script on A0's database (`flow/eco_b0.tcl`). On a copy of A0 at
@@ -36,7 +38,7 @@ signed off.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | WNS -62.1 ps, TNS -2.221 ns (sign-off of `56469b5`); -22.9 ps at global route of `c297260`, not routed to the end | `runs/06_layout.rst`, `runs/08_signoff.rst` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | WNS -62.1 ps, TNS -2.221 ns (sign-off of `56469b5`); -22.9 ps at global route of `c297260`, -119.9 ps on its extracted routes before the post-route repair, not yet signed off | `runs/06_layout.rst`, `runs/08_signoff.rst` |
 | Hold at FF | met | +2.2 ps (sign-off of `56469b5`); +8.0 ps at global route of `c297260` | `runs/06_layout.rst`, `runs/08_signoff.rst` |
 | Standard-cell instances | about 48,000 | 48,915 at synthesis, 54,915 in the layout besides 3,316 taps (`L1_DEPTH` = 16) | `runs/06_layout.rst` |
 | Macros | 19 | 19 (18 `fakeregfile_32x46`, 1 `fakeregfile_64x64`) | same |
