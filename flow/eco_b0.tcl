@@ -2029,6 +2029,7 @@ proc build_wait_registers {unit wait slot} {
     $inverter setPlacementStatus $placement_status
     [$inverter findITerm A] connect $output
     [$inverter findITerm Y] connect $port_net
+    incr ::turned_ties
     puts "eco_b0: $tie_name turned from a tie cell into the inverter that drives $port"
   }
 }
@@ -2351,6 +2352,19 @@ foreach inst [$block getInsts] {
 }
 puts "eco_b0: [llength $fillers] fill cells taken out"
 
+# Note A0's setup slack on every cell output, on the global route's wires
+# The taps of the new logic on A0's late paths are moved off them after the
+# build, so the slack is taken before any change.
+set a0_slack [dict create]
+if {$route_changes} {
+  estimate_parasitics -global_routing
+  foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
+    dict set a0_slack [get_full_name $pin] [get_property $pin slack_max]
+  }
+  puts [format "eco_b0: A0's setup slack %.1f ps at worst, noted on %d cell outputs" \
+    [sta::worst_slack -max] [dict size $a0_slack]]
+}
+
 # Follow the changes from here in the global router
 if {$route_changes} {
   global_route -start_incremental
@@ -2365,6 +2379,7 @@ puts "eco_b0: level one changed with $level_one_cells cells"
 
 # Build each search's wait registers
 set failures 0
+set turned_ties 0
 foreach unit {0 1} {
   set before [llength $new_cells]
   lassign [build_search $unit] wait slot
@@ -2422,6 +2437,89 @@ proc sweep_dead_cells {{spared {}}} {
 set swept [sweep_dead_cells $dead_in_a0]
 puts "eco_b0: [llength $swept] cells that drive nothing removed: [lsort $swept]"
 
+# Move the new loads off A0's late nets
+# A new load on a net whose A0 slack is under the margin slows A0's own
+# paths through it. The new sinks take the output of the A0 buffer of the
+# same net with the most slack, which is a stronger driver on paths with at
+# least as much slack, or else, while the cell limit allows, a buffer of
+# their own that is placed beside the net's driver. The nets are taken in
+# order of their slack less 5 ps for each new load.
+proc a0_slack_of {iterm} {
+  global a0_slack
+  set key [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]
+  return [expr {[dict exists $a0_slack $key] ? [dict get $a0_slack $key] : ""}]
+}
+
+proc relieve_taps {margin spare} {
+  global block new_cells
+  set new_names [dict create]
+  foreach inst $new_cells {
+    dict set new_names [$inst getName] 1
+  }
+  set taps {}
+  foreach net [$block getNets] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [dict exists $new_names [[$driver getInst] getName]]} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "INPUT" && [dict exists $new_names [[$iterm getInst] getName]]} {
+        lappend sinks $iterm
+      }
+    }
+    set slack [a0_slack_of $driver]
+    if {[llength $sinks] > 0 && $slack ne "" && $slack < $margin} {
+      lappend taps [list [expr {$slack - 5.0 * [llength $sinks]}] $net $sinks $slack]
+    }
+  }
+
+  puts "eco_b0: [llength $taps] A0 nets under $margin ps take new loads"
+  set buffers {}
+  foreach tap [lsort -real -index 0 $taps] {
+    lassign $tap - net sinks slack
+    set copy ""
+    set best ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getIoType] ne "INPUT" || [dict exists $new_names [$inst getName]] || ![is_buffer $inst]} {
+        continue
+      }
+      set output [lindex [signal_iterms $inst OUTPUT] 0]
+      set output_slack [a0_slack_of $output]
+      if {$output_slack ne "" && $output_slack > $slack && ($best eq "" || $output_slack > $best)} {
+        set copy [$output getNet]
+        set best $output_slack
+      }
+    }
+    if {$copy ne ""} {
+      set source [format "%s, an A0 buffer's output at %.1f ps" [$copy getName] $best]
+    } elseif {$spare > 0} {
+      set copy [new_cell [search_master BUFx2] [list A $net] Y]
+      lappend buffers [list [lindex $new_cells end] [[net_driver $net] getInst]]
+      incr spare -1
+      set source "a new buffer [[lindex $new_cells end] getName]"
+    } else {
+      puts [format "eco_b0: %s at %.1f ps keeps %d new loads, since no cell is left" \
+        [$net getName] $slack [llength $sinks]]
+      continue
+    }
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $copy
+    }
+    puts [format "eco_b0: %d new loads of %s at %.1f ps moved to %s" [llength $sinks] [$net getName] $slack $source]
+  }
+  return $buffers
+}
+
+set late_margin 50
+set tap_buffers {}
+if {[dict size $a0_slack] > 0} {
+  set spare [expr {250 - [llength $new_cells] - $turned_ties}]
+  set tap_buffers [relieve_taps $late_margin $spare]
+}
+
 # Place the new cells with every other cell locked
 proc place_new_cells {} {
   global block placed
@@ -2439,6 +2537,10 @@ proc place_new_cells {} {
   check_placement -verbose
 }
 seed_locations $new_cells
+foreach pair $tap_buffers {
+  lassign $pair buffer driver
+  $buffer setLocation {*}[$driver getLocation]
+}
 place_new_cells
 
 # Clock the new flops and put them into the scan chains
@@ -2615,6 +2717,8 @@ if {[file exists $stage_dir/congestion.rpt] && [file size $stage_dir/congestion.
 # Report the new paths on the global route's wires
 estimate_parasitics -global_routing
 lassign [report_new_paths global_route] setup_slack hold_slack
+puts [format "eco_b0: whole design's setup slack %.1f ps at SS, TNS %.1f ps, and hold slack %.1f ps at FF" \
+  [sta::worst_slack -max -corner ss] [sta::total_negative_slack -max -corner ss] [sta::worst_slack -min -corner ff]]
 if {$setup_slack < 0 || $hold_slack < 0} {
   puts [format "check: FAIL new flops' slack %.1f ps (setup) and %.1f ps (hold) on the global route" \
     $setup_slack $hold_slack]

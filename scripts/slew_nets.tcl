@@ -53,7 +53,7 @@ if {[llength $pins] != $expected} {
   exit 1
 }
 
-# Name each violator's net, driver, fanout and wire length
+# Name each violator's net, driver, fanout and pin span
 set nets [dict create]
 foreach entry $pins {
   lassign $entry pin limit slew slack
@@ -78,13 +78,25 @@ foreach entry $pins {
         set master [[[$iterm getInst] getMaster] getName]
       }
     }
-    set length 0.0
-    set fanout 0
     set fanout [expr {[$db_net getITermCount] + [$db_net getBTermCount] - 1}]
-    set wire [$db_net getWire]
-    if {$wire ne "NULL"} {
-      set length [expr {double([$wire getLength]) / [$block getDbUnitsPerMicron]}]
+
+    # Measure the pins' span, half the perimeter of their bounding box
+    set xs {}
+    set ys {}
+    foreach iterm [$db_net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
     }
+    foreach bterm [$db_net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set length [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) \
+      / [$block getDbUnitsPerMicron]}]
     dict set nets $name [list $driver_name $master $fanout $length 0 0.0]
   }
   lassign [dict get $nets $name] driver_name master fanout length count worst
@@ -99,6 +111,6 @@ dict for {name row} $nets {
 }
 foreach row [lsort -real -decreasing -index 6 $rows] {
   lassign $row name driver master fanout length count worst
-  puts [format "slew: net %s driver %s (%s) fanout %d wire %.1f um, %d pins over, worst %s ps" \
+  puts [format "slew: net %s driver %s (%s) fanout %d, pins span %.1f um, %d pins over, worst %s ps" \
     $name $driver $master $fanout $length $count $worst]
 }
