@@ -176,6 +176,20 @@ the extraction has not been separated. The repair of the ``eco`` stage (setup ma
 resized 162 cells (68 up, 94 to a faster threshold), cloned 2, swapped pins on 29 and
 buffered 32 nets for slew, and ended at +5.0 ps on its own estimates for the changed nets.
 
+``scripts/slew_nets.tcl`` names the nets of the 4 pins over the slew limit on the same
+parasitics. All three are long nets in the level-one region driven by small cells, not the
+load-address fan-out that ``06_layout`` suspected:
+
+.. code-block:: text
+
+   slew: net head_mask[0] driver u_level_one._8498_/Y (INVx3_ASAP7_75t_R) fanout 3, pins span 124.7 um, 2 pins over, worst 342.3 ps
+   slew: net net6506 driver place6506/Y (BUFx2_ASAP7_75t_L) fanout 2, pins span 95.7 um, 1 pins over, worst 336.9 ps
+   slew: net net4259 driver place4259/Y (BUFx6f_ASAP7_75t_L) fanout 17, pins span 110.0 um, 1 pins over, worst 323.3 ps
+
+The 20% margin at global route held them to the limit on the estimates; the extracted wires
+of these spans are likely longer than the estimates, the same gap as in the setup loss above.
+The ``eco`` stage buffered 32 nets for slew with a 10% margin.
+
 Where the run stopped
 ---------------------
 

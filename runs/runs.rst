@@ -258,3 +258,23 @@ Figures at macro pins rest on the typical-only macro views and are estimates.
      - 0 after 12 passes (3 h 52 min on 12 threads)
      - 59,249 instances
      - not counted
+   * - ``09_b0_eco`` (B0 ECO on ``L3`` at global route)
+     - ``a74829e``
+     - ECO, global route
+     - -22.3
+     - -273.6
+     - +9.3
+     - 0
+     - not routed
+     - 248 added or resized
+     - not counted
+   * - ``09_b0_eco`` (taps moved)
+     - ``bfe8f25``
+     - ECO, global route
+     - -9.0
+     - -9.0
+     - +9.3
+     - 0
+     - not routed
+     - 250 added or resized
+     - not counted

@@ -28,11 +28,12 @@ GDS and sign-off of that run are not recorded yet.
 
 Stepping B0 (the wait-on-store pins) exists as patches on a copy of the RTL, testbench and
 model (`eco/b0/`) and as an ECO script on A0's database (`flow/eco_b0.tcl`). On a copy of A0 at
-global route, the ECO adds 238 cells and turns 10 tie cells into inverters (248 of the 250
-allowed), moves none, and passes sign-off's `equiv` and `frozen` checks, the scan shift and
-its own layout check. With it, setup at SS on the global-route estimates falls from +20.1 to
--22.3 ps on A0's own search path. It has not run on a detailed-routed A0, and B0 is not
-signed off.
+global route, the ECO adds 240 cells and turns 10 tie cells into inverters (250 of the 250
+allowed), moves none, and passes sign-off's `equiv` check; the version before, at 248 cells,
+also passed `frozen`, the scan shift and its own layout check. With it, setup at SS on the
+global-route estimates falls from +20.1 to -9.0 ps, through the loads that the new logic puts
+on A0's search nets (`runs/09_b0_eco.rst`). It has not run to the end on a detailed-routed A0,
+and B0 is not signed off.
 
 ## Targets and results
 
@@ -47,7 +48,7 @@ signed off.
 | Stores drained per cycle (workload) | 1.0 | 1.0 (`FIGURE stores_per_cycle`) | `make function`, commit `4a0f572` |
 | Searches per cycle (workload) | 2.0 | 2.0 (`FIGURE searches_per_cycle`) | `make function`, commit `4a0f572` |
 | Stepping B0: testbench, and port trace against the frozen A0 trace | pass; identical but for the wait pins | bench 16 of 16 items; 1,600 cycles identical on 51 ports, the wait pins differ in 87 | `make b0-bench b0-trace`, commit `084fb46` |
-| Stepping B0: cells added or resized, instances moved | at most 250; at most 2% | 248 (238 added, 10 resized), 0 moved, on a global-route copy of A0 (not yet on a routed A0) | `make b0-eco b0-check-layout`, commit `a74829e` |
+| Stepping B0: cells added or resized, instances moved | at most 250; at most 2% | 250 (240 added, 10 resized), 0 moved, on a global-route copy of A0 (not yet on a routed A0) | `runs/09_b0_eco.rst`, commit `bfe8f25` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (the survivor, `acknowledge_level`, cannot be observed at the specified clocks: `doc/design_review.rst`) | `make function`, commit `4a0f572` |
 | Line and branch coverage | 90% | 100% and 100% | `make function`, commit `4a0f572` |
 | Static IR drop | 3% | 1.93% (13.5 mV, estimate, register file power) | `runs/06_layout.rst` |
