@@ -3,9 +3,9 @@ Layout with the level-one region at 45%
 
 This run is one ``make signoff THREADS=12`` from a clean checkout of ``c297260``, the first
 with the post-route repair (``eco``) as a regular stage and with the level-one region sized
-for 45% density. Detailed routing ended clean after 3 h 53 min, and the run was in the
-``eco`` stage when this record was written, so the record stops there (see the last
-section). Figures at macro pins
+for 45% density. Detailed routing ended clean after 3 h 52 min, and the run was in the
+``eco`` stage's detailed route when this record was written, so the record stops there (see
+the last section). Figures at macro pins
 rest on the typical-only macro views and are estimates.
 
 Changes from ``07_closure``
@@ -193,15 +193,32 @@ The ``eco`` stage buffered 32 nets for slew with a 10% margin.
 Where the run stopped
 ---------------------
 
-The detailed route took 3 h 53 min on 12 threads, against 170 min for ``06_layout`` and the
-90 minutes aimed at. When this record was written the ``eco`` stage had just started, so its
-figures, the final stage, the GDS, the own scripts, the views and the sign-off are not in
-this record, and the latest complete sign-off remains that of ``06_layout``. Stepping B0's
-ECO, which ``make signoff`` of later commits runs after A0, was started on a copy of this
-run's routed database, the first time on a detailed-routed A0, and had not finished either.
+The detailed route took 3 h 52 min on 12 threads, against 170 min for ``06_layout`` and the
+90 minutes aimed at. The ``eco`` stage then changed 166 cells (40 of them new) and removed the
+wires of 402 nets, but its detailed route again worked through every tile: its first pass
+had reached 30% after 8.3 minutes with 1,739 markers, about the pace of the full route's
+first pass. The record was written at that point, so the ``eco`` stage's figures after
+routing, the final stage, the GDS, the own scripts, the views and the sign-off are missing,
+and the latest complete sign-off remains that of ``06_layout``.
 
-The findings above point at two changes before the next full run. One is to bound the
-number of detailed passes and let the ``eco`` stage's incremental route take the last
-markers. The other is to route the gated clocks of the level-one entries from a lower layer,
-or spread their root buffers, so that their via stacks no longer meet the search wiring.
-Neither has been tried.
+Stepping B0's ECO (script of ``662ec0c``, 2 threads) was started on a copy of this run's
+routed database, the first time on a detailed-routed A0. It placed and stitched its cells
+(each new flop into a ``clk`` chain at 18.7 to 58.3 µm from its neighbour) and reached its
+own detailed route. Before that route, on its estimates, the new flops' setup was -63.6 ps
+at SS after sizing and hold +64.5 ps at FF. It had not finished either.
+
+The findings point at three changes before the next full run:
+
+* The gated-clock roots of the level-one entries (``clknet_0_...``) carry the clock tree's
+  non-default rule, which the global router of the B0 ECO dropped for two of them "to reduce
+  congestion" (``GRT-0273``). They hold the last markers of the detailed route. Building the
+  tree without that rule on the gated roots, or routing them from a lower layer, is the
+  first thing to try.
+* The ``eco`` stage's detailed route must route only the changed nets. ``detailed_route`` on
+  the whole routed block does not, so the changed nets need routing in a session where every
+  other net is held as special wiring, with their wires then joined to the repaired database.
+* The level-one gather lost about 140 ps between the global-route estimates and extraction.
+  Whether the 45% region's width or the estimates cause it must be found on this database
+  before the region is sized again.
+
+None of them has been tried.

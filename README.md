@@ -21,10 +21,11 @@ setup at SS 62.1 ps short on the register files' reads into the probe and 33 pin
 slew limit. Both stand in `signoff/pending`. The latest `make signoff`, of `c297260`
 (`runs/08_signoff.rst`), has the level-one region at 45% density and the post-route repair
 as a regular stage. It reached -22.9 ps of setup and +8.0 ps of hold at global route, on the
-filter's counters, and routed clean in 3 h 53 min, the last markers lingering at the gated
+filter's counters, and routed clean in 3 h 52 min, the last markers lingering at the gated
 clocks of the level-one entries. On the extracted routes setup read -119.9 ps, on the
-level-one gather, about 140 ps below the global-route estimate. The post-route repair,
-GDS and sign-off of that run are not recorded yet.
+level-one gather, about 140 ps below the global-route estimate. The post-route repair's
+detailed route again worked through every tile, and the run's GDS and sign-off are not
+recorded.
 
 Stepping B0 (the wait-on-store pins) exists as patches on a copy of the RTL, testbench and
 model (`eco/b0/`) and as an ECO script on A0's database (`flow/eco_b0.tcl`). On a copy of A0 at
