@@ -342,8 +342,8 @@ if {[file exists $stage_dir/congestion.rpt] && [file size $stage_dir/congestion.
   exit 1
 }
 
-# Route the changed nets in detail, every other wire held in place
-set markers [route_held_once $block $stage_dir/drc.rpt eco 10]
+# Route the changed nets in detail, then repair the markers among all nets
+set markers [route_incremental $stage_dir/drc.rpt eco 10]
 write_db $::env(OUT)
 puts "eco: round $round written $::env(OUT)"
 if {$markers > 0} {

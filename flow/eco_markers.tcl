@@ -9,8 +9,7 @@ set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_routing_layer-$max_routing_layer
 
-# Free the nets that the markers name, held or not, and route them again
-# A marker against a held wire cannot be mended while that wire is held.
+# Free the nets that the markers name, and route them again
 set freed [marker_nets $block $::env(DRC)]
 set removed [destroy_wires $freed]
 puts "eco_markers: [llength $freed] nets named by the markers of $::env(DRC), $removed wires removed"
@@ -18,7 +17,7 @@ if {$removed == 0} {
   puts "check: FAIL no wire to remove for the markers of $::env(DRC)"
   exit 1
 }
-set markers [route_held_once $block $::env(REPORT) eco_markers 10]
+set markers [route_incremental $::env(REPORT) eco_markers 10]
 write_db $::env(OUT)
 puts "eco_markers: written $::env(OUT)"
 if {$markers > 0} {
