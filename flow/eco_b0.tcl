@@ -2279,7 +2279,7 @@ proc insert_into_chains {chains} {
 # Read the constraints and routing settings of the routed design
 set ::clock_tree_built 1
 read_sdc $sdc
-source $rc_setup
+read_calibrated_wire_rc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_routing_layer-$max_routing_layer
 set_dont_use $dont_use_cells
@@ -2351,12 +2351,80 @@ foreach inst [$block getInsts] {
 }
 puts "eco_b0: [llength $fillers] fill cells taken out"
 
-# Note A0's setup slack on every cell output, on the global route's wires
+# Read A0's extraction over placement estimates, leaving out the nets whose
+# pins changed, which keep their placement estimates as the new nets do
+# A routed A0 comes with the SPEF that its final stage wrote beside it. The
+# nets left out are written to a copy of that SPEF without them, since a net's
+# extraction no longer fits its new pins.
+set a0_spef [file rootname $input_db].spef
+proc read_a0_extraction {} {
+  global a0_spef stage_dir block connected
+  set changed [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![info exists connected($name)] || $connected($name) ne [net_pins $net]} {
+      dict set changed [string map {\\ ""} $name] 1
+    }
+  }
+  set kept $stage_dir/a0_kept.spef
+  set in [open $a0_spef]
+  set out [open $kept w]
+  set names [dict create]
+  set skip 0
+  set nets 0
+  set left_out 0
+  while {[gets $in line] >= 0} {
+    if {$skip} {
+      if {[string match {\*END*} $line]} {
+        set skip 0
+      }
+      continue
+    }
+    if {[regexp {^\*D_NET\s+(\S+)} $line -> ref]} {
+      incr nets
+      set name [expr {[dict exists $names $ref] ? [dict get $names $ref] : $ref}]
+      if {[dict exists $changed [string map {\\ ""} $name]]} {
+        set skip 1
+        incr left_out
+        continue
+      }
+    } elseif {[regexp {^(\*[0-9]+)\s+(\S+)$} $line -> ref name]} {
+      dict set names $ref $name
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {$nets == 0} {
+    puts "check: FAIL no net read from $a0_spef"
+    exit 1
+  }
+  estimate_parasitics -placement
+  foreach corner {ss ff} {
+    read_spef -corner $corner $kept
+  }
+  puts "eco_b0: A0's extraction read for [expr {$nets - $left_out}] of $nets nets, $left_out whose pins changed estimated"
+}
+
+# Note A0's setup slack on every cell output, on A0's extraction
 # The taps of the new logic on A0's late paths are moved off them after the
-# build, so the slack is taken before any change.
+# build, so the slack is taken before any change. A0 routed globally only is
+# timed on the global route's wires.
 set a0_slack [dict create]
+set a0_extracted [expr {$detailed_wires > 0 && [file exists $a0_spef]}]
+if {$detailed_wires > 0 && !$a0_extracted} {
+  puts "check: FAIL $a0_spef, the extraction of the routed A0, is missing"
+  exit 1
+}
 if {$route_changes} {
-  estimate_parasitics -global_routing
+  if {$a0_extracted} {
+    read_a0_extraction
+  } else {
+    estimate_parasitics -global_routing
+  }
   foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
     dict set a0_slack [get_full_name $pin] [get_property $pin slack_max]
   }
@@ -2674,6 +2742,25 @@ estimate_parasitics -placement
 report_new_paths after_sizing
 puts "eco_b0: $sized sizes raised on the new logic in [expr {[clock seconds] - $start}] s"
 
+# Time the change on A0's extraction, with the changed and new nets estimated
+# This is the last timing before the detailed route; the final stage extracts
+# the routed change and sign-off judges it.
+if {$route_changes && $a0_extracted} {
+  read_a0_extraction
+  lassign [report_new_paths extraction] setup_slack hold_slack
+  report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $stage_dir/setup_ss_extraction.rpt
+  report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $stage_dir/hold_ff_extraction.rpt
+  puts [format "eco_b0: whole design's setup slack %.1f ps at SS, TNS %.1f ps, and hold slack %.1f ps at FF" \
+    [sta::worst_slack -max -corner ss] [sta::total_negative_slack -max -corner ss] [sta::worst_slack -min -corner ff]]
+  if {$setup_slack < 0 || $hold_slack < 0} {
+    puts [format "check: FAIL new flops' slack %.1f ps (setup) and %.1f ps (hold) on A0's extraction" \
+      $setup_slack $hold_slack]
+    exit 1
+  }
+}
+
 # Stop after placement when asked, for a look at the placed change
 if {!$route_changes} {
   write_db $stage_dir/store_queue.placed.odb
@@ -2712,29 +2799,34 @@ set destroyed [destroy_wires [dict values $dirty]]
 puts "eco_b0: [dict size $dirty] nets touched, $destroyed wires removed"
 # Bound the congestion passes, and leave any overflow to the detailed route
 # On a detailed-routed A0 the default 50 passes had not ended after 35
-# minutes. The held detailed route, its overlap check and the marker repairs
-# judge the result.
+# minutes. The detailed route and its marker repairs judge the result.
 global_route -end_incremental -congestion_iterations 5 -allow_congestion \
   -congestion_report_file $stage_dir/congestion.rpt
 if {[file exists $stage_dir/congestion.rpt] && [file size $stage_dir/congestion.rpt] > 0} {
   puts "eco_b0: incremental global route left overflow, see $stage_dir/congestion.rpt"
 }
 
-# Report the new paths on the global route's wires
-estimate_parasitics -global_routing
-lassign [report_new_paths global_route] setup_slack hold_slack
-puts [format "eco_b0: whole design's setup slack %.1f ps at SS, TNS %.1f ps, and hold slack %.1f ps at FF" \
-  [sta::worst_slack -max -corner ss] [sta::total_negative_slack -max -corner ss] [sta::worst_slack -min -corner ff]]
-if {$setup_slack < 0 || $hold_slack < 0} {
-  puts [format "check: FAIL new flops' slack %.1f ps (setup) and %.1f ps (hold) on the global route" \
-    $setup_slack $hold_slack]
-  exit 1
+# Report the new paths on the global route's wires where A0 is routed
+# globally only
+# On run 10's routed A0 the bounded incremental route's estimates read the
+# new flops at -664 ps, where placement estimates read +11 ps and A0's
+# extraction -25 ps, so they judge nothing there.
+if {!$a0_extracted} {
+  estimate_parasitics -global_routing
+  lassign [report_new_paths global_route] setup_slack hold_slack
+  puts [format "eco_b0: whole design's setup slack %.1f ps at SS, TNS %.1f ps, and hold slack %.1f ps at FF" \
+    [sta::worst_slack -max -corner ss] [sta::total_negative_slack -max -corner ss] [sta::worst_slack -min -corner ff]]
+  if {$setup_slack < 0 || $hold_slack < 0} {
+    puts [format "check: FAIL new flops' slack %.1f ps (setup) and %.1f ps (hold) on the global route" \
+      $setup_slack $hold_slack]
+    exit 1
+  }
 }
 
 # Route the changed nets in detail where A0 is routed in detail
-# Every other wire is held in place. Markers left are repaired in sessions of
-# their own (flow/eco_markers.tcl). A trial may stop after a few passes with
-# DRT_END_ITER.
+# The router's later passes repair markers among all nets. Markers left are
+# repaired in sessions of their own (flow/eco_markers.tcl). A trial may stop
+# after a few passes with DRT_END_ITER.
 set markers 0
 if {$detailed_wires == 0} {
   puts "eco_b0: detailed route left out, since A0 is routed globally only"
@@ -2743,7 +2835,7 @@ if {$detailed_wires == 0} {
   if {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne ""} {
     set end_iteration $::env(DRT_END_ITER)
   }
-  set markers [route_held_once $block $stage_dir/drc.rpt eco_b0 $end_iteration]
+  set markers [route_incremental $stage_dir/drc.rpt eco_b0 $end_iteration]
 }
 
 # Put the fill back where no new cell lies, and fill the rest of the rows
