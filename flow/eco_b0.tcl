@@ -2196,20 +2196,33 @@ proc link_flop {flop chains index position} {
   return $link
 }
 
-# Return the hold slack of the link into a new flop at a position, and take the link back
-proc link_hold {flop chains index position} {
-  set link [link_flop $flop $chains $index $position]
-  set hold [get_property [get_pins -of_objects [get_cells [$flop getName]] -filter "name == SI"] slack_min]
+# Return the pin that a new flop linked after a chain's position drives
+proc link_next {flop chains index position} {
   set flops [lindex [dict get $chains $index] 1]
   if {$position == [llength $flops] - 1} {
-    set next [[require_inst "scan_out_buffer_$index"] findITerm A]
-  } else {
-    set next [[require_inst [string map {\\ ""} [lindex $flops [expr {$position + 1}]]]] findITerm SI]
+    return [[require_inst "scan_out_buffer_$index"] findITerm A]
   }
+  return [[require_inst [string map {\\ ""} [lindex $flops [expr {$position + 1}]]]] findITerm SI]
+}
+
+# Return the hold slack of a scan link's capture pin
+proc iterm_hold {iterm} {
+  set pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] \
+    -filter "name == [[$iterm getMTerm] getName]"]
+  return [get_property $pin slack_min]
+}
+
+# Return the hold slacks of the links into and out of a new flop at a
+# position, and take the links back
+proc link_hold {flop chains index position} {
+  set next [link_next $flop $chains $index $position]
+  set link [link_flop $flop $chains $index $position]
+  set hold_in [iterm_hold [$flop findITerm SI]]
+  set hold_out [iterm_hold $next]
   [$flop findITerm SI] disconnect
   $next disconnect
   $next connect $link
-  return $hold
+  return [list $hold_in $hold_out]
 }
 
 proc insert_into_chains {chains} {
@@ -2239,39 +2252,64 @@ proc insert_into_chains {chains} {
       }
     }
 
-    # Take the nearest neighbour whose link into the new flop keeps its hold time
-    # A neighbour on an earlier clock leaf than the new flop breaks the hold
-    # time of the short link, so the thirty nearest are tried by slack. Where
-    # none keeps it, the nearest is taken and a buffer delays the link.
+    # Take the nearest neighbour where both links of the new flop keep 20 ps
+    # of hold slack
+    # The link into the new flop needs the neighbour's clock no earlier than
+    # the new flop's, and the link out of it needs the next flop's clock no
+    # later, so the 150 nearest are tried by slack. The links are timed on
+    # placement estimates here; on run 11's A0 a link at +2.3 ps read -13.4
+    # ps on A0's extraction, where the clock nets are extracted, hence the
+    # 20 ps. Where none keeps both, the one with the best worse link is taken
+    # and a buffer delays each link under 2 ps.
     set sorted [lsort -integer -index 0 $candidates]
-    set chosen [lindex $sorted 0]
-    foreach candidate [lrange $sorted 0 29] {
-      if {[link_hold $flop $chains {*}[lrange $candidate 1 2]] >= 2} {
+    set chosen ""
+    set best ""
+    foreach candidate [lrange $sorted 0 149] {
+      set worse [tcl::mathfunc::min {*}[link_hold $flop $chains {*}[lrange $candidate 1 2]]]
+      if {$worse >= 20} {
         set chosen $candidate
         break
       }
+      if {$best eq "" || $worse > [lindex $best 0]} {
+        set best [list $worse $candidate]
+      }
+    }
+    if {$chosen eq ""} {
+      set chosen [lindex $best 1]
     }
     lassign $chosen distance index position
     lassign [dict get $chains $index] clock flops polarity
+    set next [link_next $flop $chains $index $position]
     set link [link_flop $flop $chains $index $position]
-    set hold [get_property [get_pins -of_objects [get_cells [$flop getName]] -filter "name == SI"] slack_min]
+    set hold [iterm_hold [$flop findITerm SI]]
     if {$hold < 2} {
       [$flop findITerm SI] disconnect
       set delayed [new_cell [logic_master BUFx2] [list A $link] Y]
       [$flop findITerm SI] connect $delayed
       [lindex $::new_cells end] setLocation {*}[$flop getLocation]
       [lindex $::new_cells end] setPlacementStatus PLACED
-      set hold [get_property [get_pins -of_objects [get_cells [$flop getName]] -filter "name == SI"] slack_min]
+      set hold [iterm_hold [$flop findITerm SI]]
       puts "eco_b0: [[lindex $::new_cells end] getName] delays the scan link into [$flop getName]"
+    }
+    set hold_out [iterm_hold $next]
+    if {$hold_out < 2} {
+      set out_net [$next getNet]
+      $next disconnect
+      set delayed [new_cell [logic_master BUFx2] [list A $out_net] Y]
+      $next connect $delayed
+      [lindex $::new_cells end] setLocation {*}[[$next getInst] getLocation]
+      [lindex $::new_cells end] setPlacementStatus PLACED
+      set hold_out [iterm_hold $next]
+      puts "eco_b0: [[lindex $::new_cells end] getName] delays the scan link out of [$flop getName]"
     }
 
     set flops [linsert $flops [expr {$position + 1}] [$flop getName]]
     set polarity [linsert $polarity [expr {$position + 1}] inverted]
     dict set chains $index [list $clock $flops $polarity]
     lappend scan_report [list [$flop getName] $index [expr {$position + 1}] [lindex $flops $position]]
-    puts [format "eco_b0: %s joins chain %d at position %d after %s, %.1f um away, hold slack %.1f ps" \
+    puts [format "eco_b0: %s joins chain %d at position %d after %s, %.1f um away, hold slack %.1f ps in and %.1f ps out" \
       [$flop getName] $index [expr {$position + 1}] [lindex $flops $position] \
-      [expr {double($distance) / [[ord::get_db_block] getDbUnitsPerMicron]}] $hold]
+      [expr {double($distance) / [[ord::get_db_block] getDbUnitsPerMicron]}] $hold $hold_out]
   }
   return $chains
 }
@@ -2838,38 +2876,13 @@ if {$detailed_wires == 0} {
   set markers [route_incremental $stage_dir/drc.rpt eco_b0 $end_iteration]
 }
 
-# Put the fill back where no new cell lies, and fill the rest of the rows
-set rows [dict create]
-foreach inst $new_cells {
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set restored 0
-foreach filler $fillers {
-  lassign $filler name master_name x y orient
-  set master [$db findMaster $master_name]
-  set overlap 0
-  if {[dict exists $rows $y]} {
-    set right [expr {$x + [$master getWidth]}]
-    foreach span [dict get $rows $y] {
-      if {[lindex $span 0] < $right && [lindex $span 1] > $x} {
-        set overlap 1
-        break
-      }
-    }
-  }
-  if {!$overlap} {
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr restored
-  }
-}
-filler_placement [lsearch -all -inline $fill_cells FILLER*]
+# Leave the fill to the final stage, which fills B0's rows as it fills A0's
+# Fill cells put back here were not seen by filler_placement, which placed new
+# fillers over them (DPL-0033 on run 11's A0), and the final stage fills the
+# rows again in any case.
 global_connect
 check_placement -verbose
-puts "eco_b0: $restored of [llength $fillers] fill cells put back, the rest of the rows filled"
+puts "eco_b0: [llength $fillers] fill cells of A0 left out, the final stage fills the rows"
 
 # Count the cells added, removed, resized and moved, and the added ones by kind
 set counts [dict create added 0 removed 0 resized 0 moved 0]
