@@ -318,3 +318,43 @@ Figures at macro pins rest on the typical-only macro views and are estimates.
      - not routed
      - not counted
      - not counted
+   * - ``11_clean_run`` (placement)
+     - ``78dac01``, clean clone, ``make gds THREADS=12``
+     - placement
+     - +42.1
+     - 0.0
+     - +10.2
+     - not routed
+     - not routed
+     - 53,997
+     - not counted
+   * - ``11_clean_run`` (clock tree)
+     - as above
+     - clock tree
+     - +40.7
+     - 0.0
+     - +7.0
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+   * - ``11_clean_run`` (global and detailed route)
+     - as above
+     - detailed route
+     - +4.6 (calibrated estimates)
+     - 0.0
+     - +7.2
+     - 0
+     - 0 after 7 passes (29 min 45 s on 12 threads)
+     - 61,435 instances
+     - not counted
+   * - ``11_clean_run`` (``eco`` and final)
+     - as above, then ``make signoff`` in the same build
+     - post-route repair, final, sign-off
+     - +47.3
+     - 0.0
+     - +4.7
+     - 0
+     - 0 router markers; sign-off: 0 routing violations, 0 DRC markers in 38 of 190 windows, LVS clean
+     - 58,105 standard cells and 3,316 taps
+     - 7,858.8

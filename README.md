@@ -7,62 +7,57 @@ two, two banks of three ways by 32 sets in 18 register-file macros, behind a cou
 Committed stores drain to the data cache in age order, one per cycle, with their order kept in
 a 19th macro. The block is flat, with 19 macros and about 56,000 placed standard cells.
 
-![Layout](runs/10_post_route.png)
+![Layout](runs/11_clean_run.png)
 
-The picture shows the final A0 layout of the latest run (`runs/10_post_route.rst`): cells
+The picture shows the final A0 layout of the latest run (`runs/11_clean_run.rst`): cells
 coloured by unit, the register files in the north corners with their pin channels, the
 level-one region in the south half, the port strip along the south edge and the clock tree's
 routes.
 
-The block is not signed off. The RTL was frozen at `rtl-freeze` and changed once since, for
-closure, in the probe's compare (`4a0f572`, equivalent by proof and with an identical port
-trace). The last complete `make signoff` from a clean checkout is still that of `56469b5`
-(`runs/06_layout.rst`), whose GDS passed routing, DRC, LVS and IR drop and missed setup by
-62.1 ps. The latest layout (`runs/10_post_route.rst`) takes the routed database of `c297260`
-(`runs/08_signoff.rst`, level-one region at 45% density) through the post-route repair, which
-now routes only the nets that it changes. Sign-off of that A0 reads setup at SS 75.4 ps short
-(TNS -2.077 ns, 66 of 71 endpoints at the end of the level-one gather), hold +4.3 ps at FF,
-no pin over the slew limit, and LVS, equivalence, bench, gate-level simulation and IR drop
-passing. Its routing is not clean: the rerouted nets break spacing rules against the nets
-that the repair held in place (572 routing violations, each with at least one rerouted net),
-which the router, taking the held wiring for fixed, left in place. Setup, routing and DRC stand in
-`signoff/pending`.
+Stepping A0 meets every sign-off check on the layout of run 11, a clean clone of `78dac01`
+built with `make gds` and then `make signoff` in the same build folder: setup +47.3 ps at SS,
+hold +4.7 ps at FF, routing and DRC clean, LVS, equivalence, bench, gate-level simulation and
+IR drop passing. `signoff run signoff/store_queue.toml` on that layout, from a checkout of
+`6ae1112` (the same flow, with `signoff/pending` emptied) and with the locked limits compared,
+reads SIGNOFF PASS (28 checks passed, 6 not applicable; `runs/signoff.csv` is recorded from
+it). `make signoff` itself stopped in stepping B0's ECO after A0's own scripts had passed, so
+its own two sign-offs and the views did not run. The RTL was frozen at `rtl-freeze` and changed once since, for closure,
+in the probe's compare (`4a0f572`, equivalent by proof and with an identical port trace).
 
-The level-one gather lost 100 to 140 ps between the global router's estimates and extraction,
-because its long nets came out 20 to 35% more capacitive. The flow now repairs on wire RC
-calibrated to that extraction. On a trial of the clock tree and global route with it, the
-global route's repair ended at -29.8 ps on estimates expected to hold after extraction, but
-that database has not been routed in detail.
+Three changes closed A0 after `runs/10_post_route.rst`: the clock tree without non-default
+rules (detailed routing 30 minutes instead of 3 h 52 min), repairs on wire RC calibrated to
+extraction (the global route's figure of +4.6 ps extracted at +47.0 ps), and a post-route
+repair that routes its changed nets with a plain incremental detailed route (20.5 minutes, 0
+markers) instead of holding the other nets as special wiring.
 
 Stepping B0 (the wait-on-store pins) exists as patches on a copy of the RTL, testbench and
-model (`eco/b0/`) and as an ECO script on A0's database (`flow/eco_b0.tcl`). On a global-route
-copy of A0 it adds 240 cells and turns 10 tie cells into inverters (250 of the 250 allowed),
-moves none, and passes sign-off's `equiv` check (`runs/09_b0_eco.rst`). On the detailed-routed
-A0 of `runs/10_post_route.rst` it built, clocked, stitched and sized the change, but stopped
-at its own timing check, because the global router's estimates on a detailed-routed database
-do not time the change (they put A0 itself at +31.8 ps against -75.4 ps extracted). B0 is not
-signed off, and the hand-off views have not been built from a routed layout.
+model (`eco/b0/`) and as an ECO script on A0's database (`flow/eco_b0.tcl`). On run 11's A0 it
+built, clocked and stitched the change, read +2.6 ps of setup and +38.8 ps of hold on its new
+flops on A0's extraction, and routed it in 818 s with 0 markers, but two scan links out of new
+flops read -13.4 and -11.8 ps of hold, and the script stopped on overlapping fill cells.
+`72d1846` fixes both, and has not yet run to the end. B0 is not signed off, and the hand-off views have not been built
+from a routed layout.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | WNS -75.4 ps, TNS -2.077 ns (sign-off of the layout of `runs/10_post_route.rst`, post-route scripts of `75ceb02` on the routed database of `c297260`); -62.1 ps at the last clean `make signoff` (`56469b5`) | `runs/10_post_route.rst`, `runs/06_layout.rst` |
-| Hold at FF | met | +4.3 ps (same layout) | `runs/10_post_route.rst` |
-| Slew, capacitance, fanout | Liberty and SDC limits | no pin over, every mode and corner (same layout) | `runs/10_post_route.rst` |
-| Standard-cell instances | about 48,000 | 49,142 at synthesis, 55,988 in the layout besides 3,316 taps (`L1_DEPTH` = 16) | `runs/08_signoff.rst`, `runs/10_post_route.rst` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | WNS +47.3 ps, TNS 0 (sign-off of the layout of run 11, clean clone of `78dac01`) | `runs/11_clean_run.rst` |
+| Hold at FF | met | +4.7 ps (same layout) | `runs/11_clean_run.rst` |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over, every mode and corner (same layout) | `runs/11_clean_run.rst` |
+| Standard-cell instances | about 48,000 | 49,142 at synthesis, 58,105 in the layout besides 3,316 taps (`L1_DEPTH` = 16) | `runs/11_clean_run.rst` |
 | Macros | 19 | 19 (18 `fakeregfile_32x46`, 1 `fakeregfile_64x64`) | same |
-| Outline | 2:1, 50% starting utilization; die at most 17,053 um2 | die 183.60 x 92.88 um (17,052.8 um2), core 181.44 x 90.72 um, fixed in the floorplan; 58.8% in the layout | `runs/10_post_route.rst` |
-| SLVT share | at most 35% | 14.3% of the layout's standard cells | `runs/10_post_route.rst` |
+| Outline | 2:1, 50% starting utilization; die at most 17,053 um2 | die 183.60 x 92.88 um (17,052.8 um2), core 181.44 x 90.72 um, fixed in the floorplan; 60.3% in the layout | `runs/11_clean_run.rst` |
+| SLVT share | at most 35% | 14.1% of the layout's standard cells | `runs/11_clean_run.rst` |
 | Stores drained per cycle (workload) | 1.0 | 1.0 (`FIGURE stores_per_cycle`) | `make function`, commit `4a0f572` |
 | Searches per cycle (workload) | 2.0 | 2.0 (`FIGURE searches_per_cycle`) | `make function`, commit `4a0f572` |
 | Stepping B0: testbench, and port trace against the frozen A0 trace | pass; identical but for the wait pins | bench 16 of 16 items; 1,600 cycles identical on 51 ports, the wait pins differ in 87 | `make b0-bench b0-trace`, commit `084fb46` |
 | Stepping B0: cells added or resized, instances moved | at most 250; at most 1,119 (2% of A0's 55,988) | 250 (240 added, 10 resized), 0 moved, on a global-route copy of A0; on the routed A0 the ECO stopped before routing | `runs/09_b0_eco.rst`, `runs/10_post_route.rst` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (the survivor, `acknowledge_level`, cannot be observed at the specified clocks: `doc/design_review.rst`) | `make function`, commit `4a0f572` |
 | Line and branch coverage | 90% | 100% and 100% | `make function`, commit `4a0f572` |
-| Static IR drop | 3% | 1.92% on VDD (13.5 mV), 1.58% on VSS (estimate, register file power) | `runs/10_post_route.rst` |
-| Routing, DRC, LVS | clean | LVS clean; 572 routing violations and 132 DRC markers in the 38 of 190 windows checked, all spacing between rerouted and held nets (latest layout); clean at `56469b5` | `runs/10_post_route.rst`, `runs/06_layout.rst` |
-| Port registers from the mean clock arrival, clock slew at TT | within 58.8 ps (5% of the period), at most 60 ps | 24.3 ps, 56.9 ps | `runs/10_post_route.rst` |
+| Static IR drop | 3% | 1.92% on VDD (13.5 mV), 1.58% on VSS (estimate, register file power) | `runs/11_clean_run.rst` |
+| Routing, DRC, LVS | clean | 0 routing violations, 0 DRC markers in the 38 of 190 windows that the deck ran, LVS clean | `runs/11_clean_run.rst` |
+| Port registers from the mean clock arrival, clock slew at TT | within 58.8 ps (5% of the period), at most 60 ps | 28.9 ps (SS), 49.0 ps | `runs/11_clean_run.rst` |
 
 The macro views of the kit are typical only, so every figure at a macro pin is an estimate.
 
