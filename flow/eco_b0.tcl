@@ -2228,7 +2228,11 @@ proc link_hold {flop chains index position} {
 proc insert_into_chains {chains} {
   global new_flops scan_report
   set scan_report {}
-  estimate_parasitics -placement
+  if {$::a0_extracted} {
+    read_a0_extraction
+  } else {
+    estimate_parasitics -placement
+  }
   foreach entry $new_flops {
     set flop [lindex $entry 0]
     lassign [$flop getLocation] x y
@@ -2252,21 +2256,22 @@ proc insert_into_chains {chains} {
       }
     }
 
-    # Take the nearest neighbour where both links of the new flop keep 20 ps
+    # Take the nearest neighbour where both links of the new flop keep 10 ps
     # of hold slack
     # The link into the new flop needs the neighbour's clock no earlier than
     # the new flop's, and the link out of it needs the next flop's clock no
-    # later, so the 150 nearest are tried by slack. The links are timed on
-    # placement estimates here; on run 11's A0 a link at +2.3 ps read -13.4
-    # ps on A0's extraction, where the clock nets are extracted, hence the
-    # 20 ps. Where none keeps both, the one with the best worse link is taken
-    # and a buffer delays each link under 2 ps.
+    # later, so the 150 nearest are tried by slack. On a routed A0 the links
+    # are timed on A0's extraction: on run 11's A0, links timed on placement
+    # estimates at +2.3 and +8.3 ps read -13.4 and -31.3 ps there, since the
+    # clock nets' estimates put the gated level-one clocks 30 to 40 ps early.
+    # Where none keeps both, the one with the best worse link is taken and a
+    # buffer delays each link under 2 ps.
     set sorted [lsort -integer -index 0 $candidates]
     set chosen ""
     set best ""
     foreach candidate [lrange $sorted 0 149] {
       set worse [tcl::mathfunc::min {*}[link_hold $flop $chains {*}[lrange $candidate 1 2]]]
-      if {$worse >= 20} {
+      if {$worse >= 10} {
         set chosen $candidate
         break
       }
