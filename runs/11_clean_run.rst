@@ -154,7 +154,27 @@ stopped with DPL-0033: it put A0's fill back and called ``filler_placement``, wh
 fillers over the restored ones.
 
 ``72d1846`` times both links of each new flop and leaves the fill to the final stage.
-B0_RESULT
+Run again with ``a5cf883`` (``make b0-gds THREADS=12`` on the same A0, in a build folder of its
+own), the ECO chose chain positions on A0's extraction: every new flop keeps 22 to 36 ps of
+hold on its link in and 10.7 to 21.8 ps on its link out, and the whole design read setup
++2.6 ps at SS and hold +4.7 ps at FF on A0's extraction with the 361 changed nets estimated.
+It added 240 cells and resized 10 (250, at the limit), moved none, routed the 601 touched nets
+in 1,195 s (7,604, 932, 577, 58, 13, 13, 0 markers) and wrote its database; the final stage
+filled and extracted it, and its GDS was written.
+
+On B0's own extraction, setup at SS reads -686.1 ps (TNS -40.1 ns), hold +3.8 ps at FF. The
+worst paths end at the new ``forward_wait`` registers, and their new nets routed far longer
+than the placement estimates had them:
+
+.. code-block:: text
+
+   710.3  u_level_one._11541_/Y (INVx1, A0 cell, 6 loads, 44.4 fF, slew 582 ps)
+  1282.2  gen_search[0].u_search._5399_/Y (AO21x1, 43.1 fF, slew 362 ps)
+  1816.4  b0_eco_70/Y (AND3x1, new, 40.6 fF, slew 342 ps)
+  2190.6  gen_search[0].u_search.forward_wait_reg/D, slack -686.1 ps
+
+The ECO has no repair after its detailed route, so small drivers stay on long routed nets.
+B0's sign-off, its own layout scripts and the hand-off were not run on it.
 
 Not run
 -------

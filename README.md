@@ -31,12 +31,13 @@ repair that routes its changed nets with a plain incremental detailed route (20.
 markers) instead of holding the other nets as special wiring.
 
 Stepping B0 (the wait-on-store pins) exists as patches on a copy of the RTL, testbench and
-model (`eco/b0/`) and as an ECO script on A0's database (`flow/eco_b0.tcl`). On run 11's A0 it
-built, clocked and stitched the change, read +2.6 ps of setup and +38.8 ps of hold on its new
-flops on A0's extraction, and routed it in 818 s with 0 markers, but two scan links out of new
-flops read -13.4 and -11.8 ps of hold, and the script stopped on overlapping fill cells.
-`72d1846` fixes both, and has not yet run to the end. B0 is not signed off, and the hand-off views have not been built
-from a routed layout.
+model (`eco/b0/`) and as an ECO script on A0's database (`flow/eco_b0.tcl`). On run 11's A0
+the ECO (`a5cf883`) added 240 cells and resized 10 (250 of the 250 allowed), moved none, joined
+its 10 new flops to existing clock leaves and chains with hold kept on both scan links, and
+routed the change with 0 markers. On A0's extraction with the changed nets estimated it read
+setup +2.6 ps; on B0's own extraction it reads -686.1 ps at SS, because the new nets routed far
+longer than estimated and the ECO repairs nothing after routing. B0 is not signed off, and the
+hand-off views have not been built from a routed layout.
 
 ## Targets and results
 
@@ -52,7 +53,7 @@ from a routed layout.
 | Stores drained per cycle (workload) | 1.0 | 1.0 (`FIGURE stores_per_cycle`) | `make function`, commit `4a0f572` |
 | Searches per cycle (workload) | 2.0 | 2.0 (`FIGURE searches_per_cycle`) | `make function`, commit `4a0f572` |
 | Stepping B0: testbench, and port trace against the frozen A0 trace | pass; identical but for the wait pins | bench 16 of 16 items; 1,600 cycles identical on 51 ports, the wait pins differ in 87 | `make b0-bench b0-trace`, commit `084fb46` |
-| Stepping B0: cells added or resized, instances moved | at most 250; at most 1,119 (2% of A0's 55,988) | 250 (240 added, 10 resized), 0 moved, on a global-route copy of A0; on the routed A0 the ECO stopped before routing | `runs/09_b0_eco.rst`, `runs/10_post_route.rst` |
+| Stepping B0: cells added or resized, instances moved | at most 250; at most 1,119 (2% of run 10's 55,988) | 250 (240 added, 10 resized), 0 moved, on run 11's routed A0; setup -686.1 ps at SS on B0's extraction, not signed off | `runs/11_clean_run.rst` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (the survivor, `acknowledge_level`, cannot be observed at the specified clocks: `doc/design_review.rst`) | `make function`, commit `4a0f572` |
 | Line and branch coverage | 90% | 100% and 100% | `make function`, commit `4a0f572` |
 | Static IR drop | 3% | 1.92% on VDD (13.5 mV), 1.58% on VSS (estimate, register file power) | `runs/11_clean_run.rst` |
