@@ -51,6 +51,7 @@ early: $(BUILD)/gpl/store_queue.odb
 signoff: gds
 	$(MAKE) scan-shift SCAN_STAGE=final BUILD=$(BUILD)
 	$(MAKE) xcheck layout-figures STAGE=final BUILD=$(BUILD)
+	$(MAKE) check-layout BUILD=$(BUILD) THREADS=$(THREADS)
 	$(MAKE) trace trace-selftest BUILD=$(BUILD)
 	$(MAKE) b0-gds b0-synth b0-check-layout b0-scan-shift b0-xcheck b0-trace BUILD=$(BUILD) THREADS=$(THREADS)
 	$(MAKE) layout-figures-good STAGE=final BUILD=$(BUILD)/b0

@@ -124,11 +124,26 @@ if {$stage eq "eco"} {
     }
     set current $out
   }
+  # Bring the clock slew at TT under sign-off's limit on the final wires
+  set log $stage_dir/clock_slew_extract.log
+  if {[run_apart [info script] $log [list STAGE eco_extract ODB $current SPEF $stage_dir/clock_slew.spef]] != 0} {
+    puts "check: FAIL extraction of $current for the clock slew stopped, see $log"
+    exit 1
+  }
+  set log $stage_dir/clock_slew.log
+  set code [run_apart [info script] $log \
+    [list STAGE eco_clock_slew ODB $current SPEF $stage_dir/clock_slew.spef OUT $stage_dir/clock_slew.odb CASE ""]]
+  print_lines {^(eco|check):} $log
+  if {$code != 0} {
+    puts "check: FAIL the clock slew session stopped with exit $code, see $log"
+    exit 1
+  }
+  set current $stage_dir/clock_slew.odb
   file copy -force $current $stage_dir/store_queue.odb
   puts "eco: written $stage_dir/store_queue.odb from [file tail $current]"
   set code [run_apart [info script] $stage_dir/report.log [list STAGE eco_report ODB $stage_dir/store_queue.odb]]
   print_lines {^(eco|check):} $stage_dir/report.log
-  foreach file [glob -nocomplain $stage_dir/round*.odb] {
+  foreach file [glob -nocomplain $stage_dir/round*.odb $stage_dir/clock_slew.odb] {
     file delete $file
   }
   puts "eco: took [expr {[clock seconds] - $start_time}] s"
@@ -136,6 +151,115 @@ if {$stage eq "eco"} {
     puts "check: FAIL the report session stopped with exit $code"
     exit 1
   }
+  exit 0
+}
+
+# Clock slew at TT on the extracted wires
+# Sign-off judges the slew at every clock pin at TT. On routed wires the slew at a far sink
+# is mostly the wire's, and a faster threshold voltage of the same driver, with the same
+# footprint and pins, takes a few ps off it with no new routing (run 12: 60.6 ps at two
+# sinks of a gated leaf, 57.7 ps with the driver in SLVT). Each pass moves the driver of
+# every net with a pin within the margin of the limit one flavour faster, RVT to LVT to
+# SLVT. A pin still over the limit fails the stage.
+if {$stage eq "eco_clock_slew"} {
+  set limit [expr {[info exists ::env(CLOCK_SLEW_LIMIT_PS)] ? $::env(CLOCK_SLEW_LIMIT_PS) : 60.0}]
+  set margin [expr {[info exists ::env(CLOCK_SLEW_MARGIN_PS)] ? $::env(CLOCK_SLEW_MARGIN_PS) : 2.0}]
+  suppress_message STA 1212
+  define_corners tt
+  foreach file [concat $lib_files(tt) $macro_libs] {
+    read_liberty -corner tt $file
+  }
+  read_db $::env(ODB)
+  set block [ord::get_db_block]
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  read_spef -corner tt $::env(SPEF)
+  if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
+    puts "check: applying $::env(CASE)"
+    source $::env(CASE)
+  }
+
+  # The clock pins of the registers, the pins that sign-off judges
+  set clock_pins {}
+  foreach pin [all_registers -clock_pins] {
+    lappend clock_pins [list $pin [get_full_name $pin]]
+  }
+  if {[llength $clock_pins] == 0} {
+    puts "check: FAIL no register clock pin found in $::env(ODB)"
+    exit 1
+  }
+
+  # The instance that drives a pin's net
+  proc pin_driver {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      return ""
+    }
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+    if {$driver eq ""} {
+      return ""
+    }
+    return [sta::sta_to_db_inst [$driver instance]]
+  }
+
+  # The pins over a bound, worst first, as {slew name pin}
+  proc pins_over {clock_pins bound} {
+    set over {}
+    foreach entry $clock_pins {
+      lassign $entry pin name
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew]} {
+        puts "check: FAIL unreadable slew '$slew' at $name"
+        exit 1
+      }
+      if {$slew > $bound} {
+        lappend over [list $slew $name $pin]
+      }
+    }
+    return [lsort -real -decreasing -index 0 $over]
+  }
+
+  set swaps 0
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set over [pins_over $clock_pins [expr {$limit - $margin}]]
+    set done {}
+    foreach entry $over {
+      lassign $entry slew name pin
+      set driver [pin_driver $pin]
+      if {$driver in {"" NULL} || [$driver getName] in $done} {
+        continue
+      }
+      lappend done [$driver getName]
+      set master [[$driver getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base flavour]} {
+        continue
+      }
+      set faster [[ord::get_db] findMaster ${base}[dict get {R L L SL} $flavour]]
+      if {$faster eq "NULL"} {
+        continue
+      }
+      $driver swapMaster $faster
+      incr swaps
+      puts [format "eco: clock slew %.1f ps at %s, driver %s from %s to %s" \
+        $slew $name [$driver getName] $master [$faster getName]]
+    }
+    if {[llength $done] == 0} {
+      break
+    }
+  }
+
+  set over [pins_over $clock_pins $limit]
+  set worst [lindex [lindex [pins_over $clock_pins -1] 0] 0]
+  puts [format "eco: clock slew at TT, worst %.1f ps over %d register clock pins, %d drivers made faster, %d pins over %.0f ps" \
+    $worst [llength $clock_pins] $swaps [llength $over] $limit]
+  write_db $::env(OUT)
+  if {[llength $over] > 0} {
+    foreach entry [lrange $over 0 9] {
+      puts [format "check: FAIL clock slew %.1f ps at TT at %s" {*}[lrange $entry 0 1]]
+    }
+    exit 1
+  }
+  puts "check: clock slew at TT within $limit ps"
   exit 0
 }
 

@@ -84,6 +84,7 @@ endef
 define expect_layout_failure
 	@echo "check-layout: bad input $(3)"
 	@STAGE=$(1) ODB=$(2) CASE=$(3) LOG=$(3) CHAINS=$(BUILD)/stitch/chains.txt BUILD=$(BUILD) \
+	  SPEF=$(BUILD)/eco/clock_slew.spef OUT=$(BUILD)/check_layout/case.odb \
 	  $(OPENROAD) -no_init -exit -threads $(THREADS) $(4) > $(BUILD)/check_layout/$(notdir $(3)).log 2>&1; \
 	status=$$?; \
 	grep '^check:' $(BUILD)/check_layout/$(notdir $(3)).log | tail -8; \
@@ -93,7 +94,7 @@ define expect_layout_failure
 	echo "check-layout: $(3) rejected as expected"
 endef
 
-check-layout: $(BUILD)/stitch/store_queue.odb $(BUILD)/cts/store_queue.odb
+check-layout: $(BUILD)/stitch/store_queue.odb $(BUILD)/cts/store_queue.odb $(BUILD)/eco/store_queue.odb
 	mkdir -p $(BUILD)/check_layout
 	$(call run_chain_check,$(BUILD)/stitch/store_queue.odb,chains_stitch)
 	$(call expect_layout_failure,stitch_check,$(BUILD)/stitch/store_queue.odb,$(LAYOUT_CASES)/chain_ends_on_synchronizer.tcl,flow/stitch.tcl)
@@ -101,6 +102,7 @@ check-layout: $(BUILD)/stitch/store_queue.odb $(BUILD)/cts/store_queue.odb
 	$(call expect_layout_failure,cts_check,$(BUILD)/cts/store_queue.odb,$(LAYOUT_CASES)/macro_on_clock_root.tcl,flow/cts.tcl)
 	$(call expect_layout_failure,route_check,,$(LAYOUT_CASES)/global_route_overflow.log,flow/route.tcl)
 	$(call expect_layout_failure,eco_check,,$(LAYOUT_CASES)/eco_route_markers.log,flow/eco.tcl)
+	$(call expect_layout_failure,eco_clock_slew,$(BUILD)/eco/store_queue.odb,$(LAYOUT_CASES)/clock_leaf_overloaded.tcl,flow/eco.tcl)
 
 # Draw the final layout by unit, with the clock tree and the floorplan's regions,
 # which placement removes from the database
