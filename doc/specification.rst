@@ -422,6 +422,13 @@ one for its address, mask and age and one for its data. One more gate sits on ea
 16 filter counters and one on the drain read-ahead queue, which makes 2 x ``L1_DEPTH`` + 17
 gates in all (49 at depth 16, as counted by the first synthesis).
 
+Clock slew is held to 60 ps at TT at every register clock pin. The tree is built and timed at
+SS and FF, so the post-route repair (``flow/eco.tcl``) reads the final wires at TT alone and
+moves the driver of any register clock pin within 2 ps of the limit to a faster threshold
+voltage of the same cell (RVT, then LVT, then SLVT), which keeps its footprint and its wires;
+a pin still over the limit stops the stage. Run 12's rebuild read 60.6 ps at two far sinks of
+a gated filter leaf, mostly the wire's, and 57.7 ps with that leaf's driver in SLVT.
+
 
 Sizes and margins
 =================
@@ -935,11 +942,14 @@ changes ``sq_l1_search`` (pending select, encoder and answer register), ``sq_lev
        and fillers removed and placed again are not counted.
    * - New flops
      - 10 at depth 16
-     - Scan flops like all others, placed in the result-register rows along the south edge
-       beside the ``fwN_status`` registers and the wait pins. They are output port registers,
-       so each joins a leaf net that clocks the ``fwN_status`` registers, to stay inside the
-       skew band of the port registers. Each is spliced into the nearest ``clk`` chain, and
-       the chains stay 16. The scan shift simulation is run again on B0.
+     - Scan flops like all others, each driving its wait pin from ``QN`` through the
+       inverter that takes the place of the pin's tie cell. They are output port registers,
+       so each joins a
+       leaf net of the register tree whose clock arrival lies within 10 ps of the
+       ``fwN_status`` registers', to stay inside the skew band of the port registers; of
+       those it takes the leaf with a pin nearest to it, at most two new flops to a leaf.
+       Each is spliced into the nearest ``clk`` chain, and the chains stay 16. The scan
+       shift simulation is run again on B0.
    * - Timing
      - As A0
      - The new search logic is on the one-cycle search path (942 ps for logic and wire) in
@@ -966,11 +976,16 @@ ECO steps
 ---------
 
 ``flow/eco_b0.tcl`` reads A0's final database and its extraction. It builds the change from
-A0's nets, turns the tie cells of the wait pins into their drivers, moves new loads off A0
-nets with under 50 ps of slack, places the new cells at the mean of their connections with
-every other cell locked, and then takes each new load of an A0 signal from the copy of that
-signal behind A0's buffers whose A0 pins lie nearest, so that the change lengthens A0's nets
-as little as it can without adding a cell. It clocks the new flops from existing leaf nets,
+A0's nets and turns the tie cells of the wait pins into their drivers. Driving the pins
+from ``QN`` with the complement at D would save those ten cells, but the complements of the
+last gates (a NOR5 for an OR5, an AOI32 for an AO32) exist only in the library's weakest
+sizes, and on a placement trial on run 12's A0 they cost the new flops about 90 ps of setup
+(-182.6 ps against -93.6 ps after sizing). The ECO moves new loads off A0 nets with under
+50 ps of slack, places the new cells at the mean of their connections with every other
+cell locked, and then takes each
+new load of an A0 signal from the copy of that signal behind A0's buffers whose A0 pins lie
+nearest, so that the change lengthens A0's nets as little as it can without adding a cell.
+It clocks each new flop from the nearest leaf net within the port registers' clock band,
 splices them into the chains with hold timed on both links, sizes the new cells on
 placement estimates and routes the touched nets incrementally. Hold on A0's extraction stops
 it; setup there is only reported, because the change's nets route longer than estimated.
@@ -980,9 +995,12 @@ that each end with an incremental detailed route of the nets whose cells changed
 may take any size and threshold voltage of its function. A cell of A0 may be resized only
 where it drives a new cell, only in place (the larger cell must fit the free sites beside
 it, since A0's placement is frozen) and only while the cells added and resized stay within
-250. No buffer is added, no flop is resized, and a size that breaks hold at FF is taken
-back. Each size is chosen by setup TNS and then WNS at SS over the whole design, so that a
-new load's effect on A0's own paths counts as well.
+250. The drivers of pins over the slew limit are sized first, worst slew first; an A0 driver
+that no size in place brings under the limit gives the new cells on its net a buffer of
+their own, placed among them, while the count allows. No other buffer is added, no flop is
+resized, and a size that breaks hold at FF is taken back. Each setup size is chosen by setup
+TNS and then WNS at SS over the whole design, so that a new load's effect on A0's own paths
+counts as well.
 
 Room on A0's final layout
 -------------------------

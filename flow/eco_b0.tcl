@@ -2116,31 +2116,115 @@ proc seed_locations {cells} {
   }
 }
 
-# Clock each new flop from the nearest leaf net of its search's forward_status registers
+# Clock each new flop from a leaf net of the register tree near it
+# Run 12 clocked all ten new flops from the leaf of their forward_status
+# registers, up to 64 um from where their D inputs placed them; that leaf's wire
+# grew to them and its slew read 65.8 ps at TT, over the limit of 60. Each new
+# flop now takes the leaf of the same tree, named as forward_status's leaf is,
+# with a pin nearest to it, among the leaves whose registers' clock arrival at
+# SS lies within B0_CLOCK_BAND_PS (10 ps by default) of forward_status's, so
+# that the port registers' skew stays as in A0. A leaf takes at most
+# B0_FLOPS_PER_LEAF (2) new flops.
+proc clock_arrival {iterm} {
+  set pin [sta::find_pin "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"]
+  if {$pin in {NULL {}}} {
+    return ""
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  return [expr {[string is double -strict $arrival] ? $arrival : ""}]
+}
+
+proc leaf_candidates {reference_leaf} {
+  global block
+  if {![regexp {^clknet_leaf_\d+(_.*)$} [$reference_leaf getName] -> suffix]} {
+    return [list $reference_leaf]
+  }
+  set candidates {}
+  foreach net [$block getNets] {
+    if {[regexp {^clknet_leaf_\d+(_.*)$} [$net getName] -> other] && $other eq $suffix} {
+      lappend candidates $net
+    }
+  }
+  return $candidates
+}
+
 proc connect_clocks {} {
   global new_flops clock_report
+  set band [expr {[info exists ::env(B0_CLOCK_BAND_PS)] ? $::env(B0_CLOCK_BAND_PS) : 10.0}]
+  set per_leaf [expr {[info exists ::env(B0_FLOPS_PER_LEAF)] ? $::env(B0_FLOPS_PER_LEAF) : 2}]
   set clock_report {}
+  set taken [dict create]
   foreach entry $new_flops {
     lassign $entry flop unit
     lassign [$flop getLocation] x y
-    set best ""
+
+    # The reference: forward_status's leaves and their registers' mean arrival
+    set arrivals {}
+    set references {}
     foreach bit {0 1} {
       set status [require_inst "gen_search\[$unit\].u_search.forward_status\[$bit\]_reg"]
       set leaf [[$status findITerm CLK] getNet]
-      set driver [net_driver $leaf]
-      if {$driver eq "NULL"} {
+      if {[net_driver $leaf] eq "NULL"} {
         utl::error FLW 215 "eco_b0: the clock net of [$status getName] has no driver"
       }
-      lassign [[$driver getInst] getLocation] dx dy
-      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      lappend references $leaf
+      set arrival [clock_arrival [$status findITerm CLK]]
+      if {$arrival eq ""} {
+        utl::error FLW 217 "eco_b0: no clock arrival at [$status getName]"
+      }
+      lappend arrivals $arrival
+    }
+    set reference [expr {([lindex $arrivals 0] + [lindex $arrivals 1]) / 2.0}]
+
+    # The nearest leaf within the band
+    set best ""
+    foreach leaf [lsort -unique [concat $references [leaf_candidates [lindex $references 0]]]] {
+      set driver [net_driver $leaf]
+      if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+        continue
+      }
+      if {[dict exists $taken [$leaf getName]] && [dict get $taken [$leaf getName]] >= $per_leaf} {
+        continue
+      }
+      set distance ""
+      set leaf_arrivals {}
+      foreach iterm [$leaf getITerms] {
+        set inst [$iterm getInst]
+        lassign [$inst getLocation] px py
+        set d [expr {abs($px - $x) + abs($py - $y)}]
+        if {$distance eq "" || $d < $distance} {
+          set distance $d
+        }
+        if {[[$iterm getMTerm] getIoType] eq "INPUT" && [is_sequential [$inst getMaster]]
+            && [llength $leaf_arrivals] < 4 && [lsearch -exact $new_flops [list $inst 0]] < 0
+            && [lsearch -exact $new_flops [list $inst 1]] < 0} {
+          set arrival [clock_arrival $iterm]
+          if {$arrival ne ""} {
+            lappend leaf_arrivals $arrival
+          }
+        }
+      }
+      if {[llength $leaf_arrivals] == 0} {
+        continue
+      }
+      set mean [expr {[tcl::mathop::+ {*}$leaf_arrivals] / double([llength $leaf_arrivals])}]
+      if {abs($mean - $reference) > $band} {
+        continue
+      }
       if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $leaf $driver]
+        set best [list $distance $leaf $driver $mean]
       }
     }
-    lassign $best distance leaf driver
+    if {$best eq ""} {
+      utl::error FLW 218 "eco_b0: no leaf within $band ps of forward_status's clock for [$flop getName]"
+    }
+    lassign $best distance leaf driver mean
     [$flop findITerm CLK] connect $leaf
+    dict incr taken [$leaf getName]
     lappend clock_report [list [$flop getName] [$leaf getName] [[$driver getInst] getName]]
-    puts "eco_b0: [$flop getName] clocked by [$leaf getName] from [[$driver getInst] getName]"
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    puts [format "eco_b0: %s clocked by %s from %s, %.1f um from its nearest pin, arrival %.1f ps against %.1f ps" \
+      [$flop getName] [$leaf getName] [[$driver getInst] getName] [expr {$distance / double($dbu)}] $mean $reference]
   }
 }
 

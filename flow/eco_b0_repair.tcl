@@ -10,8 +10,12 @@
 #   in place (the larger cell fits in the free sites beside it, as A0's
 #   placement is frozen), and only while the cells added and resized stay
 #   within the 250 that the specification allows;
-# - no buffer is added, no cell is moved except new ones, and a swap that
-#   would break hold at FF is taken back.
+# - the drivers of pins over the slew limit come first, worst first; an A0
+#   driver that no size in place brings under the limit gives the new cells
+#   on its net a buffer of their own (a new cell, placed among them), while
+#   the budget allows; no other buffer is added;
+# - no cell is moved except new ones, and a swap that would break hold at FF
+#   is taken back.
 #
 # Stages, each in an OpenROAD session of its own (STAGE):
 #   b0_repair          rounds, marker repair and the report (ODB, OUT, A0, ROUNDS)
@@ -480,10 +484,7 @@ proc better {a b} {
   return [expr {abs($tns_a - $tns_b) <= 0.05 && $wns_a > $wns_b + 0.05}]
 }
 
-# Size the cells on the late paths, worst path first
-# Each candidate takes the master of its function that gives the best figure.
-# A resize of an A0 cell is taken only where it gains at least 1 ps of TNS or
-# WNS, since it uses up the cell budget.
+# Size the cells of the change, and the A0 cells that drive them
 set start [clock seconds]
 global_route -start_incremental
 lassign [change_counts] added resized moved
@@ -492,6 +493,187 @@ puts "b0_repair: round $round, $added cells added and $resized resized, $budget 
 set swaps {}
 set tried [dict create]
 set hold_floor [expr {min(0.0, $hold_wns)}]
+
+# Size the drivers of the pins over the slew limit, worst slew first
+# The pins are read from the violator report, and each driver takes the
+# master of its function that leaves the fewest pins over the limit without
+# losing setup TNS. This comes before the setup sizing: on run 12's B0 the
+# setup passes spent the last two cells of the budget on A0 cells of late
+# paths, and the eight A0 drivers whose nets the new loads had pushed over the
+# slew limit (up to 751 ps), which slowed those paths, were left as they were.
+proc slew_pins {} {
+  global stage_dir
+  set report $stage_dir/slew_violators.rpt
+  report_check_types -max_slew -violators > $report
+  set file [open $report]
+  set pins {}
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin limit]} {
+      lappend pins $pin
+      set ::slew_limit($pin) $limit
+    } elseif {[string match "*VIOLATED*" $line]} {
+      puts "check: FAIL unparsed line of the slew report: $line"
+      exit 1
+    }
+  }
+  close $file
+  return [lsort -unique $pins]
+}
+set pins [slew_pins]
+if {[llength $pins] != [sta::max_slew_violation_count]} {
+  puts "check: FAIL the slew report names [llength $pins] pins, the count is [sta::max_slew_violation_count]"
+  exit 1
+}
+set drivers [dict create]
+foreach pin $pins {
+  set sta_pin [get_pins -quiet [quoted $pin]]
+  if {[llength $sta_pin] != 1} {
+    puts "check: FAIL pin $pin of the slew report not found"
+    exit 1
+  }
+  set net [get_nets -quiet -of_objects $sta_pin]
+  if {$net eq ""} {
+    continue
+  }
+  set slew [get_property $sta_pin slew_max]
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set inst [db_inst [get_cells -of_objects $driver]]
+    if {$inst ne "NULL" && ![is_sequential [$inst getMaster]]} {
+      if {![dict exists $drivers $inst] || $slew > [dict get $drivers $inst]} {
+        dict set drivers $inst $slew
+      }
+    }
+  }
+}
+set by_slew [lsort -real -decreasing -stride 2 -index 1 $drivers]
+
+# Whether a pin of a driver's net is still over its limit from the report
+proc over_slew_limit {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach sink [[$iterm getNet] getITerms] {
+      set name "[string map {\\ {}} [[$sink getInst] getName]]/[[$sink getMTerm] getName]"
+      if {[info exists ::slew_limit($name)]} {
+        set pin [get_pins -quiet [quoted $name]]
+        if {[llength $pin] == 1 && [get_property $pin slew_max] > $::slew_limit($name)} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Give the new loads of an A0 driver a buffer of their own, placed among them
+# The buffer is a new cell: the round's legalization places it, its nets are
+# routed with the round's, and it counts as added.
+set repair_buffers 0
+proc buffer_new_loads {inst} {
+  global block db new_names placed connected repair_buffers buffer_master
+  set net ""
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+    }
+  }
+  set sinks {}
+  set sum_x 0
+  set sum_y 0
+  if {$net ne ""} {
+    foreach sink [$net getITerms] {
+      if {[[$sink getMTerm] getIoType] eq "INPUT" && [dict exists $new_names [[$sink getInst] getName]]} {
+        lappend sinks $sink
+        lassign [[$sink getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+  }
+  if {[llength $sinks] == 0} {
+    return 0
+  }
+  set name b0_repair_buffer_[incr repair_buffers]
+  set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+  $buffer setPlacementStatus PLACED
+  dict set new_names $name 1
+  set placed($name) {}
+  set connected(${name}_net) {}
+  puts "b0_repair: [$inst getName] gives its [llength $sinks] new loads the buffer $name"
+  return 1
+}
+set buffer_master BUFx4f_ASAP7_75t_SL
+
+foreach {inst -} $by_slew {
+  set name [$inst getName]
+  set is_new [dict exists $new_names $name]
+  set from_a0 [expr {!$is_new && [lindex $a0($name) 0] eq [[$inst getMaster] getName]}]
+  if {!$is_new && !([drives_new_cell $inst] && ($budget > 0 || !$from_a0))} {
+    puts "b0_repair: $name drives a pin over the slew limit and is A0's, left as it is"
+    continue
+  }
+  set original [$inst getMaster]
+  set best_master $original
+  set best_count [sta::max_slew_violation_count]
+  set base [setup_figure]
+  foreach master [alternatives $inst] {
+    if {!$is_new && ![fits_in_place $inst $master]} {
+      continue
+    }
+    if {![$inst swapMaster $master]} {
+      continue
+    }
+    set count [sta::max_slew_violation_count]
+    lassign [setup_figure] tns wns
+    if {$count < $best_count && $tns >= [lindex $base 0] - 0.05 && $wns >= [lindex $base 1] - 0.05} {
+      set best_count $count
+      set best_master $master
+    }
+  }
+  $inst swapMaster $best_master
+  if {$best_master ne $original} {
+    if {[sta::worst_slack -min -corner ff] < $hold_floor} {
+      $inst swapMaster $original
+      continue
+    }
+    if {$from_a0} {
+      incr budget -1
+    }
+    if {!$is_new} {
+      update_row $inst
+    }
+    lappend swaps [list $name [$original getName] [$best_master getName]]
+  }
+
+  # A driver of A0 that no size in place brings under the limit keeps its own
+  # loads, and its new loads take a buffer, while the budget allows
+  if {!$is_new && $budget > 0 && [over_slew_limit $inst]} {
+    set base [setup_figure]
+    if {[buffer_new_loads $inst]} {
+      incr budget -1
+      lappend swaps [list $name [[$inst getMaster] getName] "buffer b0_repair_buffer_$repair_buffers"]
+      lassign [setup_figure] tns wns
+      puts [format "b0_repair:   setup TNS %.1f -> %.1f ps, WNS %.1f -> %.1f ps on the estimates" \
+        [lindex $base 0] $tns [lindex $base 1] $wns]
+    }
+  }
+}
+puts [format "b0_repair: round %s, %d pins over the slew limit before, %d after" \
+  $round [llength $pins] [sta::max_slew_violation_count]]
+
+# Size the cells on the late paths, worst path first
+# Each candidate takes the master of its function that gives the best figure.
+# A resize of an A0 cell is taken only where it gains at least 1 ps of TNS or
+# WNS, since it uses up the cell budget.
 for {set pass 1} {$pass <= 6} {incr pass} {
   set paths [find_timing_paths -path_delay max -corner ss -group_path_count 200 -endpoint_path_count 1 \
     -slack_max $margin]
@@ -569,93 +751,6 @@ for {set pass 1} {$pass <= 6} {incr pass} {
   }
 }
 
-# Size the drivers of the pins over the slew limit
-# The pins are read from the violator report, and each driver takes the
-# master of its function that leaves the fewest pins over the limit without
-# losing setup TNS.
-proc slew_pins {} {
-  global stage_dir
-  set report $stage_dir/slew_violators.rpt
-  report_check_types -max_slew -violators > $report
-  set file [open $report]
-  set pins {}
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    } elseif {[string match "*VIOLATED*" $line]} {
-      puts "check: FAIL unparsed line of the slew report: $line"
-      exit 1
-    }
-  }
-  close $file
-  return [lsort -unique $pins]
-}
-set pins [slew_pins]
-if {[llength $pins] != [sta::max_slew_violation_count]} {
-  puts "check: FAIL the slew report names [llength $pins] pins, the count is [sta::max_slew_violation_count]"
-  exit 1
-}
-set drivers [dict create]
-foreach pin $pins {
-  set sta_pin [get_pins -quiet [quoted $pin]]
-  if {[llength $sta_pin] != 1} {
-    puts "check: FAIL pin $pin of the slew report not found"
-    exit 1
-  }
-  set net [get_nets -quiet -of_objects $sta_pin]
-  if {$net eq ""} {
-    continue
-  }
-  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-    set inst [db_inst [get_cells -of_objects $driver]]
-    if {$inst ne "NULL" && ![is_sequential [$inst getMaster]]} {
-      dict set drivers $inst 1
-    }
-  }
-}
-foreach inst [dict keys $drivers] {
-  set name [$inst getName]
-  set is_new [dict exists $new_names $name]
-  set from_a0 [expr {!$is_new && [lindex $a0($name) 0] eq [[$inst getMaster] getName]}]
-  if {!$is_new && !([drives_new_cell $inst] && ($budget > 0 || !$from_a0))} {
-    puts "b0_repair: $name drives a pin over the slew limit and is A0's, left as it is"
-    continue
-  }
-  set original [$inst getMaster]
-  set best_master $original
-  set best_count [sta::max_slew_violation_count]
-  set base [setup_figure]
-  foreach master [alternatives $inst] {
-    if {!$is_new && ![fits_in_place $inst $master]} {
-      continue
-    }
-    if {![$inst swapMaster $master]} {
-      continue
-    }
-    set count [sta::max_slew_violation_count]
-    lassign [setup_figure] tns wns
-    if {$count < $best_count && $tns >= [lindex $base 0] - 0.05 && $wns >= [lindex $base 1] - 0.05} {
-      set best_count $count
-      set best_master $master
-    }
-  }
-  $inst swapMaster $best_master
-  if {$best_master ne $original} {
-    if {[sta::worst_slack -min -corner ff] < $hold_floor} {
-      $inst swapMaster $original
-      continue
-    }
-    if {$from_a0} {
-      incr budget -1
-    }
-    if {!$is_new} {
-      update_row $inst
-    }
-    lappend swaps [list $name [$original getName] [$best_master getName]]
-  }
-}
-puts [format "b0_repair: round %s, %d pins over the slew limit before, %d after" \
-  $round [llength $pins] [sta::max_slew_violation_count]]
 
 puts "b0_repair: round $round sizing took [expr {[clock seconds] - $start}] s, [llength $swaps] cells resized"
 foreach swap $swaps {
@@ -671,7 +766,7 @@ set after [report_figures "round $round after sizing"]
 # 15-minute detailed route on it.
 if {[lindex $after 0] - $setup_wns < 1.0
     && [lindex $after 1] - $setup_tns < max(1.0, 0.001 * abs($setup_tns))
-    && [lindex $after 3] >= $slew_violators} {
+    && [lindex $after 3] >= $slew_violators && $repair_buffers == 0} {
   puts "b0_repair: round $round gains under 1 ps, its sizes are dropped and its route left out"
   exit 10
 }
