@@ -10,10 +10,11 @@
 #   in place (the larger cell fits in the free sites beside it, as A0's
 #   placement is frozen), and only while the cells added and resized stay
 #   within the 250 that the specification allows;
-# - the drivers of pins over the slew limit come first, worst first; an A0
-#   driver that no size in place brings under the limit gives the new cells
-#   on its net a buffer of their own (a new cell, placed among them), while
-#   the budget allows; no other buffer is added;
+# - the drivers of pins over the slew limit come first: new cells take any
+#   size; then, while the budget allows, the one change among A0's drivers
+#   that gains the most setup TNS is taken, a larger size in place or a
+#   buffer of their own (a new cell, placed among them) for the new cells on
+#   the driver's net; no other buffer is added;
 # - no cell is moved except new ones, and a swap that would break hold at FF
 #   is taken back.
 #
@@ -568,10 +569,17 @@ proc over_slew_limit {inst} {
 
 # Give the new loads of an A0 driver a buffer of their own, placed among them
 # The buffer is a new cell: the round's legalization places it, its nets are
-# routed with the round's, and it counts as added.
+# routed with the round's, and it counts as added. remove_buffer takes a trial
+# buffer back.
 set repair_buffers 0
-proc buffer_new_loads {inst} {
-  global block db new_names placed connected repair_buffers buffer_master
+set buffers_this_round 0
+foreach inst [$block getInsts] {
+  if {[string match b0_repair_buffer_* [$inst getName]]} {
+    incr repair_buffers
+  }
+}
+proc buffer_new_loads {inst name} {
+  global block db new_names placed connected buffer_master
   set net ""
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
@@ -592,9 +600,8 @@ proc buffer_new_loads {inst} {
     }
   }
   if {[llength $sinks] == 0} {
-    return 0
+    return ""
   }
-  set name b0_repair_buffer_[incr repair_buffers]
   set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] $name]
   set output [odb::dbNet_create $block ${name}_net]
   foreach sink $sinks {
@@ -608,17 +615,32 @@ proc buffer_new_loads {inst} {
   dict set new_names $name 1
   set placed($name) {}
   set connected(${name}_net) {}
-  puts "b0_repair: [$inst getName] gives its [llength $sinks] new loads the buffer $name"
-  return 1
+  return $buffer
+}
+
+proc remove_buffer {buffer} {
+  global new_names placed connected
+  set name [$buffer getName]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach sink [$output getITerms] {
+    if {[$sink getInst] ne $buffer} {
+      $sink disconnect
+      $sink connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  dict unset new_names $name
+  unset placed($name)
+  unset connected(${name}_net)
 }
 set buffer_master BUFx4f_ASAP7_75t_SL
 
+# New cells first: any size of their function, outside the budget
 foreach {inst -} $by_slew {
   set name [$inst getName]
-  set is_new [dict exists $new_names $name]
-  set from_a0 [expr {!$is_new && [lindex $a0($name) 0] eq [[$inst getMaster] getName]}]
-  if {!$is_new && !([drives_new_cell $inst] && ($budget > 0 || !$from_a0))} {
-    puts "b0_repair: $name drives a pin over the slew limit and is A0's, left as it is"
+  if {![dict exists $new_names $name]} {
     continue
   }
   set original [$inst getMaster]
@@ -626,9 +648,6 @@ foreach {inst -} $by_slew {
   set best_count [sta::max_slew_violation_count]
   set base [setup_figure]
   foreach master [alternatives $inst] {
-    if {!$is_new && ![fits_in_place $inst $master]} {
-      continue
-    }
     if {![$inst swapMaster $master]} {
       continue
     }
@@ -645,27 +664,89 @@ foreach {inst -} $by_slew {
       $inst swapMaster $original
       continue
     }
-    if {$from_a0} {
-      incr budget -1
-    }
-    if {!$is_new} {
-      update_row $inst
-    }
     lappend swaps [list $name [$original getName] [$best_master getName]]
   }
+}
 
-  # A driver of A0 that no size in place brings under the limit keeps its own
-  # loads, and its new loads take a buffer, while the budget allows
-  if {!$is_new && $budget > 0 && [over_slew_limit $inst]} {
-    set base [setup_figure]
-    if {[buffer_new_loads $inst]} {
-      incr budget -1
-      lappend swaps [list $name [[$inst getMaster] getName] "buffer b0_repair_buffer_$repair_buffers"]
-      lassign [setup_figure] tns wns
-      puts [format "b0_repair:   setup TNS %.1f -> %.1f ps, WNS %.1f -> %.1f ps on the estimates" \
-        [lindex $base 0] $tns [lindex $base 1] $wns]
+# Then A0's drivers over the limit that drive new cells, within the budget
+# Each pick tries, on every such driver, each larger size that fits in place
+# and a buffer for its new loads, and takes the one change that gains the
+# most setup TNS at SS (at least 1 ps) without breaking hold at FF, until the
+# budget is spent. Ordered by slew alone, run 13's first repair spent the two
+# cells on drivers with one and three new loads for 37 ps of TNS each, and
+# left the driver of the worst path as it was.
+set a0_drivers {}
+foreach {inst -} $by_slew {
+  set name [$inst getName]
+  if {[dict exists $new_names $name]} {
+    continue
+  }
+  if {![drives_new_cell $inst]} {
+    puts "b0_repair: $name drives a pin over the slew limit and no new cell, left as it is"
+    continue
+  }
+  lappend a0_drivers $inst
+}
+set trial_name b0_repair_trial
+while {[llength $a0_drivers] > 0} {
+  set base [setup_figure]
+  set best ""
+  foreach inst $a0_drivers {
+    set name [$inst getName]
+    set from_a0 [expr {[lindex $a0($name) 0] eq [[$inst getMaster] getName]}]
+    set original [$inst getMaster]
+    if {$budget > 0 || !$from_a0} {
+      foreach master [alternatives $inst] {
+        if {![fits_in_place $inst $master] || ![$inst swapMaster $master]} {
+          continue
+        }
+        set figure [setup_figure]
+        set gain [expr {[lindex $figure 0] - [lindex $base 0]}]
+        if {$gain >= 1.0 && ($best eq "" || $gain > [lindex $best 0])
+            && [sta::worst_slack -min -corner ff] >= $hold_floor} {
+          set best [list $gain $inst size $master [expr {$from_a0 ? 1 : 0}] $figure]
+        }
+      }
+      $inst swapMaster $original
+    }
+    if {$budget > 0 && [over_slew_limit $inst]} {
+      set buffer [buffer_new_loads $inst $trial_name]
+      if {$buffer ne ""} {
+        set figure [setup_figure]
+        set gain [expr {[lindex $figure 0] - [lindex $base 0]}]
+        if {$gain >= 1.0 && ($best eq "" || $gain > [lindex $best 0])
+            && [sta::worst_slack -min -corner ff] >= $hold_floor} {
+          set best [list $gain $inst buffer "" 1 $figure]
+        }
+        remove_buffer $buffer
+      }
     }
   }
+  if {$best eq ""} {
+    break
+  }
+  lassign $best gain inst kind master cost figure
+  set name [$inst getName]
+  if {$kind eq "size"} {
+    set original [[$inst getMaster] getName]
+    $inst swapMaster $master
+    update_row $inst
+    lappend swaps [list $name $original [$master getName]]
+  } else {
+    set buffer_name b0_repair_buffer_[incr repair_buffers]
+    buffer_new_loads $inst $buffer_name
+    incr buffers_this_round
+    lappend swaps [list $name [[$inst getMaster] getName] "buffer $buffer_name for its new loads"]
+  }
+  incr budget -$cost
+  set a0_drivers [lsearch -all -inline -not -exact $a0_drivers $inst]
+  lassign [setup_figure] tns wns
+  puts [format "b0_repair: %s %s, setup TNS %.1f -> %.1f ps, WNS %.1f -> %.1f ps at SS, %d left in the budget" \
+    $name [expr {$kind eq "size" ? "to [$master getName]" : "buffers its new loads"}] \
+    [lindex $base 0] $tns [lindex $base 1] $wns $budget]
+}
+foreach inst $a0_drivers {
+  puts "b0_repair: [$inst getName] drives a pin over the slew limit and is A0's, left as it is"
 }
 puts [format "b0_repair: round %s, %d pins over the slew limit before, %d after" \
   $round [llength $pins] [sta::max_slew_violation_count]]
@@ -766,7 +847,7 @@ set after [report_figures "round $round after sizing"]
 # 15-minute detailed route on it.
 if {[lindex $after 0] - $setup_wns < 1.0
     && [lindex $after 1] - $setup_tns < max(1.0, 0.001 * abs($setup_tns))
-    && [lindex $after 3] >= $slew_violators && $repair_buffers == 0} {
+    && [lindex $after 3] >= $slew_violators && $buffers_this_round == 0} {
   puts "b0_repair: round $round gains under 1 ps, its sizes are dropped and its route left out"
   exit 10
 }
