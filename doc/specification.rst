@@ -1023,6 +1023,12 @@ on typical-only macro views and are estimates):
   routing finds 8 A0 drivers with new loads over the slew limit (an ``INVx1`` with 16 A0 and
   11 new loads reads 751 ps), and resizing them would take the count to about 258.
 
+On run 13's A0 (``runs/13_clock_slew.rst``, the same layout after the clock slew step) the
+ten new flops took five leaves near them, and B0's clock slew at TT passed (57.655 ps, the
+A0 filter leaf's). The change read -513.7 ps routed; the repair's two cells, spent on the A0
+drivers whose change gained most setup TNS, brought it to -447.0 ps (TNS -17.1 ns), with
+about a dozen A0 drivers with new loads still over the slew limit.
+
 Verification
 ------------
 

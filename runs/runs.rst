@@ -388,3 +388,23 @@ Figures at macro pins rest on the typical-only macro views and are estimates.
      - 0 router markers
      - 238 added and 12 resized
      - not counted
+   * - ``13_clock_slew`` (A0 ``eco`` and final)
+     - run 12's build, ``make gds`` at ``f2a48cd``
+     - post-route repair with the clock slew step, final, sign-off
+     - +50.6
+     - 0.0
+     - +6.4
+     - 0
+     - 0 router markers; sign-off: SIGNOFF PASS, clock slew 57.655 ps at TT
+     - 57,147 standard cells and 3,316 taps
+     - 7,789.0
+   * - ``13_clock_slew`` (B0 ECO and repair)
+     - ECO at ``6e37d30``, repair at ``3f4fc4b``, in run 12's build
+     - B0 ECO, repair, final, sign-off
+     - -513.7 before repair, -447.0 after
+     - -21,912.7 before, -17,106.0 after
+     - +4.0
+     - 0
+     - 0 router markers; sign-off: clock slew and capacitance pass, setup and slew fail
+     - 238 added and 12 resized
+     - not counted

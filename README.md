@@ -31,24 +31,28 @@ repair that routes its changed nets with a plain incremental detailed route (20.
 markers) instead of holding the other nets as special wiring.
 
 A later rebuild from an empty machine (run 12, `runs/12_b0_repair.rst`, a clean clone of
-`605693a` with the B0 changes of `34e98d2`) gave an A0 layout that meets every check but one:
-its clock slew at TT reads 60.591 ps against the 60 ps limit on two sinks of one gated filter
-leaf (run 11 read 49.0 ps). The flow does not check clock slew at TT before sign-off; that
-guard is open.
+`605693a`) missed clock slew at TT by 0.6 ps (60.591 ps on two far sinks of a gated filter
+leaf). The post-route repair now ends with a clock slew step at TT (`f2a48cd`): it moves the
+driver of any register clock pin within 2 ps of the limit to a faster threshold voltage of the
+same cell, and fails the stage if a pin stays over. Run 13 (`runs/13_clock_slew.rst`) took
+run 12's build on from that stage: `signoff run signoff/store_queue.toml` from a checkout of
+`f2a48cd`, lock compared, reads SIGNOFF PASS (29 passed, clock slew 57.655 ps), and A0's
+hand-off folder was built with `check-views` passing. That layout was not made by one
+uninterrupted `make signoff` from a clean checkout.
 
 Stepping B0 (the wait-on-store pins) exists as patches on a copy of the RTL, testbench and
 model (`eco/b0/`), as an ECO script on A0's database (`flow/eco_b0.tcl`) and as a repair of the
-routed change on its own extraction (`flow/eco_b0_repair.tcl`). On run 12's A0 the ECO added
+routed change on its own extraction (`flow/eco_b0_repair.tcl`). On run 13's A0 the ECO added
 238 cells and turned 10 tie cells into port drivers (248 of the 250 allowed), moved no A0 cell,
-joined its 10 new flops to an existing clock leaf and to existing chains, and routed with 0
-markers. Routed and extracted it read -402.8 ps at SS; the repair, which may size new cells
-freely but A0 cells only within the cell limit, brought it to -312.2 ps. The rest lies on 8 A0
-drivers that took new loads and are over the slew limit: resizing them would take the count
-to about 258. B0's sign-off (`signoff run signoff/store_queue_b0.toml`, lock compared) passes
-26 checks, among them `frozen`, `equiv` against the patched RTL and the cell goals, and fails
-on setup, on slew and capacitance at those drivers, and on clock slew at TT on the leaf that
-its new flops join (65.8 ps); `signoff/pending` lists those items with their causes. B0 is not
-signed off, and `make handoff` has not been run.
+clocked each new flop from the nearest existing leaf within 10 ps of the port registers' clock,
+joined them to existing chains, and routed with 0 markers. Routed and extracted it read
+-513.7 ps at SS (TNS -21.9 ns); the repair spent the 2 cells left on the A0 drivers whose
+change gained most TNS, and reached -447.0 ps (TNS -17.1 ns). B0's sign-off (lock compared)
+passes 26 checks, among them `frozen`, `equiv` against the patched RTL, the cell goals, clock
+slew and capacitance, and fails on setup (at SS and, by 130 ps on one endpoint, at TT), on slew
+at about a dozen A0 drivers that took new loads, and on `record`; `signoff/pending` lists the
+setup and slew items with their causes. The change needs more cells than the 250 allowed to
+buffer those drivers. B0 is not signed off, and its hand-off has not been built.
 
 ## Targets and results
 
@@ -64,12 +68,12 @@ signed off, and `make handoff` has not been run.
 | Stores drained per cycle (workload) | 1.0 | 1.0 (`FIGURE stores_per_cycle`) | `make function`, commit `4a0f572` |
 | Searches per cycle (workload) | 2.0 | 2.0 (`FIGURE searches_per_cycle`) | `make function`, commit `4a0f572` |
 | Stepping B0: testbench, and port trace against the frozen A0 trace | pass; identical but for the wait pins | bench 16 of 16 items; 1,600 cycles identical on 51 ports, the wait pins differ in 87 | `make b0-bench b0-trace`, commit `084fb46` |
-| Stepping B0: cells added or resized, instances moved | at most 250; at most 1,119 (2% of run 10's 55,988) | 250 (238 added, 12 resized), 0 moved, on run 12's routed A0; setup -312.2 ps at SS on B0's extraction after its repair, not signed off | `runs/12_b0_repair.rst` |
+| Stepping B0: cells added or resized, instances moved | at most 250; at most 1,119 (2% of run 10's 55,988) | 250 (238 added, 12 resized), 0 moved, on run 13's routed A0; setup -447.0 ps at SS (TNS -17.1 ns) after its repair, slew over at A0 drivers with new loads, not signed off | `runs/13_clock_slew.rst` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (the survivor, `acknowledge_level`, cannot be observed at the specified clocks: `doc/design_review.rst`) | `make function`, commit `4a0f572` |
 | Line and branch coverage | 90% | 100% and 100% | `make function`, commit `4a0f572` |
 | Static IR drop | 3% | 1.92% on VDD (13.5 mV), 1.58% on VSS (estimate, register file power) | `runs/11_clean_run.rst` |
 | Routing, DRC, LVS | clean | 0 routing violations, 0 DRC markers in the 38 of 190 windows that the deck ran, LVS clean | `runs/11_clean_run.rst` |
-| Port registers from the mean clock arrival, clock slew at TT | within 58.8 ps (5% of the period), at most 60 ps | 28.9 ps (SS), 49.0 ps; run 12's rebuild: 42.3 ps, 60.591 ps on 2 pins (missed) | `runs/11_clean_run.rst`, `runs/12_b0_repair.rst` |
+| Port registers from the mean clock arrival, clock slew at TT | within 58.8 ps (5% of the period), at most 60 ps | 28.9 ps (SS), 49.0 ps; run 12's rebuild: 42.3 ps, 60.591 ps on 2 pins (missed); run 13, the same layout with the clock slew step: 42.3 ps, 57.655 ps | `runs/11_clean_run.rst`, `runs/12_b0_repair.rst`, `runs/13_clock_slew.rst` |
 
 The macro views of the kit are typical only, so every figure at a macro pin is an estimate.
 
@@ -102,16 +106,16 @@ takes the flow through global placement, holds the placed design to the floorpla
 | `make function` | the same with coverage and mutants, as CI runs it |
 | `make freeze-check` | port trace of the working tree against the recorded trace of the frozen RTL |
 | `make freeze-trace` | records the frozen RTL's trace again from the tag (`tests/cases/freeze/`) |
-| `make synth`, `make floorplan`, `make scan`, `make gpl`, `make place`, `make stitch`, `make cts`, `make global`, `make route`, `make eco`, `make finish` | flow stages, each saving `build/STAGE/store_queue.odb` (`finish` writes `build/final/`); `eco` repairs slew, setup and hold on the extracted routes and routes the changes again; `finish` reads it, or the detailed route with `FINAL_INPUT=route` |
+| `make synth`, `make floorplan`, `make scan`, `make gpl`, `make place`, `make stitch`, `make cts`, `make global`, `make route`, `make eco`, `make finish` | flow stages, each saving `build/STAGE/store_queue.odb` (`finish` writes `build/final/`); `eco` repairs slew, setup and hold on the extracted routes, routes the changes again, and brings clock slew at TT under 60 ps by the threshold voltage of the leaf drivers; `finish` reads it, or the detailed route with `FINAL_INPUT=route` |
 | `make gds` | the final database streamed to `build/final/store_queue.gds` |
 | `make b0-rtl`, `make b0-synth` | stepping B0: copies the RTL, testbench and model to `build/b0/`, applies the patches in `eco/b0/`, and synthesizes the patched RTL |
 | `make b0-bench`, `make b0-unit`, `make b0-trace` | the B0 testbench through `signoff run signoff/store_queue_b0.toml --only lock,design,bench`, the patched model's unit tests, and the B0 workload trace compared with the frozen A0 trace on every port but `fw0_wait*` and `fw1_wait*` |
 | `make layout-picture` | the final DEF drawn into `build/final/store_queue.png`, cells coloured by unit, with the macros, pin channels, regions, pins and clock tree |
-| `make signoff` | everything from the RTL to A0's GDS, then B0 by the ECO on A0's final database, the own scripts on both (`scan-shift`, `xcheck`, `layout-figures`, `trace`, `trace-selftest`, `b0-check-layout`, `views`, `check-views`), and the whole `signoff run` of `store_queue` and of `store_queue_b0` |
+| `make signoff` | everything from the RTL to A0's GDS, then B0 by the ECO on A0's final database, the own scripts on both (`scan-shift`, `xcheck`, `layout-figures`, `check-layout`, `trace`, `trace-selftest`, `b0-check-layout`, `views`, `check-views`), and the whole `signoff run` of `store_queue` and of `store_queue_b0` |
 | `make b0-eco`, `make b0-finish`, `make b0-check-layout`, `make b0-scan-shift`, `make b0-xcheck` | stepping B0's ECO on A0's final database (`B0_INPUT` names another, `flow/eco_b0.tcl`) and its repair on its own extraction (`flow/eco_b0_repair.tcl`), its fill, extraction and GDS, the check of its new flops' clocks and chains and of the cell counts, its scan shift and its four-state reset check |
 | `make views`, `make check-views` | LEF abstract and one Liberty model per corner, each corner in its own session, and their check |
 | `make handoff` | one folder for each stepping, `build/handoff/a0` and `build/handoff/b0`, with the GDS, database, abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin table and the port trace comparisons of the RTL and the final netlist (`doc/integration.rst`) |
-| `make check-layout` | chain and stage checks on the stitched and clock-tree databases, with their bad inputs |
+| `make check-layout` | chain and stage checks on the stitched, clock-tree and post-route databases, with their bad inputs (the clock slew step among them) |
 | `make synth-depths` | synthesis at several `L1_DEPTH` values |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make xcheck` | four-state reset simulation in Icarus |
