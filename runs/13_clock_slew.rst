@@ -161,6 +161,11 @@ figures. B0's figures: hold +4.0 ps at FF, setup +40.7 ps at FF, power 136.7 mW,
 Not run
 -------
 
-B0's views and hand-off, and a run of ``signoff --record`` for B0, which signs nothing off.
-A0's and B0's layouts were not made by one uninterrupted ``make signoff`` from a clean
-checkout.
+A run of ``signoff --record`` for B0, which signs nothing off. A0's and B0's layouts were not
+made by one uninterrupted ``make signoff`` from a clean checkout.
+
+B0's hand-off was built afterwards with ``make handoff VIEW_STEPPINGS=b0 THREADS=4`` on this
+layout: ``check-views`` passed (worst clock-to-output at SS 759.5 ps on ``dc_valid``), and its
+bad views were rejected; the gate-level trace of B0's final netlist equals B0's RTL on 54
+ports over 1,600 cycles (``scan_out`` left out), and with the wait ports also left out it
+equals A0's frozen trace on 50.

@@ -52,7 +52,7 @@ passes 26 checks, among them `frozen`, `equiv` against the patched RTL, the cell
 slew and capacitance, and fails on setup (at SS and, by 130 ps on one endpoint, at TT), on slew
 at about a dozen A0 drivers that took new loads, and on `record`; `signoff/pending` lists the
 setup and slew items with their causes. The change needs more cells than the 250 allowed to
-buffer those drivers. B0 is not signed off, and its hand-off has not been built.
+buffer those drivers. B0 is not signed off; its hand-off folder was built on run 13 and `check-views` passed.
 
 ## Targets and results
 
