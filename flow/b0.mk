@@ -74,7 +74,7 @@ b0-gds: $(B0_DIR)/final/store_queue.gds
 # A0 is frozen, so its files are read but never rebuilt from here.
 B0_A0_FILES := $(B0_INPUT) $(BUILD)/synth/store_queue.v $(BUILD)/stitch/chains.txt
 
-$(B0_DIR)/eco/store_queue.change.odb: flow/eco_b0.tcl flow/eco_route.tcl flow/eco_markers.tcl flow/setup.tcl constraints/func.sdc
+$(B0_DIR)/eco/store_queue.change.odb: flow/eco_b0.tcl flow/spef_merge.tcl flow/eco_route.tcl flow/eco_markers.tcl flow/setup.tcl constraints/func.sdc
 	@for file in $(B0_A0_FILES); do \
 	  if [ ! -f $$file ]; then echo "b0-eco: A0's $$file is missing"; exit 1; fi; \
 	done

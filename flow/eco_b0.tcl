@@ -1,6 +1,7 @@
 # Stepping B0 functional ECO
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] spef_merge.tcl]
 set stage_dir $build_dir/b0/eco
 file mkdir $stage_dir
 file delete -force $stage_dir/unrouted
@@ -2488,13 +2489,17 @@ foreach inst [$block getInsts] {
 }
 puts "eco_b0: [llength $fillers] fill cells taken out"
 
-# Read A0's extraction over placement estimates, leaving out the nets whose
-# pins changed, which keep their placement estimates as the new nets do
-# A routed A0 comes with the SPEF that its final stage wrote beside it. The
-# nets left out are written to a copy of that SPEF without them, since a net's
-# extraction no longer fits its new pins.
+# Read A0's extraction for the nets whose pins did not change, and placement
+# estimates for the others and for the new nets
+# A routed A0 comes with the SPEF that its final stage wrote beside it. A
+# net's extraction no longer fits new pins, so the nets whose pins changed are
+# left out of a copy of that SPEF and take their placement estimates in it:
+# read_spef replaces every net's parasitics, so estimates made before it are
+# lost, and a net that it does not name is timed without wire. The estimates
+# are written by estimate_parasitics, and their nets are added to the copy
+# with full names, since the two files number their names differently.
 set a0_spef [file rootname $input_db].spef
-proc read_a0_extraction {} {
+proc read_a0_extraction {{mode placement}} {
   global a0_spef stage_dir block connected
   set changed [dict create]
   foreach net [$block getNets] {
@@ -2507,43 +2512,25 @@ proc read_a0_extraction {} {
     }
   }
   set kept $stage_dir/a0_kept.spef
-  set in [open $a0_spef]
-  set out [open $kept w]
-  set names [dict create]
-  set skip 0
-  set nets 0
-  set left_out 0
-  while {[gets $in line] >= 0} {
-    if {$skip} {
-      if {[string match {\*END*} $line]} {
-        set skip 0
-      }
-      continue
+  # estimate_parasitics writes a file for each corner, named after the one
+  # given; the wire RC is the same at both corners, and so are the files
+  estimate_parasitics -$mode -spef_file $stage_dir/estimate.spef
+  set estimate $stage_dir/estimate_ss.spef
+  foreach file [list $estimate $stage_dir/estimate_ff.spef] {
+    if {![file exists $file]} {
+      puts "check: FAIL estimate_parasitics wrote no $file"
+      exit 1
     }
-    if {[regexp {^\*D_NET\s+(\S+)} $line -> ref]} {
-      incr nets
-      set name [expr {[dict exists $names $ref] ? [dict get $names $ref] : $ref}]
-      if {[dict exists $changed [string map {\\ ""} $name]]} {
-        set skip 1
-        incr left_out
-        continue
-      }
-    } elseif {[regexp {^(\*[0-9]+)\s+(\S+)$} $line -> ref name]} {
-      dict set names $ref $name
-    }
-    puts $out $line
   }
-  close $in
-  close $out
-  if {$nets == 0} {
-    puts "check: FAIL no net read from $a0_spef"
+  if {[file size $estimate] != [file size $stage_dir/estimate_ff.spef]} {
+    puts "check: FAIL the estimates differ between the corners, and one file serves both here"
     exit 1
   }
-  estimate_parasitics -placement
+  lassign [merge_spef $a0_spef $estimate $changed $kept] nets left_out estimated
   foreach corner {ss ff} {
     read_spef -corner $corner $kept
   }
-  puts "eco_b0: A0's extraction read for [expr {$nets - $left_out}] of $nets nets, $left_out whose pins changed estimated"
+  puts "eco_b0: A0's extraction read for [expr {$nets - $left_out}] of $nets nets, $estimated estimated ([string map {_ " "} $mode]), $left_out of them with changed pins"
 }
 
 # Note A0's setup slack on every cell output, on A0's extraction
@@ -2569,10 +2556,8 @@ if {$route_changes} {
     [sta::worst_slack -max] [dict size $a0_slack]]
 }
 
-# Follow the changes from here in the global router
-if {$route_changes} {
-  global_route -start_incremental
-}
+# The changes are routed globally once they are placed (below), with A0's
+# wires in place
 
 # Build the level one's allocation at the age's slot
 set start [clock seconds]
@@ -3080,23 +3065,102 @@ foreach net [$block getNets] {
 }
 
 # Drop the wires of those nets, then route them globally
+# The global router routes the nets without wires, and takes the wires of the
+# others as obstructions (on run 13's A0 it saw 1,177,716 of the 2,155,310
+# track resources that A0's global route had, and routed the 602 nets of the
+# change with no overflow). The layers keep the adjustments of A0's global
+# route (flow/route.tcl). An incremental route (global_route -start_incremental
+# before the change, -end_incremental after it) counted A0's guides read from
+# the database instead, finished with congestion after five passes, and sent
+# 118 of those nets on detours: the guides of entry_mask[102], whose pins lie
+# between y = 32.9 and 34.8 um, reached y = 0 and M7. Their half perimeters
+# summed 15,383 um against 10,972 um for the pins' boxes (12,223 um with this
+# route), and the routed change read -513.7 ps at SS.
 source [file join [file dirname [info script]] eco_route.tcl]
 set destroyed [destroy_wires [dict values $dirty]]
 puts "eco_b0: [dict size $dirty] nets touched, $destroyed wires removed"
-# Bound the congestion passes, and leave any overflow to the detailed route
-# On a detailed-routed A0 the default 50 passes had not ended after 35
-# minutes. The detailed route and its marker repairs judge the result.
-global_route -end_incremental -congestion_iterations 5 -allow_congestion \
-  -congestion_report_file $stage_dir/congestion.rpt
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-$max_routing_layer 0.15
+set start [clock seconds]
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $stage_dir/congestion.rpt
 if {[file exists $stage_dir/congestion.rpt] && [file size $stage_dir/congestion.rpt] > 0} {
-  puts "eco_b0: incremental global route left overflow, see $stage_dir/congestion.rpt"
+  puts "eco_b0: global route left overflow, see $stage_dir/congestion.rpt"
+}
+proc guide_box {net} {
+  set box {}
+  foreach guide [$net getGuides] {
+    set b [$guide getBox]
+    if {$box eq ""} {
+      set box [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+    } else {
+      lassign $box x0 y0 x1 y1
+      set box [list [expr {min($x0, [$b xMin])}] [expr {min($y0, [$b yMin])}] \
+        [expr {max($x1, [$b xMax])}] [expr {max($y1, [$b yMax])}]]
+    }
+  }
+  return $box
+}
+proc pin_box {net} {
+  set box {}
+  foreach iterm [$net getITerms] {
+    set b [[$iterm getInst] getBBox]
+    if {$box eq ""} {
+      set box [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+    } else {
+      lassign $box x0 y0 x1 y1
+      set box [list [expr {min($x0, [$b xMin])}] [expr {min($y0, [$b yMin])}] \
+        [expr {max($x1, [$b xMax])}] [expr {max($y1, [$b yMax])}]]
+    }
+  }
+  return $box
+}
+proc half_perimeter {box} {
+  lassign $box x0 y0 x1 y1
+  return [expr {($x1 - $x0 + $y1 - $y0) / double([[ord::get_db_block] getDefUnits])}]
+}
+set guide_sum 0.0
+set pin_sum 0.0
+set detours 0
+set unguided 0
+foreach net [dict values $dirty] {
+  if {[llength [$net getITerms]] < 2} {
+    continue
+  }
+  set guides [guide_box $net]
+  if {$guides eq ""} {
+    incr unguided
+    continue
+  }
+  set guide_length [half_perimeter $guides]
+  set pin_length [half_perimeter [pin_box $net]]
+  set guide_sum [expr {$guide_sum + $guide_length}]
+  set pin_sum [expr {$pin_sum + $pin_length}]
+  if {$guide_length > $pin_length + 10.0} {
+    incr detours
+  }
+}
+puts [format "eco_b0: global route took %d s; guide boxes %.0f um against pin boxes %.0f um (half perimeters), %d nets more than 10 um over, %d without guides" \
+  [expr {[clock seconds] - $start}] $guide_sum $pin_sum $detours $unguided]
+if {$unguided > 0} {
+  puts "check: FAIL $unguided changed nets have no route guides"
+  exit 1
+}
+
+# Time the change on the global route where A0 is routed in detail: A0's
+# extraction, and the global route's estimates for the changed and new nets
+if {$a0_extracted} {
+  read_a0_extraction global_routing
+  lassign [report_new_paths global_route] setup_slack hold_slack
+  report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $stage_dir/setup_ss_global_route.rpt
+  puts [format "eco_b0: global route, whole design's setup slack %.1f ps at SS, TNS %.1f ps, hold slack %.1f ps at FF, %d pins over the slew limit" \
+    [sta::worst_slack -max -corner ss] [sta::total_negative_slack -max -corner ss] [sta::worst_slack -min -corner ff] \
+    [sta::max_slew_violation_count]]
 }
 
 # Report the new paths on the global route's wires where A0 is routed
-# globally only
-# On run 10's routed A0 the bounded incremental route's estimates read the
-# new flops at -664 ps, where placement estimates read +11 ps and A0's
-# extraction -25 ps, so they judge nothing there.
+# globally only, every net estimated on them
 if {!$a0_extracted} {
   estimate_parasitics -global_routing
   lassign [report_new_paths global_route] setup_slack hold_slack
