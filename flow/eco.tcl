@@ -101,6 +101,18 @@ if {$stage eq "eco"} {
     if {$code == 10} {
       break
     }
+    # A round that stopped on a pin without access point (exit 4) wrote its
+    # database with the wires of those pins' nets removed, and a session of
+    # its own routes them (flow/eco_route.tcl)
+    set access [file rootname $out]_access.odb
+    for {set attempt 1} {$code == 4 && $attempt <= 2} {incr attempt} {
+      set out $stage_dir/round${round}_access$attempt.odb
+      set log $stage_dir/round${round}_access$attempt.log
+      set code [run_apart $project_root/flow/eco_markers.tcl $log \
+        [list ODB $access DRC "" REPORT $stage_dir/drc.rpt OUT $out]]
+      print_lines {^(eco_markers|eco_route|check):} $log
+      set access [file rootname $out]_access.odb
+    }
     if {$code != 0 && $code != 3} {
       puts "check: FAIL round $round stopped with exit $code, see $log"
       exit 1
@@ -467,7 +479,7 @@ if {[file exists $stage_dir/congestion.rpt] && [file size $stage_dir/congestion.
 }
 
 # Route the changed nets in detail, then repair the markers among all nets
-set markers [route_incremental $stage_dir/drc.rpt eco 10]
+set markers [route_incremental $stage_dir/drc.rpt eco 10 [file rootname $::env(OUT)]_access.odb]
 write_db $::env(OUT)
 puts "eco: round $round written $::env(OUT)"
 if {$markers > 0} {

@@ -11,10 +11,9 @@
 #   placement is frozen), and only while the cells added and resized stay
 #   within the 250 that the specification allows;
 # - the drivers of pins over the slew limit come first: new cells take any
-#   size; then, while the budget allows, the one change among A0's drivers
-#   that gains the most setup TNS is taken, a larger size in place or a
-#   buffer of their own (a new cell, placed among them) for the new cells on
-#   the driver's net; no other buffer is added;
+#   size; then, while the budget allows, the one resize in place among A0's
+#   drivers that gains the most setup TNS is taken; no buffer is added, since
+#   a trial buffer cannot be judged here (see below);
 # - no cell is moved except new ones, and a swap that would break hold at FF
 #   is taken back.
 #
@@ -134,6 +133,18 @@ if {$stage eq "b0_repair"} {
     print_lines {^(b0_repair|eco_route|check):} $log
     if {$code == 10} {
       break
+    }
+    # A round that stopped on a pin without access point (exit 4) wrote its
+    # database with the wires of those pins' nets removed, and a session of
+    # its own routes them (flow/eco_route.tcl)
+    set access [file rootname $out]_access.odb
+    for {set attempt 1} {$code == 4 && $attempt <= 2} {incr attempt} {
+      set out $stage_dir/round${round}_access$attempt.odb
+      set log $stage_dir/round${round}_access$attempt.log
+      set code [run_apart $project_root/flow/eco_markers.tcl $log \
+        [list ODB $access DRC "" REPORT $stage_dir/drc.rpt OUT $out]]
+      print_lines {^(eco_markers|eco_route|check):} $log
+      set access [file rootname $out]_access.odb
     }
     if {$code != 0 && $code != 3} {
       puts "check: FAIL round $round stopped with exit $code, see $log"
@@ -487,7 +498,6 @@ proc better {a b} {
 
 # Size the cells of the change, and the A0 cells that drive them
 set start [clock seconds]
-global_route -start_incremental
 lassign [change_counts] added resized moved
 set budget [expr {$cell_limit - $added - $resized}]
 puts "b0_repair: round $round, $added cells added and $resized resized, $budget left for resizing A0's cells"
@@ -548,94 +558,16 @@ foreach pin $pins {
 }
 set by_slew [lsort -real -decreasing -stride 2 -index 1 $drivers]
 
-# Whether a pin of a driver's net is still over its limit from the report
-proc over_slew_limit {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach sink [[$iterm getNet] getITerms] {
-      set name "[string map {\\ {}} [[$sink getInst] getName]]/[[$sink getMTerm] getName]"
-      if {[info exists ::slew_limit($name)]} {
-        set pin [get_pins -quiet [quoted $name]]
-        if {[llength $pin] == 1 && [get_property $pin slew_max] > $::slew_limit($name)} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
-
-# Give the new loads of an A0 driver a buffer of their own, placed among them
-# The buffer is a new cell: the round's legalization places it, its nets are
-# routed with the round's, and it counts as added. remove_buffer takes a trial
-# buffer back.
-set repair_buffers 0
-set buffers_this_round 0
-foreach inst [$block getInsts] {
-  if {[string match b0_repair_buffer_* [$inst getName]]} {
-    incr repair_buffers
-  }
-}
-proc buffer_new_loads {inst name} {
-  global block db new_names placed connected buffer_master
-  set net ""
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
-      set net [$iterm getNet]
-    }
-  }
-  set sinks {}
-  set sum_x 0
-  set sum_y 0
-  if {$net ne ""} {
-    foreach sink [$net getITerms] {
-      if {[[$sink getMTerm] getIoType] eq "INPUT" && [dict exists $new_names [[$sink getInst] getName]]} {
-        lappend sinks $sink
-        lassign [[$sink getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-      }
-    }
-  }
-  if {[llength $sinks] == 0} {
-    return ""
-  }
-  set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] $name]
-  set output [odb::dbNet_create $block ${name}_net]
-  foreach sink $sinks {
-    $sink disconnect
-    $sink connect $output
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
-  $buffer setPlacementStatus PLACED
-  dict set new_names $name 1
-  set placed($name) {}
-  set connected(${name}_net) {}
-  return $buffer
-}
-
-proc remove_buffer {buffer} {
-  global new_names placed connected
-  set name [$buffer getName]
-  set input [[$buffer findITerm A] getNet]
-  set output [[$buffer findITerm Y] getNet]
-  foreach sink [$output getITerms] {
-    if {[$sink getInst] ne $buffer} {
-      $sink disconnect
-      $sink connect $input
-    }
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
-  dict unset new_names $name
-  unset placed($name)
-  unset connected(${name}_net)
-}
-set buffer_master BUFx4f_ASAP7_75t_SL
+# A change of connections cannot be judged on this extraction: OpenSTA drops
+# the parasitics of a net whose pins are reconnected, and read_spef replaces
+# every net's parasitics, so one net cannot be read back alone. On run 13's
+# B0, reconnecting one pin of place4257's net took the worst slack from
+# -513.7 to -273.9 ps with that net timed without its wire, and the trial
+# buffers of the first repair, though taken back, left the nets of the A0
+# drivers that they had tried without wires: the repair read -209.7 ps where
+# the routed result read -447.0 ps, and the change and sizes alone read
+# -449.0 ps on the extraction before repair. A swap of master keeps the pins,
+# and with them the net's parasitics, so the repair only resizes.
 
 # New cells first: any size of their function, outside the budget
 foreach {inst -} $by_slew {
@@ -669,8 +601,8 @@ foreach {inst -} $by_slew {
 }
 
 # Then A0's drivers over the limit that drive new cells, within the budget
-# Each pick tries, on every such driver, each larger size that fits in place
-# and a buffer for its new loads, and takes the one change that gains the
+# Each pick tries, on every such driver, each larger size that fits in place,
+# and takes the one change that gains the
 # most setup TNS at SS (at least 1 ps) without breaking hold at FF, until the
 # budget is spent. Ordered by slew alone, run 13's first repair spent the two
 # cells on drivers with one and three new loads for 37 ps of TNS each, and
@@ -687,7 +619,6 @@ foreach {inst -} $by_slew {
   }
   lappend a0_drivers $inst
 }
-set trial_name b0_repair_trial
 while {[llength $a0_drivers] > 0} {
   set base [setup_figure]
   set best ""
@@ -704,46 +635,26 @@ while {[llength $a0_drivers] > 0} {
         set gain [expr {[lindex $figure 0] - [lindex $base 0]}]
         if {$gain >= 1.0 && ($best eq "" || $gain > [lindex $best 0])
             && [sta::worst_slack -min -corner ff] >= $hold_floor} {
-          set best [list $gain $inst size $master [expr {$from_a0 ? 1 : 0}] $figure]
+          set best [list $gain $inst $master [expr {$from_a0 ? 1 : 0}] $figure]
         }
       }
       $inst swapMaster $original
-    }
-    if {$budget > 0 && [over_slew_limit $inst]} {
-      set buffer [buffer_new_loads $inst $trial_name]
-      if {$buffer ne ""} {
-        set figure [setup_figure]
-        set gain [expr {[lindex $figure 0] - [lindex $base 0]}]
-        if {$gain >= 1.0 && ($best eq "" || $gain > [lindex $best 0])
-            && [sta::worst_slack -min -corner ff] >= $hold_floor} {
-          set best [list $gain $inst buffer "" 1 $figure]
-        }
-        remove_buffer $buffer
-      }
     }
   }
   if {$best eq ""} {
     break
   }
-  lassign $best gain inst kind master cost figure
+  lassign $best gain inst master cost figure
   set name [$inst getName]
-  if {$kind eq "size"} {
-    set original [[$inst getMaster] getName]
-    $inst swapMaster $master
-    update_row $inst
-    lappend swaps [list $name $original [$master getName]]
-  } else {
-    set buffer_name b0_repair_buffer_[incr repair_buffers]
-    buffer_new_loads $inst $buffer_name
-    incr buffers_this_round
-    lappend swaps [list $name [[$inst getMaster] getName] "buffer $buffer_name for its new loads"]
-  }
+  set original [[$inst getMaster] getName]
+  $inst swapMaster $master
+  update_row $inst
+  lappend swaps [list $name $original [$master getName]]
   incr budget -$cost
   set a0_drivers [lsearch -all -inline -not -exact $a0_drivers $inst]
   lassign [setup_figure] tns wns
-  puts [format "b0_repair: %s %s, setup TNS %.1f -> %.1f ps, WNS %.1f -> %.1f ps at SS, %d left in the budget" \
-    $name [expr {$kind eq "size" ? "to [$master getName]" : "buffers its new loads"}] \
-    [lindex $base 0] $tns [lindex $base 1] $wns $budget]
+  puts [format "b0_repair: %s to %s, setup TNS %.1f -> %.1f ps, WNS %.1f -> %.1f ps at SS, %d left in the budget" \
+    $name [$master getName] [lindex $base 0] $tns [lindex $base 1] $wns $budget]
 }
 foreach inst $a0_drivers {
   puts "b0_repair: [$inst getName] drives a pin over the slew limit and is A0's, left as it is"
@@ -847,7 +758,7 @@ set after [report_figures "round $round after sizing"]
 # 15-minute detailed route on it.
 if {[lindex $after 0] - $setup_wns < 1.0
     && [lindex $after 1] - $setup_tns < max(1.0, 0.001 * abs($setup_tns))
-    && [lindex $after 3] >= $slew_violators && $buffers_this_round == 0} {
+    && [lindex $after 3] >= $slew_violators} {
   puts "b0_repair: round $round gains under 1 ps, its sizes are dropped and its route left out"
   exit 10
 }
@@ -902,12 +813,18 @@ foreach net [$block getNets] {
 }
 set destroyed [destroy_wires [dict values $dirty]]
 puts "b0_repair: round $round, [dict size $dirty] nets touched, $destroyed wires removed"
-global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+# The global router routes the nets without wires around the others' wires,
+# with the adjustments of A0's global route, as the ECO does (flow/eco_b0.tcl
+# says why an incremental route is not used)
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-$max_routing_layer 0.15
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $stage_dir/congestion.rpt
 if {[file exists $stage_dir/congestion.rpt] && [file size $stage_dir/congestion.rpt] > 0} {
-  puts "check: FAIL incremental global route overflows, see $stage_dir/congestion.rpt"
+  puts "check: FAIL global route overflows, see $stage_dir/congestion.rpt"
   exit 1
 }
-set markers [route_incremental $stage_dir/drc.rpt b0_repair 10]
+set markers [route_incremental $stage_dir/drc.rpt b0_repair 10 [file rootname $::env(OUT)]_access.odb]
 write_db $::env(OUT)
 puts "b0_repair: round $round written $::env(OUT)"
 if {$markers > 0} {

@@ -44,7 +44,15 @@ proc marker_nets {block report} {
 # second run in the same session stopped on the guides of nets that the first
 # had routed (DRT-0218), so each session routes once. Returns the marker count
 # of the last pass.
-proc route_incremental {report tag end_iteration} {
+#
+# The router can stop on a pin that it finds no access point for (DRT-1231),
+# on a net that the change did not touch: on a clean build of A0 the
+# post-route repair legalized four new cells, and the router then stopped on
+# the scan enable pin of a flop beside them. With access_db given, the wires of
+# the nets of those pins are then removed, the database is written there, and
+# the session exits 4, so that a new session (flow/eco_markers.tcl with no
+# marker report) routes them again.
+proc route_incremental {report tag end_iteration {access_db ""}} {
   file delete -force $report
   set start [clock seconds]
   utl::teeStringBegin
@@ -53,6 +61,32 @@ proc route_incremental {report tag end_iteration} {
       -droute_end_iter $end_iteration
   } message]
   set log [utl::teeStringEnd]
+  if {$failed && $access_db ne "" && [string match *DRT-1231* $message]} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    foreach {- pin} [regexp -all -inline {DRT-1231\]\s+Pin\s+(\S+)\s+does not have access point} $log] {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        puts "check: FAIL pin $pin of DRT-1231 not found"
+        exit 1
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        puts "check: FAIL pin $pin of DRT-1231 has no net"
+        exit 1
+      }
+      dict set nets [[$iterm getNet] getName] [$iterm getNet]
+    }
+    if {[dict size $nets] == 0} {
+      puts "check: FAIL detailed route stopped on DRT-1231, and no pin was read from its log"
+      exit 1
+    }
+    set removed [destroy_wires [dict values $nets]]
+    write_db $access_db
+    puts "$tag: detailed route stopped on DRT-1231 after [expr {[clock seconds] - $start}] s; the wires of [dict size $nets] nets of pins without access ([join [dict keys $nets] {, }]) removed ($removed), written $access_db for a new session"
+    exit 4
+  }
   if {$failed} {
     puts "check: FAIL detailed route stopped: $message"
     exit 1
