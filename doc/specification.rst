@@ -986,19 +986,41 @@ cell locked, and then takes each
 new load of an A0 signal from the copy of that signal behind A0's buffers whose A0 pins lie
 nearest, so that the change lengthens A0's nets as little as it can without adding a cell.
 It clocks each new flop from the nearest leaf net within the port registers' clock band,
-splices them into the chains with hold timed on both links, sizes the new cells on
-placement estimates and routes the touched nets incrementally. Hold on A0's extraction stops
-it; setup there is only reported, because the change's nets route longer than estimated.
+splices them into the chains with hold timed on both links, and sizes the new cells on
+placement estimates. It then routes the touched nets globally around A0's wires and in
+detail. Hold on A0's extraction stops it; setup there is only reported, and left to the
+repair after routing.
+
+The change is timed on one parasitics file: A0's extraction for the nets whose pins did not
+change, and estimates for the others, which ``flow/spef_merge.tcl`` adds with their names
+written out and their values in the extraction's units. OpenSTA's ``read_spef`` replaces
+every net's parasitics, so estimates made before it are lost and a net that it does not name
+is timed without wire; up to run 13 the ECO timed the changed nets so, and read -5.8 ps where
+the routed change read -513.7 ps. On run 13's A0 the merged file reads the change at
+-102.7 ps on placement estimates and -192.9 ps on the global route.
+
+The global route takes the changed nets only, with A0's wires as obstructions and the layer
+adjustments of A0's own global route. Up to run 13 the ECO routed them incrementally
+(``global_route -start_incremental`` before the change, ``-end_incremental`` after it). That
+route counted A0's guides read back from the database, finished with congestion, and sent
+118 of the 602 nets on detours: the guides of ``entry_mask[102]``, whose pins lie between
+y = 32.9 and 34.8 um, reached the die's south edge and M7. Summed over those nets, the guide
+boxes' half perimeters were 15,383 um against 10,972 um for the pins' boxes; the global route
+around A0's wires gives 12,166 um, with 39 nets more than 10 um over. On the global route's
+estimates the change read -482.6 ps (TNS -35.4 ns, 199 pins over the slew limit) with the
+incremental route and -192.9 ps (TNS -2.4 ns, 57 pins) with this one.
 
 ``flow/eco_b0_repair.tcl`` then repairs the routed change on its own extraction, in rounds
-that each end with an incremental detailed route of the nets whose cells changed. A new cell
-may take any size and threshold voltage of its function. A cell of A0 may be resized only
-where it drives a new cell, only in place (the larger cell must fit the free sites beside
-it, since A0's placement is frozen) and only while the cells added and resized stay within
-250. The drivers of pins over the slew limit are sized first, worst slew first; an A0 driver
-that no size in place brings under the limit gives the new cells on its net a buffer of
-their own, placed among them, while the count allows. No other buffer is added, no flop is
-resized, and a size that breaks hold at FF is taken back. Each setup size is chosen by setup
+that each end with a global route of the nets whose cells changed, as the ECO routes, and a
+detailed route. A new cell may take any size and threshold voltage of its function. A cell
+of A0 may be resized only where it drives a new cell, only in place (the larger cell must
+fit the free sites beside it, since A0's placement is frozen) and only while the cells added
+and resized stay within 250. The drivers of pins over the slew limit are sized first, worst
+slew first. No buffer is added: a change of a net's pins cannot be judged on the
+extraction, since OpenSTA drops the parasitics of a net whose pins are reconnected. Run 13's
+repair tried a buffer for the new loads of each A0 driver and took it back, and left those
+drivers' nets timed without wire: it read -209.7 ps where the routed result read -447.0 ps.
+No flop is resized, and a size that breaks hold at FF is taken back. Each setup size is chosen by setup
 TNS and then WNS at SS over the whole design, so that a new load's effect on A0's own paths
 counts as well.
 
@@ -1009,8 +1031,9 @@ Measured on run 12's final A0 layout (``runs/12_b0_repair.rst``; register-file f
 on typical-only macro views and are estimates):
 
 - Setup margin: A0 signs off at +50.6 ps at SS on its own extraction. With B0's change in place
-  and its 360 changed nets on placement estimates over A0's extraction, the new flops read
-  -3.3 ps; routed and extracted, the change reads -402.8 ps before its repair and -312.2 ps
+  and its 360 changed nets meant to be on placement estimates over A0's extraction, the new
+  flops read -3.3 ps, a figure taken with those nets timed without wire (see *ECO steps*);
+  routed and extracted, the change reads -402.8 ps before its repair and -312.2 ps
   after it. The change does not fit in A0's margin.
 - Free sites: both searches' ``forward_status`` registers sit on the south edge, at
   (152.8, 2.7) and (149.1, 2.8) um. Within 10 um of each there are 107.5 and 112.8 um2 of
@@ -1028,6 +1051,14 @@ ten new flops took five leaves near them, and B0's clock slew at TT passed (57.6
 A0 filter leaf's). The change read -513.7 ps routed; the repair's two cells, spent on the A0
 drivers whose change gained most setup TNS, brought it to -447.0 ps (TNS -17.1 ns), with
 about a dozen A0 drivers with new loads still over the slew limit.
+
+With the change routed around A0's wires and timed on the merged file (``runs/14_route_around_wires.rst``,
+the same A0), it read -180.8 ps routed (TNS -1.92 ns, 49 pins over the slew limit) and
+-130.1 ps after the repair (TNS -1.62 ns), with 248 + 2 cells and none moved. What is left
+is the depth of the wait logic: the A0 select reaches the last A0 buffer at 1,299.7 ps, and
+the five new gates behind it take 355 ps against about 225 ps to the wait register's
+required time. A wait tree that takes the select in its last gate, with the data-valid and
+covering terms formed ahead of it, is the next change; it has not been written.
 
 Verification
 ------------
