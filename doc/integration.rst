@@ -8,10 +8,9 @@ B0 is A0 changed by an ECO that drives the wait-on-store outputs. Both have the 
 outline, pins and macros. The port-level behaviour you must design against is given in
 *Store queue interface*.
 
-No layout of the current flow has been routed in detail and signed off yet. The last
-signed-off layout is run ``06_layout`` (commit ``56469b5``, ``runs/06_layout.rst``), and
-the figures below that name it describe that layout, not the one you will receive. Where
-no run exists yet, the text names the make target that reports the figure.
+The figures below name the run whose layout they describe. Most come from the layouts of
+run ``13_clock_slew`` (``runs/13_clock_slew.rst``): its A0 signs off, and its B0 does not.
+Where no run has reported a figure, the text names the make target that reports it.
 
 
 Hand-off package

@@ -408,3 +408,23 @@ Figures at macro pins rest on the typical-only macro views and are estimates.
      - 0 router markers; sign-off: clock slew and capacitance pass, setup and slew fail
      - 238 added and 12 resized
      - not counted
+   * - ``14_route_around_wires`` (A0, clean build)
+     - ``a30992c``; from the post-route repair on, ``73c201e``
+     - post-route repair, final (not signed off)
+     - +40.5
+     - 0.0
+     - +4.62
+     - 0
+     - 0 router markers; the first post-route detailed route stopped on DRT-1231
+     - not counted
+     - not counted
+   * - ``14_route_around_wires`` (B0 trial on run 13's A0)
+     - ``73c201e``, in a build of its own
+     - B0 ECO, repair, final (not signed off)
+     - -180.8 before repair, -130.1 after
+     - -1,920 before, -1,620 after
+     - +6.17
+     - 0
+     - 0 router markers
+     - 238 added and 12 resized
+     - not counted
