@@ -9,7 +9,8 @@ outline, pins and macros. The port-level behaviour you must design against is gi
 *Store queue interface*.
 
 The figures below name the run whose layout they describe. Most come from the layouts of
-run ``13_clock_slew`` (``runs/13_clock_slew.rst``): its A0 signs off, and its B0 does not.
+run ``15_clean_signoff`` (``runs/15_clean_signoff.rst``), one ``make signoff`` from a clean
+checkout: its A0 signs off, and its B0 does not.
 Where no run has reported a figure, the text names the make target that reports it.
 
 
@@ -135,12 +136,13 @@ Each clock has its own tree inside the block, built by the flow from the clock p
 Liberty models include the insertion delay in their clock-to-output, setup and hold arcs,
 and state it in their clock tree arcs (``min_clock_tree_path`` and ``max_clock_tree_path``
 on ``clk`` and ``reg_clk``), which you need to balance the block's tree with the top's. On the
-A0 layout of run ``13_clock_slew`` the ``clk`` port registers are reached at 385.4 to
-429.8 ps at SS (mean 417.7) and 212.0 to 242.6 ps at FF, the flops at 405.7 ps on average
-at SS and the register files at 445.8 ps; ``reg_clk`` reaches its flops at 80.9 to 82.5 ps
-at SS. Sign-off read the port registers within 42.3 ps of their mean clock arrival at SS
-and a clock slew of 57.7 ps at TT, against limits of 58.8 ps (5% of the period) and 60 ps.
-B0 adds ten port registers on existing leaves, within 43.2 ps of the mean.
+A0 layout of run ``15_clean_signoff`` the ``clk`` port registers are reached at 402.1 to
+432.2 ps at SS (mean 421.9) and 228.0 to 240.0 ps at FF, the flops at 416.6 ps on average
+at SS and the register files at 450.6 ps; ``reg_clk`` reaches its flops at 77.3 to 78.6 ps
+at SS. Sign-off read the port registers within 27.2 ps of their mean clock arrival at SS
+and a clock slew of 41.0 ps at TT, against limits of 58.8 ps (5% of the period) and 60 ps.
+B0 adds ten port registers on existing leaves; its port registers stay within 27.2 ps of
+their mean, and its clock slew at TT is 41.1 ps.
 
 For a hand-off layout, ``make layout-figures STAGE=final`` reports the insertion delay and
 skew by group, clock and corner, and ``make check-views`` prints the latest clock arrival in
@@ -214,14 +216,18 @@ hold uncertainty. The register files are derated by 10% instead of 5%.
      - +20.1 ps
      - +9.3 ps
      - ``runs/07_closure.rst``
-   * - A0 hand-off layout, run ``13_clock_slew`` (signed off)
+   * - A0 layout of run ``13_clock_slew`` (signed off)
      - +50.6 ps (TT +233.6 ps, FF +298.8 ps)
      - +6.4 ps (SS +17.8 ps, TT +11.9 ps)
      - ``runs/13_clock_slew.rst``
-   * - B0 hand-off layout, run ``13_clock_slew`` (not signed off)
-     - -447.0 ps, 185 endpoints (TT -130.3 ps on one, FF +40.7 ps)
-     - +4.0 ps
-     - ``runs/13_clock_slew.rst``
+   * - A0 hand-off layout, run ``15_clean_signoff`` (signed off)
+     - +29.3 ps (TT +208.9 ps, FF +279.3 ps)
+     - +5.2 ps (SS +23.6 ps, TT +14.6 ps)
+     - ``runs/15_clean_signoff.rst``
+   * - B0 hand-off layout, run ``15_clean_signoff`` (not signed off)
+     - -160.8 ps, 83 endpoints (TT +168.9 ps, FF +277.5 ps)
+     - +5.6 ps (SS +23.0 ps, TT +16.1 ps)
+     - ``runs/15_clean_signoff.rst``
 
 All 95 endpoints that missed setup in ``06_layout`` are reads from a register file into the
 probe's ``result_data`` registers, inside the block. ``make finish`` writes the setup and hold
@@ -236,8 +242,8 @@ The supply pins are the block's M8 and M9 straps (``VDD`` and ``VSS``), 1.6 µm 
 net at a 10.8 µm pitch (M8 across, M9 upright). Connect your grid to them.
 
 The block's limit for static IR drop is 3% of the supply on each rail, measured from these
-pins, with each of its 19 macros taken at 1.5 mW. Sign-off of run ``13_clock_slew`` read
-136.5 mW at TT on the workload for A0 (136.7 mW for B0), 118.2 mW of it in the register
+pins, with each of its 19 macros taken at 1.5 mW. Sign-off of run ``15_clean_signoff`` read
+136.5 mW at TT on the workload for A0 (136.6 mW for B0), 118.2 mW of it in the register
 files, and a worst static drop of 1.92% on VDD (13.5 mV) and 1.58% on VSS, with the block
 fed at its M9 straps. The drop of your own grid adds to that of the block, so
 your budget for the chip grid must leave room for it.
@@ -315,8 +321,9 @@ for cycle. For you, B0 differs from A0 in these ways:
   design, and compares every other port.
 
 B0 is judged by its own configuration (``signoff/store_queue_b0.toml``). It has not signed
-off: on run ``13_clock_slew`` it misses setup at SS and TT and slew at A0 drivers that took
-the change's loads (``signoff/pending``).
+off: on run ``15_clean_signoff`` it misses setup at SS by 160.8 ps on the wait flag
+registers and slew on seven nets, A0 drivers that took the change's loads and scan links of
+the new flops (``signoff/pending``). Setup at TT and FF, hold and every other check pass.
 
 
 Figures that rest on typical-only macro views
@@ -330,7 +337,7 @@ every corner. The following figures therefore rest on that view and are estimate
   into ``result_data``, are among them. The SDC derates the register files by 10% to cover
   part of the error.
 * The clock arrival at the register files, since their clock pin capacitance is typical.
-* The power (118.2 of the 136.5 mW of run ``13_clock_slew`` is register file power) and the
+* The power (118.2 of the 136.5 mW of run ``15_clean_signoff`` is register file power) and the
   IR drop, whose macro currents come from the 1.5 mW given to each register file.
 
 Timing between standard cells and at the ports that do not see a register file uses the

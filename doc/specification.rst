@@ -1060,6 +1060,12 @@ the five new gates behind it take 355 ps against about 225 ps to the wait regist
 required time. A wait tree that takes the select in its last gate, with the data-valid and
 covering terms formed ahead of it, is the next change; it has not been written.
 
+On run 15's A0 (``runs/15_clean_signoff.rst``, one ``make signoff`` from a clean checkout),
+which signs off at +29.3 ps at SS, the same scripts read the change at -221.5 ps on its global
+route, -199.5 ps routed and -160.8 ps after the repair (TNS -3.31 ns, 50 pins over the slew
+limit), with 240 + 10 cells and none moved, and a clock slew of 41.1 ps at TT. The free sites
+beside the ``forward_status`` registers were not measured again on this layout.
+
 Verification
 ------------
 

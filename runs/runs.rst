@@ -428,3 +428,23 @@ Figures at macro pins rest on the typical-only macro views and are estimates.
      - 0 router markers
      - 238 added and 12 resized
      - not counted
+   * - ``15_clean_signoff`` (A0)
+     - ``a84db3c``, clean clone, one ``make signoff``
+     - GDS, sign-off: SIGNOFF PASS
+     - +29.3
+     - 0.0
+     - +5.2
+     - 0
+     - 0 router markers, 0 DRC markers in 38 of 190 windows
+     - 56,800 standard cells and 3,316 taps
+     - 7,774.0
+   * - ``15_clean_signoff`` (B0)
+     - the same ``make signoff``
+     - B0 ECO, repair, GDS, sign-off: SIGNOFF OPEN after the pending rows and figures of ``aac3cd0``
+     - -199.5 before repair, -160.8 after
+     - -3,485.2 before, -3,307.3 after
+     - +5.6
+     - 0
+     - 0 router markers, 0 DRC markers in 38 of 190 windows
+     - 240 added and 10 resized
+     - 7,802.5
