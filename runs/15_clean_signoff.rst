@@ -119,13 +119,47 @@ figures: SIGNOFF OPEN, 27 passed (``frozen``, ``equiv`` against the patched RTL,
 goals, clock slew 41.1 ps, port registers within 27.2 ps, hold +5.6 ps at FF, setup at TT
 +168.9 ps and at FF +277.5 ps among them); open: setup at SS and slew.
 
-Setup at SS reads -160.8 ps over 83 of 14,517 endpoints (TNS -3.31 ns), all wait registers
-and their fan-in. The worst path runs from ``load_addr[51]_reg`` through the address compare
-and A0's select of search 1 to ``place4342``, a ``BUFx4f`` with 20 loads of which two are new,
-at 1,364 ps, and then through four new gates (``AND2``, ``OR5``, ``AO32``, ``OR5``), which
-take 311 ps where about 150 ps remain to ``gen_search[1].u_search.forward_wait_reg``. The
-trial of run 14 reached -130.1 ps with the same scripts on run 13's A0, where the select
-arrived earlier.
+Setup at SS reads -160.8 ps over 83 of 14,517 endpoints (TNS -3.31 ns). Only 7 of them are
+wait registers. 74 are A0's ``forward_data`` registers (60 of search 1, 14 of search 0, TNS
+-2.58 ns of the -3.31) and 2 are ``forward_status`` registers, which A0 meets. The change's
+taps load A0's match and select logic. The worst ``forward_data`` path, from
+``load_addr[51]_reg`` to ``gen_search[1].u_search.forward_data[18]_reg``, read on both final
+databases with their own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - A0: loads, fF, delay (ps)
+     - B0: loads, fF, delay (ps)
+   * - ``gen_search[1].u_search._5306_`` (``AND3x1``)
+     - 2, 2.1, 44.4
+     - 3, 5.5, 61.6
+   * - ``gen_search[1].u_search._5307_`` (``AND4x1``)
+     - 6, 6.2, 56.2 (slew 76 ps)
+     - 8, 23.0, 126.5 (slew 257 ps)
+   * - ``gen_search[1].u_search._6036_`` (``AOI221x1``)
+     - 2, 2.8, 40.7
+     - 2, 2.8, 71.2
+   * - ``gen_search[1].u_search._6135_`` (``AND5x1``)
+     - 5, 6.5, 58.2
+     - 6, 8.7, 69.6
+   * - ``place4342`` (``BUFx4f``), arrival
+     - 18, 37.0, 69.7, at 1,238.0
+     - 20, 41.5, 61.4, at 1,364.3
+   * - ``gen_search[1].u_search._8475_`` (``AO221x1``, far pin of ``place4342``)
+     - 95.5
+     - 176.1
+   * - Slack at ``forward_data[18]_reg``
+     - +68.5 (this path +75.8)
+     - -125.9
+
+The path loses 202 ps against A0. The wait flag's own worst path leaves ``place4342`` at
+1,364 ps too, and its four new gates (``AND2``, ``OR5``, ``AO32``, ``OR5``) take 311 ps where
+about 150 ps remain to ``gen_search[1].u_search.forward_wait_reg``. The trial of run 14
+reached -130.1 ps with the same scripts on run 13's A0. The ECO judges its taps on placement
+estimates of the new nets, which read -65.5 ps here against -199.5 ps routed, so the loads
+that the routes add to small A0 gates are not seen when the taps are chosen.
 
 Slew reads 50 pins over at SS (31 at TT, 27 at FF) on seven nets (``scripts/slew_nets.tcl``
 on B0's final database and extraction):
@@ -142,3 +176,62 @@ on B0's final database and extraction):
 The change uses all 250 cells that may be added or resized (240 added, 10 tie cells
 resized into port drivers), so the repair could resize only the new cells; flops keep
 their masters. ``signoff/pending`` keeps setup at SS and slew with these figures.
+
+Hand-off
+--------
+
+``make handoff THREADS=3`` then ran in the same build folder (17 minutes, beside the next
+run). Both folders were written, with ``check-views`` passing and its three bad views
+rejected. The gate-level trace of A0's final netlist equals A0's RTL on 54 ports over 1,600
+cycles (``scan_out`` left out, as the RTL ties it). B0's equals B0's RTL on 54 ports, and
+with the four wait ports also left out it equals the frozen A0 trace on 50. The netlist
+self-test (a swapped netlist) and the pin check (a swapped south order) were rejected.
+
+Run 16: the release run
+-----------------------
+
+A ``--no-tags`` clone of ``aac3cd0`` (the flow of ``a84db3c`` with the renewed pending rows
+and figures) ran ``make signoff THREADS=12`` from an empty build folder, from 09:24 to 11:43
+(2 h 19 min), beside the hand-off of run 15 for its first 17 minutes. It exited 0: A0 reads
+SIGNOFF PASS (29 passed, lock compared) and B0 SIGNOFF OPEN (28 passed; open: setup at SS,
+slew), and every own script passed.
+
+Synthesis gave a netlist that differs from run 15's in a few gates of the drain unit (353
+lines), as in run 14, so this layout differs from placement on. Its post-route repair met a
+pin without access (DRT-1231 on a net of ``u_filter``) and routed it again in a session of its
+own, as ``73c201e`` provides, without a stop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0
+     - B0
+   * - Global route, after its repair (SS; FF)
+     - -4.7 ps, TNS -6.2 ps; hold +5.3 ps
+     -
+   * - Detailed route; post-route repair
+     - 748 s, 0 violations; 921 s, +51.6 ps, hold +4.18 ps, no slew pin
+     - ECO 858 s (238 added, 10 resized, 0 moved); repair 586 s (2 A0 cells resized)
+   * - Setup at SS (TT)
+     - +51.6 ps (+214.9 ps)
+     - -158.3 ps, 42 endpoints, TNS -0.97 ns (+157.9 ps)
+   * - Hold at FF
+     - +4.2 ps
+     - +4.4 ps
+   * - Slew pins over (SS, TT, FF)
+     - none
+     - 92, 40, 40
+   * - Clock slew at TT; port registers from their mean at SS
+     - 47.0 ps; 26.4 ps
+     - 47.0 ps; 26.5 ps
+   * - Power at TT; IR drop on VDD
+     - 136.6 mW; 1.92%
+     - 136.7 mW; 1.92%
+   * - Standard cells and taps; utilization; SLVT
+     - 57,955 and 3,316; 60.3%; 14.0%
+     - 58,193 and 3,316; 60.4%; 14.3%
+
+Run 16 is the release run. Its B0 misses setup at SS by about as much as run 15's, on half
+as many endpoints, and has more slew pins, because its A0 differs. The hand-off folders of
+this build were not made; ``make handoff`` on run 15 is the one that ran.

@@ -448,3 +448,23 @@ Figures at macro pins rest on the typical-only macro views and are estimates.
      - 0 router markers, 0 DRC markers in 38 of 190 windows
      - 240 added and 10 resized
      - 7,802.5
+   * - ``15_clean_signoff``, run 16 (A0)
+     - ``aac3cd0``, clean clone, one ``make signoff`` (exit 0)
+     - GDS, sign-off: SIGNOFF PASS
+     - +51.6
+     - 0.0
+     - +4.2
+     - 0
+     - 0 router markers, 0 DRC markers in 38 of 190 windows
+     - 57,955 standard cells and 3,316 taps
+     - not counted
+   * - ``15_clean_signoff``, run 16 (B0)
+     - the same ``make signoff``
+     - B0 ECO, repair, GDS, sign-off: SIGNOFF OPEN
+     - -158.3 after repair
+     - -969.6 after repair
+     - +4.4
+     - 0
+     - 0 router markers
+     - 238 added and 12 resized
+     - not counted

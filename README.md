@@ -7,73 +7,77 @@ two, two banks of three ways by 32 sets in 18 register-file macros, behind a cou
 Committed stores drain to the data cache in age order, one per cycle, with their order kept in
 a 19th macro. The block is flat, with 19 macros and about 56,000 placed standard cells.
 
-![Layout](runs/11_clean_run.png)
+![Layout](runs/16_release.png)
 
-The picture shows the final A0 layout of the latest run (`runs/11_clean_run.rst`): cells
-coloured by unit, the register files in the north corners with their pin channels, the
-level-one region in the south half, the port strip along the south edge and the clock tree's
-routes.
+The picture shows the final A0 layout of run 16, the release run (`runs/15_clean_signoff.rst`): cells coloured
+by unit, the register files in the north corners with their pin channels, the level-one region
+in the south half, the port strip along the south edge and the clock tree's routes.
 
-Stepping A0 meets every sign-off check on the layout of run 11, a clean clone of `78dac01`
-built with `make gds` and then `make signoff` in the same build folder: setup +47.3 ps at SS,
-hold +4.7 ps at FF, routing and DRC clean, LVS, equivalence, bench, gate-level simulation and
-IR drop passing. `signoff run signoff/store_queue.toml` on that layout, from a checkout of
-`6ae1112` (the same flow, with `signoff/pending` emptied) and with the locked limits compared,
-reads SIGNOFF PASS (28 checks passed, 6 not applicable; `runs/signoff.csv` is recorded from
-it). `make signoff` itself stopped in stepping B0's ECO after A0's own scripts had passed, so
-its own two sign-offs and the views did not run. The RTL was frozen at `rtl-freeze` and changed once since, for closure,
-in the probe's compare (`4a0f572`, equivalent by proof and with an identical port trace).
+## Status
 
-Three changes closed A0 after `runs/10_post_route.rst`: the clock tree without non-default
-rules (detailed routing 30 minutes instead of 3 h 52 min), repairs on wire RC calibrated to
-extraction (the global route's figure of +4.6 ps extracted at +47.0 ps), and a post-route
-repair that routes its changed nets with a plain incremental detailed route (20.5 minutes, 0
-markers) instead of holding the other nets as special wiring.
+Stepping A0 is signed off. One `make signoff THREADS=12` from a clean `--no-tags` clone of
+`a84db3c`, with no stop, built A0 from the RTL to its GDS in 1 h 29 min and then B0, the
+views and both sign-offs, in 2 h 11 min in all (run 15). `signoff run
+signoff/store_queue.toml` within it, with the locked limits compared, reads SIGNOFF PASS (29
+passed, 5 not applicable), and A0's own scripts pass.
 
-A later rebuild from an empty machine (run 12, `runs/12_b0_repair.rst`, a clean clone of
-`605693a`) missed clock slew at TT by 0.6 ps (60.591 ps on two far sinks of a gated filter
-leaf). The post-route repair now ends with a clock slew step at TT (`f2a48cd`): it moves the
-driver of any register clock pin within 2 ps of the limit to a faster threshold voltage of the
-same cell, and fails the stage if a pin stays over. Run 13 (`runs/13_clock_slew.rst`) took
-run 12's build on from that stage: `signoff run signoff/store_queue.toml` from a checkout of
-`f2a48cd`, lock compared, reads SIGNOFF PASS (29 passed, clock slew 57.655 ps), and A0's
-hand-off folder was built with `check-views` passing. That layout was not made by one
-uninterrupted `make signoff` from a clean checkout.
+Stepping B0 is not signed off. The ECO on A0's routed database adds 240 cells and turns 10
+tie cells into port drivers (250 of the 250 allowed), moves no cell, clocks its 10 new flops
+from existing leaves and joins them to existing chains. Its sign-off reads SIGNOFF OPEN: 27
+checks pass, among them `frozen`, `equiv` against the patched RTL, the cell goals, hold, setup
+at TT and FF, clock slew and the port registers' skew, and two stay open in
+`signoff/pending`. Setup at SS misses by 160.8 ps (83 endpoints, TNS -3.31 ns). 74 of those
+endpoints are A0's own `forward_data` registers, which the change's taps slow by up to 202 ps
+by loading small A0 gates of the search's match logic (an `AND4x1` goes from 6.2 to 23.0 fF),
+and 7 are the new wait registers, whose logic adds four gates behind A0's select where about
+150 ps remain. Slew is over on 50 pins of seven nets, A0 buffers that took new loads and scan
+links of the new flops. The change uses the whole cell budget, so the repair can resize only
+new cells. Five different attempts since run 10 (timing on placement estimates, no repair,
+repair by buffers, TNS-first resizing, and routing around A0's wires with the changed nets'
+estimates merged into A0's extraction) brought setup from -686.1 ps to -130.1 ps on run 13's
+A0 (`runs/14_route_around_wires.rst`), and the last scripts read -160.8 ps on run 15's A0. The
+next change, not written, chooses taps on A0's nets by their routed load and takes A0's select
+in the last gate of the wait logic.
 
-Stepping B0 (the wait-on-store pins) exists as patches on a copy of the RTL, testbench and
-model (`eco/b0/`), as an ECO script on A0's database (`flow/eco_b0.tcl`) and as a repair of the
-routed change on its own extraction (`flow/eco_b0_repair.tcl`). On run 13's A0 the ECO added
-238 cells and turned 10 tie cells into port drivers (248 of the 250 allowed), moved no A0 cell,
-clocked each new flop from the nearest existing leaf within 10 ps of the port registers' clock,
-joined them to existing chains, and routed with 0 markers. Routed and extracted it read
--513.7 ps at SS (TNS -21.9 ns); the repair spent the 2 cells left on the A0 drivers whose
-change gained most TNS, and reached -447.0 ps (TNS -17.1 ns). B0's sign-off (lock compared)
-passes 26 checks, among them `frozen`, `equiv` against the patched RTL, the cell goals, clock
-slew and capacitance, and fails on setup (at SS and, by 130 ps on one endpoint, at TT), on slew
-at about a dozen A0 drivers that took new loads, and on `record`; `signoff/pending` lists the
-setup and slew items with their causes. The change needs more cells than the 250 allowed to
-buffer those drivers. B0 is not signed off; its hand-off folder was built on run 13 and `check-views` passed.
+`make signoff` itself exited 1, because B0's figures had no row in `runs/signoff.csv` yet and
+a pending row (setup at TT) no longer failed. `aac3cd0` renewed both and recorded both
+designs' figures from run 15. Run 16, one `make signoff THREADS=12` from a clean clone of
+`aac3cd0`, exited 0 in 2 h 19 min: A0 SIGNOFF PASS (setup +51.6 ps, hold +4.2 ps) and B0
+SIGNOFF OPEN (setup -158.3 ps on 42 endpoints at SS, 92 slew pins), with every own script
+passing. Synthesis does not repeat exactly from one run to the next (a few gates of the drain
+unit differ), so runs 15 and 16 are different layouts (`runs/15_clean_signoff.rst`).
+
+Release 1.0 is made from run 16, with B0's setup at SS and slew left open in
+`signoff/pending` after five different attempts. B0 is not signed off.
 
 ## Targets and results
 
-| Target | Required | Measured | Run |
+Figures come from run 15 (`runs/15_clean_signoff.rst`, `make signoff` of `a84db3c`) unless
+another run or commit is named. The release run 16 (`aac3cd0`) is given where it differs in
+the verdict's main figures; its full table is in the same record.
+
+| Target | Required | A0 | B0 |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | WNS +47.3 ps, TNS 0 (sign-off of the layout of run 11, clean clone of `78dac01`) | `runs/11_clean_run.rst` |
-| Hold at FF | met | +4.7 ps (same layout) | `runs/11_clean_run.rst` |
-| Slew, capacitance, fanout | Liberty and SDC limits | no pin over, every mode and corner (same layout) | `runs/11_clean_run.rst` |
-| Standard-cell instances | about 48,000 | 49,142 at synthesis, 58,105 in the layout besides 3,316 taps (`L1_DEPTH` = 16) | `runs/11_clean_run.rst` |
-| Macros | 19 | 19 (18 `fakeregfile_32x46`, 1 `fakeregfile_64x64`) | same |
-| Outline | 2:1, 50% starting utilization; die at most 17,053 um2 | die 183.60 x 92.88 um (17,052.8 um2), core 181.44 x 90.72 um, fixed in the floorplan; 60.3% in the layout | `runs/11_clean_run.rst` |
-| SLVT share | at most 35% | 14.1% of the layout's standard cells | `runs/11_clean_run.rst` |
-| Stores drained per cycle (workload) | 1.0 | 1.0 (`FIGURE stores_per_cycle`) | `make function`, commit `4a0f572` |
-| Searches per cycle (workload) | 2.0 | 2.0 (`FIGURE searches_per_cycle`) | `make function`, commit `4a0f572` |
-| Stepping B0: testbench, and port trace against the frozen A0 trace | pass; identical but for the wait pins | bench 16 of 16 items; 1,600 cycles identical on 51 ports, the wait pins differ in 87 | `make b0-bench b0-trace`, commit `084fb46` |
-| Stepping B0: cells added or resized, instances moved | at most 250; at most 1,119 (2% of run 10's 55,988) | 250 (238 added, 12 resized), 0 moved, on run 13's routed A0; setup -447.0 ps at SS (TNS -17.1 ns) after its repair, slew over at A0 drivers with new loads, not signed off | `runs/13_clock_slew.rst` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (the survivor, `acknowledge_level`, cannot be observed at the specified clocks: `doc/design_review.rst`) | `make function`, commit `4a0f572` |
-| Line and branch coverage | 90% | 100% and 100% | `make function`, commit `4a0f572` |
-| Static IR drop | 3% | 1.92% on VDD (13.5 mV), 1.58% on VSS (estimate, register file power) | `runs/11_clean_run.rst` |
-| Routing, DRC, LVS | clean | 0 routing violations, 0 DRC markers in the 38 of 190 windows that the deck ran, LVS clean | `runs/11_clean_run.rst` |
-| Port registers from the mean clock arrival, clock slew at TT | within 58.8 ps (5% of the period), at most 60 ps | 28.9 ps (SS), 49.0 ps; run 12's rebuild: 42.3 ps, 60.591 ps on 2 pins (missed); run 13, the same layout with the clock slew step: 42.3 ps, 57.655 ps | `runs/11_clean_run.rst`, `runs/12_b0_repair.rst`, `runs/13_clock_slew.rst` |
+| Core clock, setup at SS (0.63 V, 100 C, 5% OCV, 35 ps uncertainty) | 1.176 ns (850 MHz) | WNS +29.3 ps, TNS 0 (run 16: +51.6 ps) | WNS -160.8 ps, 83 endpoints, TNS -3.31 ns (open; run 16: -158.3 ps, 42 endpoints, TNS -0.97 ns) |
+| Setup at TT and FF | met | +208.9 ps, +279.3 ps | +168.9 ps, +277.5 ps |
+| Hold at FF (8 ps uncertainty) | met | +5.2 ps (run 16: +4.2 ps) | +5.6 ps (run 16: +4.4 ps) |
+| Register port 100 MHz asynchronous, scan shift 100 MHz | met | shift mode and crossings pass | shift mode and crossings pass |
+| Port budgets; port registers from their mean clock arrival at SS | interface budgets; within 58.8 ps | met; 27.2 ps | met; 27.2 ps |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over, every mode and corner | 50 pins over slew at SS, 31 at TT, 27 at FF (open; run 16: 92, 40, 40) |
+| Clock slew at TT | at most 60 ps | 41.0 ps (run 16: 47.0 ps) | 41.1 ps (run 16: 47.0 ps) |
+| Standard-cell instances | about 48,000 | 49,142 at synthesis; 56,800 in the layout besides 3,316 taps | 57,040 in the layout |
+| Macros | 19 | 19 (18 `fakeregfile_32x46`, 1 `fakeregfile_64x64`) | the same 19 |
+| Outline | 2:1, 50% starting utilization; die at most 17,053 um2 | die 183.60 x 92.88 um (17,052.8 um2), core 181.44 x 90.72 um; 59.8% in the layout | the same; 60.0% |
+| Signal layers | M1 to M7 | no net above M7 | no net above M7 |
+| SLVT share | at most 35% | 14.6% | 14.9% |
+| Static IR drop, 1.5 mW per macro | 3% per rail | 1.92% on VDD (13.5 mV), 1.58% on VSS (estimate) | 1.92%, 1.58% (estimate) |
+| Routing, DRC, LVS | clean | 0 violations, 0 DRC markers in the 38 of 190 windows that the deck ran, LVS clean | the same |
+| Stores drained per cycle; searches per cycle (workload) | 1.0; 2.0 | 1.0; 2.0 | 1.0; 2.0 |
+| Port traces on the workload against the frozen RTL | identical | identical on 1,600 cycles, RTL (`make freeze-check`, CI) and final netlist (`make handoff` on run 15, `scan_out` left out) | identical on every port but the wait pins, RTL (`make b0-trace`) and final netlist (`make handoff` on run 15) |
+| ECO: cells added or resized; instances moved | at most 250; at most 1,119 (2% of run 10's 55,988) | | 250 (240 added, 10 resized); 0 |
+| ECO: frozen ports, pins, outline, clock tree, macros, placement; equivalence to the patched RTL | unchanged; proved | | unchanged; proved |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
+| Line and branch coverage | 90% | 100% and 100% | 100% and 100% |
 
 The macro views of the kit are typical only, so every figure at a macro pin is an estimate.
 
