@@ -47,8 +47,8 @@ SIGNOFF OPEN (setup -158.3 ps on 42 endpoints at SS, 92 slew pins), with every o
 passing. Synthesis does not repeat exactly from one run to the next (a few gates of the drain
 unit differ), so runs 15 and 16 are different layouts (`runs/15_clean_signoff.rst`).
 
-Release 1.0 is made from run 16, with B0's setup at SS and slew left open in
-`signoff/pending` after five different attempts. B0 is not signed off.
+Release 1.0 is commit `1640f43` (annotated tag `v1.0`), made from run 16, with B0's setup at
+SS and slew left open in `signoff/pending` after five different attempts. B0 is not signed off.
 
 ## Targets and results
 
