@@ -71,7 +71,9 @@ b0-finish: $(B0_DIR)/final/store_queue.odb $(B0_DIR)/final/store_queue.gds
 b0-gds: $(B0_DIR)/final/store_queue.gds
 
 # Bring in B0's logic, place, clock, stitch and route it
-# A0 is frozen, so its files are read but never rebuilt from here.
+# A0 is frozen, so its files are read but never rebuilt from here. A route that stops on a pin
+# without access point (exit 4) left its database as store_queue.access.odb, whose unrouted
+# nets flow/eco_markers.tcl then routes; markers left (exit 3) are repaired the same way.
 B0_A0_FILES := $(B0_INPUT) $(BUILD)/synth/store_queue.v $(BUILD)/stitch/chains.txt
 
 $(B0_DIR)/eco/store_queue.change.odb: flow/eco_b0.tcl flow/spef_merge.tcl flow/eco_route.tcl flow/eco_markers.tcl flow/setup.tcl constraints/func.sdc
@@ -85,6 +87,15 @@ $(B0_DIR)/eco/store_queue.change.odb: flow/eco_b0.tcl flow/spef_merge.tcl flow/e
 	  $(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco_b0.tcl > $(@D)/eco_b0.log 2>&1; \
 	status=$$?; \
 	grep -E '^(eco_b0|eco_route|check):' $(@D)/eco_b0.log; \
+	for attempt in 1 2; do \
+	  if [ $$status -ne 4 ]; then break; fi; \
+	  echo "b0-eco: routing the nets of pins without access point, attempt $$attempt, log in $(@D)/access$$attempt.log"; \
+	  ODB=$(@D)/store_queue.access.odb DRC= REPORT=$(@D)/drc.rpt OUT=$(@D)/store_queue.markers.odb \
+	    $(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco_markers.tcl > $(@D)/access$$attempt.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(eco_markers|eco_route|check):' $(@D)/access$$attempt.log; \
+	  if [ $$status -eq 4 ]; then mv $(@D)/store_queue.markers_access.odb $(@D)/store_queue.access.odb; fi; \
+	done; \
 	for attempt in 1 2; do \
 	  if [ $$status -ne 3 ]; then break; fi; \
 	  echo "b0-eco: repairing the markers, attempt $$attempt, log in $(@D)/markers$$attempt.log"; \

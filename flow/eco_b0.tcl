@@ -2538,6 +2538,12 @@ proc read_a0_extraction {{mode placement}} {
 # build, so the slack is taken before any change. A0 routed globally only is
 # timed on the global route's wires.
 set a0_slack [dict create]
+set a0_arrival [dict create]
+set tap_rule [expr {[info exists ::env(B0_TAP_RULE)] ? $::env(B0_TAP_RULE) : "distance"}]
+if {$tap_rule ni {distance arrival}} {
+  puts "check: FAIL B0_TAP_RULE must be distance or arrival, not '$tap_rule'"
+  exit 1
+}
 set a0_extracted [expr {$detailed_wires > 0 && [file exists $a0_spef]}]
 if {$detailed_wires > 0 && !$a0_extracted} {
   puts "check: FAIL $a0_spef, the extraction of the routed A0, is missing"
@@ -2554,6 +2560,23 @@ if {$route_changes} {
   }
   puts [format "eco_b0: A0's setup slack %.1f ps at worst, noted on %d cell outputs" \
     [sta::worst_slack -max] [dict size $a0_slack]]
+  # The latest arrival at each pin, rising or falling, for the trial rule of
+  # taps by arrival (B0_TAP_RULE=arrival, below)
+  if {$tap_rule eq "arrival"} {
+  foreach pin [get_pins -of_objects [get_cells *]] {
+    set latest ""
+    foreach property {arrival_max_rise arrival_max_fall} {
+      set value [get_property $pin $property]
+      if {$value ne "" && ($latest eq "" || $value > $latest)} {
+        set latest $value
+      }
+    }
+    if {$latest ne ""} {
+      dict set a0_arrival [get_full_name $pin] $latest
+    }
+  }
+  puts "eco_b0: A0's arrival times noted on [dict size $a0_arrival] pins"
+  }
 }
 
 # The changes are routed globally once they are placed (below), with A0's
@@ -2715,7 +2738,7 @@ proc relieve_taps {margin spare} {
   return $buffers
 }
 
-set late_margin 50
+set late_margin [expr {[info exists ::env(B0_LATE_MARGIN)] ? $::env(B0_LATE_MARGIN) : 50.0}]
 set tap_buffers {}
 if {[dict size $a0_slack] > 0} {
   set spare [expr {250 - [llength $new_cells] - $turned_ties}]
@@ -2751,10 +2774,23 @@ place_new_cells
 # pins lengthens an A0 net, which slows A0's own paths and those of the change
 # (run 11's A0: new loads 60 um from A0's small drivers gave 582 ps of slew).
 # Each new load on an A0 net moves to the copy of the same value, behind A0's
-# buffers (not its delay cells) up or down the tree, whose nearest A0 pin lies closest to it, where
-# that gains at least 5 um and, on an extracted A0, the copy has the slack of
-# the net that it leaves or 50 ps. No cell is added. The new cells are then
-# placed again.
+# buffers (not its delay cells) up or down the tree, whose nearest A0 pin lies
+# closest to it, where that gains at least 5 um and, on an extracted A0, the
+# copy has the slack of the net that it leaves or the late margin. No cell is
+# added. The new cells are then placed again.
+#
+# B0_TAP_RULE=arrival is a trial rule, off by default. A copy then costs the
+# latest arrival on its A0 pins in A0's timing plus B0_TAP_PS_PER_UM (1 ps) a
+# um of distance, and the load moves to the cheapest copy where that gains at
+# least 5 ps; the moves that lie on the worst path of an A0 endpoint under
+# B0_RETAP_GUARD_PS (20 ps) on estimates are then taken back. On run 16's A0
+# it brought the new flops from -118.0 to -82.6 ps on estimates, but routed
+# and repaired the whole design read -104.1 ps and TNS -3.58 ns, against
+# -158.3 ps and -0.97 ns with the nearest-copy rule: the wait registers
+# gained, and 96 forward_data registers of search 0 lost up to 84 ps behind
+# the inverters of entry_mask (INVx1, 182 ps with two new loads). With
+# B0_TAP_MIN_DRIVE=4 (copies only from drivers of x4 and up) it read -235.4 ps
+# (runs/17_tap_trials.rst).
 proc buffer_root {net} {
   global new_names_now
   for {set depth 0} {$depth < 8} {incr depth} {
@@ -2821,13 +2857,54 @@ proc a0_pin_distance {net x y} {
   }
   return $best
 }
-proc retap_by_distance {} {
-  global block new_cells new_names_now a0_slack
+set tap_ps_per_um [expr {[info exists ::env(B0_TAP_PS_PER_UM)] ? $::env(B0_TAP_PS_PER_UM) : 1.0}]
+# A copy may be limited to drivers of at least B0_TAP_MIN_DRIVE in the
+# master's name (0 by default, no limit).
+set tap_min_drive [expr {[info exists ::env(B0_TAP_MIN_DRIVE)] ? $::env(B0_TAP_MIN_DRIVE) : 0}]
+proc drive_strength {inst} {
+  if {[regexp {x(\d+)[a-z]*_ASAP7} [[$inst getMaster] getName] - drive]} {
+    return $drive
+  }
+  return 0
+}
+# Return the latest A0 arrival on a net's A0 pins, or "" when none was noted
+proc a0_net_arrival {net} {
+  global a0_arrival new_names_now
+  set latest ""
+  foreach iterm [$net getITerms] {
+    if {[dict exists $new_names_now [[$iterm getInst] getName]]} {
+      continue
+    }
+    set key [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]
+    if {[dict exists $a0_arrival $key]} {
+      set value [dict get $a0_arrival $key]
+      if {$latest eq "" || $value > $latest} {
+        set latest $value
+      }
+    }
+  }
+  return $latest
+}
+proc tap_cost {net x y} {
+  global block tap_ps_per_um
+  set distance [a0_pin_distance $net $x $y]
+  if {$distance eq ""} {
+    return ""
+  }
+  set cost [expr {$tap_ps_per_um * $distance / double([$block getDbUnitsPerMicron])}]
+  set arrival [a0_net_arrival $net]
+  if {$arrival ne ""} {
+    set cost [expr {$cost + $arrival}]
+  }
+  return [list $cost $arrival]
+}
+proc retap_by_arrival {margin} {
+  global block new_cells new_names_now a0_slack a0_arrival
   set new_names_now [dict create]
   foreach inst $new_cells {
     dict set new_names_now [$inst getName] 1
   }
-  set dbu [$block getDbUnitsPerMicron]
+  set timed [expr {$::tap_rule eq "arrival" && [dict size $a0_arrival] > 0}]
   set moved 0
   set gained 0.0
   foreach inst $new_cells {
@@ -2844,13 +2921,16 @@ proc retap_by_distance {} {
       if {$driver eq "NULL" || [dict exists $new_names_now [[$driver getInst] getName]]} {
         continue
       }
-      set here [a0_pin_distance $net $x $y]
+      set here [tap_cost $net $x $y]
+      if {$here eq "" || ($timed && [lindex $here 1] eq "")} {
+        continue
+      }
       set floor [a0_slack_of $driver]
       if {$floor ne ""} {
-        set floor [expr {min($floor, 50.0)}]
+        set floor [expr {min($floor, $margin)}]
       }
       set best_net $net
-      set best $here
+      set best [lindex $here 0]
       foreach copy [buffer_copies [buffer_root $net]] {
         set copy_driver [net_driver $copy]
         if {$copy eq $net || $copy_driver eq "NULL" || [$copy getSigType] in {POWER GROUND CLOCK}} {
@@ -2862,31 +2942,110 @@ proc retap_by_distance {} {
             continue
           }
         }
-        set distance [a0_pin_distance $copy $x $y]
-        if {$distance ne "" && $distance < $best} {
-          set best $distance
+        if {[drive_strength [$copy_driver getInst]] < $::tap_min_drive} {
+          continue
+        }
+        set cost [tap_cost $copy $x $y]
+        if {$cost eq "" || ($timed && [lindex $cost 1] eq "")} {
+          continue
+        }
+        if {[lindex $cost 0] < $best} {
+          set best [lindex $cost 0]
           set best_net $copy
         }
       }
-      if {$best_net ne $net && $here - $best >= 5 * $dbu} {
+      if {$best_net ne $net && [lindex $here 0] - $best >= 5.0} {
+        lappend ::retap_moves [list $iterm $net $best_net]
         $iterm disconnect
         $iterm connect $best_net
         incr moved
-        set gained [expr {$gained + ($here - $best) / double($dbu)}]
+        set gained [expr {$gained + [lindex $here 0] - $best}]
       }
     }
   }
-  puts [format "eco_b0: %d new loads moved to a nearer copy of their A0 signal, %.1f um nearer in all" \
-    $moved $gained]
+  puts [format "eco_b0: %d new loads moved to another copy of their A0 signal, %.1f %s gained in all (%s)" \
+    $moved $gained [expr {$timed ? "ps" : "um"}] \
+    [expr {$timed ? "A0's arrival plus $::tap_ps_per_um ps a um" : "distance alone"}]]
   return $moved
 }
-if {[retap_by_distance] > 0} {
+proc place_again {} {
+  global new_cells tap_buffers
   seed_locations $new_cells
   foreach pair $tap_buffers {
     lassign $pair buffer driver
     $buffer setLocation {*}[$driver getLocation]
   }
   place_new_cells
+}
+set retap_moves {}
+if {[retap_by_arrival $late_margin] > 0} {
+  place_again
+}
+
+# Take back the moves of the trial rule that slow A0's own paths
+# A copy early in a tree may have a small driver, which the moved loads slow
+# in turn: on run 16's A0 the trial rule alone moved loads onto the QN of a
+# level-one age register (an SDFHx1), whose output took 185 ps, and a
+# migration path fell to -60.1 ps on estimates. The design is timed on A0's
+# extraction with the changed nets estimated, and each move onto a net on the
+# worst path of an A0 endpoint under B0_RETAP_GUARD_PS (20 ps by default) is
+# taken back, for up to three rounds. The new flops are not clocked yet, so
+# only A0's endpoints are timed.
+proc guard_retaps {guard} {
+  global retap_moves new_cells
+  set taken_back 0
+  for {set round 1} {$round <= 3 && [llength $retap_moves] > 0} {incr round} {
+    read_a0_extraction
+    set moved_nets [dict create]
+    foreach move $retap_moves {
+      dict set moved_nets [[lindex $move 2] getName] 1
+    }
+    set undo [dict create]
+    set endpoints 0
+    foreach path_end [find_timing_paths -path_delay max -corner ss -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $guard] {
+      incr endpoints
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_cells -quiet -of_objects $pin] eq ""} {
+          continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+          continue
+        }
+        set name [[sta::sta_to_db_net $net] getName]
+        if {[dict exists $moved_nets $name]} {
+          dict set undo $name 1
+        }
+      }
+    }
+    if {[dict size $undo] == 0} {
+      puts "eco_b0: round $round, $endpoints endpoints under $guard ps, none behind a moved load"
+      break
+    }
+    set kept {}
+    set count 0
+    foreach move $retap_moves {
+      lassign $move iterm old new
+      if {[dict exists $undo [$new getName]]} {
+        $iterm disconnect
+        $iterm connect $old
+        incr count
+      } else {
+        lappend kept $move
+      }
+    }
+    set retap_moves $kept
+    incr taken_back $count
+    puts "eco_b0: round $round, $endpoints endpoints under $guard ps, $count moved loads on [dict size $undo] nets taken back"
+    place_again
+  }
+  return $taken_back
+}
+set retap_guard [expr {[info exists ::env(B0_RETAP_GUARD_PS)] ? $::env(B0_RETAP_GUARD_PS) : 20.0}]
+if {$tap_rule eq "arrival" && [dict size $a0_arrival] > 0 && $a0_extracted} {
+  guard_retaps $retap_guard
 }
 
 # Clock the new flops and put them into the scan chains
@@ -3173,21 +3332,6 @@ if {!$a0_extracted} {
   }
 }
 
-# Route the changed nets in detail where A0 is routed in detail
-# The router's later passes repair markers among all nets. Markers left are
-# repaired in sessions of their own (flow/eco_markers.tcl). A trial may stop
-# after a few passes with DRT_END_ITER.
-set markers 0
-if {$detailed_wires == 0} {
-  puts "eco_b0: detailed route left out, since A0 is routed globally only"
-} else {
-  set end_iteration 10
-  if {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne ""} {
-    set end_iteration $::env(DRT_END_ITER)
-  }
-  set markers [route_incremental $stage_dir/drc.rpt eco_b0 $end_iteration]
-}
-
 # Leave the fill to the final stage, which fills B0's rows as it fills A0's
 # Fill cells put back here were not seen by filler_placement, which placed new
 # fillers over them (DPL-0033 on run 11's A0), and the final stage fills the
@@ -3233,6 +3377,26 @@ if {$changed > 250} {
   puts "check: FAIL $changed cells added or resized, more than the 250 that the specification allows"
 } else {
   puts "check: $changed cells added or resized, within the 250 that the specification allows"
+}
+
+# Route the changed nets in detail where A0 is routed in detail
+# The router's later passes repair markers among all nets. Markers left are
+# repaired in sessions of their own (flow/eco_markers.tcl). A trial may stop
+# after a few passes with DRT_END_ITER. A route that stops on a pin without
+# access point (DRT-1231) writes store_queue.access.odb with the wires of
+# those pins' nets removed and exits 4, and b0.mk routes them in a session of
+# their own (flow/eco_route.tcl), as the post-route repairs do; the cells are
+# counted and connected before the route, so that database holds the whole
+# change.
+set markers 0
+if {$detailed_wires == 0} {
+  puts "eco_b0: detailed route left out, since A0 is routed globally only"
+} else {
+  set end_iteration 10
+  if {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne ""} {
+    set end_iteration $::env(DRT_END_ITER)
+  }
+  set markers [route_incremental $stage_dir/drc.rpt eco_b0 $end_iteration $stage_dir/store_queue.access.odb]
 }
 
 # Write the final layout of a change that is routed globally only
