@@ -1066,6 +1066,14 @@ route, -199.5 ps routed and -160.8 ps after the repair (TNS -3.31 ns, 50 pins ov
 limit), with 240 + 10 cells and none moved, and a clock slew of 41.1 ps at TT. The free sites
 beside the ``forward_status`` registers were not measured again on this layout.
 
+On run 16's A0 (the release run) the change reads -158.3 ps after the repair (TNS -0.97 ns).
+A trial rule that takes each new load from the copy of its A0 signal that arrives first,
+rather than the nearest (``B0_TAP_RULE=arrival``, ``runs/17_tap_trials.rst``), mends the wait
+registers' paths (worst -104.1 ps) but slows 96 ``forward_data`` registers of search 0 by up
+to 84 ps through the ``INVx1`` inverters of ``entry_mask``, which the two free cells cannot
+all resize (TNS -3.58 ns). The taps move the damage between A0's small drivers as long as the
+change leaves no cells for them; a change of fewer cells is what room there is.
+
 Verification
 ------------
 

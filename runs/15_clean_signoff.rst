@@ -233,5 +233,13 @@ own, as ``73c201e`` provides, without a stop.
      - 58,193 and 3,316; 60.4%; 14.3%
 
 Run 16 is the release run. Its B0 misses setup at SS by about as much as run 15's, on half
-as many endpoints, and has more slew pins, because its A0 differs. The hand-off folders of
-this build were not made; ``make handoff`` on run 15 is the one that ran.
+as many endpoints, and has more slew pins, because its A0 differs.
+
+``make handoff THREADS=1`` later ran in run 16's build folder (19 minutes; the views and
+abstracts were already built by ``make signoff``). Both folders were written and
+``check-views`` passed on both, with its three bad views rejected. The gate-level trace of
+A0's final netlist equals A0's RTL on 54 ports over 1,600 cycles (``scan_out`` left out);
+B0's equals B0's RTL on 54 ports and the frozen A0 trace on 50 (the four wait ports also left
+out). The swapped netlist and the swapped south pin order were rejected. The views'
+own sessions, which leave the input driving cell out, read setup +52.1 ps at SS for A0 and
+-158.3 ps for B0, and hold +4.4 ps at FF for both.

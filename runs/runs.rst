@@ -468,3 +468,23 @@ Figures at macro pins rest on the typical-only macro views and are estimates.
      - 0 router markers
      - 238 added and 12 resized
      - not counted
+   * - ``17_tap_trials`` t3 (B0 on run 16's A0)
+     - ``53caea2``, ``B0_TAP_RULE=arrival``
+     - B0 ECO, repair, final stage; no sign-off
+     - -104.1 after repair
+     - -3,584.9 after repair
+     - +4.3
+     - 0
+     - 0 router markers
+     - 238 added and 12 resized
+     - not counted
+   * - ``17_tap_trials`` t4 (B0 on run 16's A0)
+     - ``53caea2``, ``B0_TAP_RULE=arrival B0_TAP_MIN_DRIVE=4``
+     - B0 ECO, repair, final stage; no sign-off
+     - -235.4 after repair
+     - -10,087.9 after repair
+     - +4.4
+     - 0
+     - 0 router markers
+     - 238 added and 12 resized
+     - not counted

@@ -35,9 +35,12 @@ links of the new flops. The change uses the whole cell budget, so the repair can
 new cells. Five different attempts since run 10 (timing on placement estimates, no repair,
 repair by buffers, TNS-first resizing, and routing around A0's wires with the changed nets'
 estimates merged into A0's extraction) brought setup from -686.1 ps to -130.1 ps on run 13's
-A0 (`runs/14_route_around_wires.rst`), and the last scripts read -160.8 ps on run 15's A0. The
-next change, not written, chooses taps on A0's nets by their routed load and takes A0's select
-in the last gate of the wait logic.
+A0 (`runs/14_route_around_wires.rst`), and the last scripts read -160.8 ps on run 15's A0. A
+sixth, a trial rule that takes each new load from the copy of its A0 signal that arrives first
+(run 17 on run 16's A0, `runs/17_tap_trials.rst`), mended the wait registers' paths (-104.1 ps)
+but slowed 96 of A0's `forward_data` registers through small inverters that the two free cells
+could not all resize (TNS -3.58 ns), so the nearest-copy rule stays. What is left needs cells
+for A0's drivers, that is, a change of fewer than its 238 cells; it has not been written.
 
 `make signoff` itself exited 1, because B0's figures had no row in `runs/signoff.csv` yet and
 a pending row (setup at TT) no longer failed. `aac3cd0` renewed both and recorded both
@@ -73,7 +76,7 @@ the verdict's main figures; its full table is in the same record.
 | Static IR drop, 1.5 mW per macro | 3% per rail | 1.92% on VDD (13.5 mV), 1.58% on VSS (estimate) | 1.92%, 1.58% (estimate) |
 | Routing, DRC, LVS | clean | 0 violations, 0 DRC markers in the 38 of 190 windows that the deck ran, LVS clean | the same |
 | Stores drained per cycle; searches per cycle (workload) | 1.0; 2.0 | 1.0; 2.0 | 1.0; 2.0 |
-| Port traces on the workload against the frozen RTL | identical | identical on 1,600 cycles, RTL (`make freeze-check`, CI) and final netlist (`make handoff` on run 15, `scan_out` left out) | identical on every port but the wait pins, RTL (`make b0-trace`) and final netlist (`make handoff` on run 15) |
+| Port traces on the workload against the frozen RTL | identical | identical on 1,600 cycles, RTL (`make freeze-check`, CI) and final netlist (`make handoff` on runs 15 and 16, `scan_out` left out) | identical on every port but the wait pins, RTL (`make b0-trace`) and final netlist (`make handoff` on runs 15 and 16) |
 | ECO: cells added or resized; instances moved | at most 250; at most 1,119 (2% of run 10's 55,988) | | 250 (240 added, 10 resized); 0 |
 | ECO: frozen ports, pins, outline, clock tree, macros, placement; equivalence to the patched RTL | unchanged; proved | | unchanged; proved |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
