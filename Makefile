@@ -53,7 +53,7 @@ signoff: gds
 	$(MAKE) xcheck layout-figures STAGE=final BUILD=$(BUILD)
 	$(MAKE) check-layout BUILD=$(BUILD) THREADS=$(THREADS)
 	$(MAKE) trace trace-selftest BUILD=$(BUILD)
-	$(MAKE) b0-gds b0-synth b0-check-layout b0-scan-shift b0-xcheck b0-trace BUILD=$(BUILD) THREADS=$(THREADS)
+	$(MAKE) b0-gds b0-synth b0-check-layout b0-repair-check b0-scan-shift b0-xcheck b0-trace BUILD=$(BUILD) THREADS=$(THREADS)
 	$(MAKE) layout-figures-good STAGE=final BUILD=$(BUILD)/b0
 	$(MAKE) views check-views BUILD=$(BUILD) THREADS=$(THREADS)
 	status=0; \

@@ -64,7 +64,7 @@ B0_INPUT ?= $(BUILD)/final/store_queue.odb
 B0_LAYOUT_CASES := tests/cases/b0_layout
 B0_A0_DEF ?= $(B0_DIR)/eco/a0.def
 
-.PHONY: b0-eco b0-finish b0-gds b0-check-layout b0-scan-shift
+.PHONY: b0-eco b0-finish b0-gds b0-check-layout b0-scan-shift b0-repair-check
 
 b0-eco: $(B0_DIR)/eco/store_queue.odb
 b0-finish: $(B0_DIR)/final/store_queue.odb $(B0_DIR)/final/store_queue.gds
@@ -191,6 +191,36 @@ b0-check-layout: $(B0_DIR)/final/store_queue.odb
 	  echo "b0-check-layout: b0_unclocked_flop.def was not rejected"; exit 1; \
 	fi; \
 	echo "b0-check-layout: b0_unclocked_flop.def rejected as expected"
+
+# Expect the repair's report to reject a change over the cell limit and an unreadable list of
+# A0's cells. Each bad input is a list of A0's cells read with B0's repaired database: one short
+# of its last 300 cells, which then count as added, and one with a line that is not a cell. The
+# sessions write under $(B0_DIR)/repair_check, apart from the repair's own files. B0's repair must
+# have run: the check reads its files and builds nothing.
+B0_REPAIR_CHECK := $(B0_DIR)/repair_check
+B0_REPAIR_CASES := short:more-than-the-250 unparsed:unparsed-line
+
+b0-repair-check:
+	@for file in $(B0_DIR)/eco/store_queue.odb $(B0_DIR)/repair/a0_cells.txt; do \
+	  test -s $$file || { echo "b0-repair-check: $$file is missing"; exit 1; }; \
+	done
+	rm -rf $(B0_REPAIR_CHECK)
+	mkdir -p $(B0_REPAIR_CHECK)
+	head -n -300 $(B0_DIR)/repair/a0_cells.txt > $(B0_REPAIR_CHECK)/a0_short.txt
+	(cat $(B0_DIR)/repair/a0_cells.txt; echo "not a cell line") > $(B0_REPAIR_CHECK)/a0_unparsed.txt
+	@for case in $(B0_REPAIR_CASES); do \
+	  name=$${case%%:*}; expect=$$(echo $${case#*:} | tr - ' '); \
+	  echo "b0-repair-check: bad input a0_$$name.txt, expecting '$$expect'"; \
+	  STAGE=b0_repair_report ODB=$(B0_DIR)/eco/store_queue.odb LIST=$(B0_REPAIR_CHECK)/a0_$$name.txt \
+	    BUILD=$(B0_REPAIR_CHECK)/$$name \
+	    $(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco_b0_repair.tcl > $(B0_REPAIR_CHECK)/$$name.log 2>&1; \
+	  status=$$?; \
+	  grep '^check:' $(B0_REPAIR_CHECK)/$$name.log; \
+	  if [ $$status -ne 1 ] || ! grep -q "^check: FAIL.*$$expect" $(B0_REPAIR_CHECK)/$$name.log; then \
+	    echo "b0-repair-check: a0_$$name.txt was not rejected (exit $$status)"; exit 1; \
+	  fi; \
+	  echo "b0-repair-check: a0_$$name.txt rejected as expected"; \
+	done
 
 # Shift through every chain of B0's final layout with B0's chain file
 b0-scan-shift:

@@ -118,8 +118,8 @@ takes the flow through global placement, holds the placed design to the floorpla
 | `make b0-rtl`, `make b0-synth` | stepping B0: copies the RTL, testbench and model to `build/b0/`, applies the patches in `eco/b0/`, and synthesizes the patched RTL |
 | `make b0-bench`, `make b0-unit`, `make b0-trace` | the B0 testbench through `signoff run signoff/store_queue_b0.toml --only lock,design,bench`, the patched model's unit tests, and the B0 workload trace compared with the frozen A0 trace on every port but `fw0_wait*` and `fw1_wait*` |
 | `make layout-picture` | the final DEF drawn into `build/final/store_queue.png`, cells coloured by unit, with the macros, pin channels, regions, pins and clock tree |
-| `make signoff` | everything from the RTL to A0's GDS, then B0 by the ECO on A0's final database, the own scripts on both (`scan-shift`, `xcheck`, `layout-figures`, `check-layout`, `trace`, `trace-selftest`, `b0-check-layout`, `views`, `check-views`), and the whole `signoff run` of `store_queue` and of `store_queue_b0` |
-| `make b0-eco`, `make b0-finish`, `make b0-check-layout`, `make b0-scan-shift`, `make b0-xcheck` | stepping B0's ECO on A0's final database (`B0_INPUT` names another, `flow/eco_b0.tcl`) and its repair on its own extraction (`flow/eco_b0_repair.tcl`), its fill, extraction and GDS, the check of its new flops' clocks and chains and of the cell counts, its scan shift and its four-state reset check |
+| `make signoff` | everything from the RTL to A0's GDS, then B0 by the ECO on A0's final database, the own scripts on both (`scan-shift`, `xcheck`, `layout-figures`, `check-layout`, `trace`, `trace-selftest`, `b0-check-layout`, `b0-repair-check`, `views`, `check-views`), and the whole `signoff run` of `store_queue` and of `store_queue_b0` |
+| `make b0-eco`, `make b0-finish`, `make b0-check-layout`, `make b0-repair-check`, `make b0-scan-shift`, `make b0-xcheck` | stepping B0's ECO on A0's final database (`B0_INPUT` names another, `flow/eco_b0.tcl`) and its repair on its own extraction (`flow/eco_b0_repair.tcl`), its fill, extraction and GDS, the check of its new flops' clocks and chains and of the cell counts, the repair report's rejection of a change over the cell limit and of an unreadable list of A0's cells, its scan shift and its four-state reset check |
 | `make views`, `make check-views` | LEF abstract and one Liberty model per corner, each corner in its own session, and their check |
 | `make handoff` | one folder for each stepping, `build/handoff/a0` and `build/handoff/b0`, with the GDS, database, abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin table and the port trace comparisons of the RTL and the final netlist (`doc/integration.rst`) |
 | `make check-layout` | chain and stage checks on the stitched, clock-tree and post-route databases, with their bad inputs (the clock slew step among them) |
