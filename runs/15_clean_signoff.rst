@@ -201,6 +201,29 @@ lines), as in run 14, so this layout differs from placement on. Its post-route r
 pin without access (DRT-1231 on a net of ``u_filter``) and routed it again in a session of its
 own, as ``73c201e`` provides, without a stop.
 
+Why synthesis does not repeat
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Later, ``flow/synth.tcl`` of ``bcad0f8`` (the same as run 16's) was run by hand several times
+on this machine, one run a minute each, and the netlists compared:
+
+- Two runs from one checkout with ``THREADS=1`` gave different netlists, and so did every
+  further pair, with or without address randomization (``setarch -R``). Written out as RTLIL
+  after each step, the design is the same through the mapping of adders and comparators, and
+  differs once the flops are mapped and optimized, or before the logic mapping, in which
+  equivalent bits (of a mapped multiplexer, of ``bank_read_age``) the optimizer keeps. Yosys 0.69
+  runs some passes on several threads of its own.
+- With ``YOSYS_MAX_THREADS=1``, three runs from one checkout gave the same netlist. Runs from
+  two checkouts of one commit at different paths still differed, and so did one of three runs of
+  one checkout, unless address randomization was also off: with one Yosys
+  thread and ``setarch -R``, two runs from each of two checkouts gave one netlist for each
+  checkout, but not the same one for both. Reading the sources by relative paths, so that
+  no path reaches the design, did not change that.
+
+So a synthesis run repeats only on one Yosys thread, without address randomization and from
+the same path; a clean clone elsewhere gives another netlist of the same design. The flow was
+left as it is, and figures stay per run.
+
 .. list-table::
    :header-rows: 1
 

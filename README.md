@@ -48,7 +48,9 @@ designs' figures from run 15. Run 16, one `make signoff THREADS=12` from a clean
 `aac3cd0`, exited 0 in 2 h 19 min: A0 SIGNOFF PASS (setup +51.6 ps, hold +4.2 ps) and B0
 SIGNOFF OPEN (setup -158.3 ps on 42 endpoints at SS, 92 slew pins), with every own script
 passing. Synthesis does not repeat exactly from one run to the next (a few gates of the drain
-unit differ), so runs 15 and 16 are different layouts (`runs/15_clean_signoff.rst`).
+unit differ), so runs 15 and 16 are different layouts (`runs/15_clean_signoff.rst`): Yosys's
+own threads, address randomization and the checkout's path each change which equivalent bits
+its optimizer keeps.
 
 Release 1.0 is commit `1640f43` (annotated tag `v1.0`), made from run 16, with B0's setup at
 SS and slew left open in `signoff/pending` after five different attempts. B0 is not signed off.
