@@ -815,14 +815,20 @@ set destroyed [destroy_wires [dict values $dirty]]
 puts "b0_repair: round $round, [dict size $dirty] nets touched, $destroyed wires removed"
 # The global router routes the nets without wires around the others' wires,
 # with the adjustments of A0's global route, as the ECO does (flow/eco_b0.tcl
-# says why an incremental route is not used)
+# says why an incremental route is not used). Overflow left by the global
+# route is noted, as the ECO notes it, and the detailed route settles it: the
+# markers that it leaves are repaired in sessions of their own, and any left
+# after them fail the stage. On run 18's A0 the first round's 42 nets left
+# overflow of 1 in four gcells beside the new cells, which had stopped the
+# stage here.
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-$max_routing_layer 0.15
+file delete -force $stage_dir/congestion.rpt
 global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $stage_dir/congestion.rpt
 if {[file exists $stage_dir/congestion.rpt] && [file size $stage_dir/congestion.rpt] > 0} {
-  puts "check: FAIL global route overflows, see $stage_dir/congestion.rpt"
-  exit 1
+  file copy -force $stage_dir/congestion.rpt $stage_dir/congestion_round$round.rpt
+  puts "b0_repair: round $round, global route left overflow, see $stage_dir/congestion_round$round.rpt; the detailed route settles it"
 }
 set markers [route_incremental $stage_dir/drc.rpt b0_repair 10 [file rootname $::env(OUT)]_access.odb]
 write_db $::env(OUT)
