@@ -488,3 +488,23 @@ Figures at macro pins rest on the typical-only macro views and are estimates.
      - 0 router markers
      - 238 added and 12 resized
      - not counted
+   * - ``18_clean_signoff`` (A0)
+     - ``bcad0f8``, clean clone, ``make signoff``
+     - GDS, own scripts
+     - +55.7
+     - 0.0
+     - +5.8
+     - 0
+     - 0 router markers
+     - 56,838 standard cells and 3,316 taps
+     - 7,767.1
+   * - ``18_clean_signoff`` (B0)
+     - ``bcad0f8`` to the ECO, ``9d81e5b`` from the repair
+     - B0 ECO, repair, GDS
+     - -134.3 after repair
+     - -8,290.4 after repair
+     - +5.7
+     - 0
+     - 0 router markers
+     - 238 added and 12 resized
+     - 7,795.3
