@@ -70,3 +70,15 @@ The final stage then read -134.3 ps at SS (TNS -8.29 ns) and hold +5.7 ps at FF 
 repair report read 550 cells for the short list of A0's cells and named the unparsed line).
 B0 misses setup at SS by less than runs 15 and 16 and on more endpoints, on an A0 that differs
 from theirs.
+
+Sign-off
+--------
+
+Both sign-offs of the resumed ``make signoff`` (lock compared) read SIGNOFF FAIL on ``record``
+alone, since ``runs/signoff.csv`` held run 15's figures: A0's setup slack of +54.8 ps
+against the recorded +29.3 ps, and B0's -134.3 ps against -160.8 ps, each more than 23.5 ps
+apart. Every other check of A0 passed (28 passed, 5 not applicable). B0 passed 27 checks, with
+setup at SS and slew open in ``signoff/pending``. ``make signoff`` exited 2 for that. A0's
+sign-off was then run again with ``--record`` in the same build folder: SIGNOFF PASS, 28
+passed, 6 not applicable (``record`` writes, and compares nothing), setup +54.8 ps at SS and
+hold +4.8 ps at FF, 136.5 mW; ``runs/signoff.csv`` holds its figures.

@@ -1,19 +1,19 @@
 name,figure,value
 store_queue,bench_searches_per_cycle,2
 store_queue,bench_stores_per_cycle,1
-store_queue,cell_area_um2,7677.33
+store_queue,cell_area_um2,7670.44
 store_queue,core_area_um2,16460.2
 store_queue,die_area_um2,17052.8
 store_queue,excepted_endpoints,108
 store_queue,exceptions,10
-store_queue,hold_slack_ns,0.005206
+store_queue,hold_slack_ns,0.004814
 store_queue,max_delays_ns,1.176
 store_queue,period_ns,1.176
-store_queue,power_mw,136.459
-store_queue,setup_slack_ns,0.029273
+store_queue,power_mw,136.484
+store_queue,setup_slack_ns,0.054804
 store_queue,synth_cells,49142
 store_queue,timed_endpoints,29814
-store_queue,wire_length_um,553882
+store_queue,wire_length_um,556526
 store_queue_b0,bench_searches_per_cycle,2
 store_queue_b0,bench_stores_per_cycle,1
 store_queue_b0,cell_area_um2,7705.84
