@@ -81,4 +81,6 @@ apart. Every other check of A0 passed (28 passed, 5 not applicable). B0 passed 2
 setup at SS and slew open in ``signoff/pending``. ``make signoff`` exited 2 for that. A0's
 sign-off was then run again with ``--record`` in the same build folder: SIGNOFF PASS, 28
 passed, 6 not applicable (``record`` writes, and compares nothing), setup +54.8 ps at SS and
-hold +4.8 ps at FF, 136.5 mW; ``runs/signoff.csv`` holds its figures.
+hold +4.8 ps at FF, 136.5 mW. B0's, run the same way, reads SIGNOFF OPEN (27 passed; open:
+setup at SS and slew, as ``signoff/pending`` lists). ``runs/signoff.csv`` holds both designs'
+figures from these two runs.

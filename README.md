@@ -57,8 +57,8 @@ stopped in B0's repair on global-route overflow in four gcells; `9d81e5b` leaves
 to the detailed route, and the run went on from the repair in the same folder. Its A0 reads
 +55.7 ps at SS and +5.8 ps hold at FF in the final stage, and its sign-off failed only on
 `record` against run 15's figures; run again with `--record`, it reads SIGNOFF PASS (setup
-+54.8 ps, hold +4.8 ps), and `runs/signoff.csv` holds run 18's A0 figures. Its B0 reads
--134.3 ps (TNS -8.29 ns) after the repair, and SIGNOFF OPEN apart from `record`.
++54.8 ps, hold +4.8 ps), Its B0 reads -134.3 ps (TNS -8.29 ns) after the repair, and SIGNOFF
+OPEN (27 passed) once recorded. `runs/signoff.csv` holds run 18's figures of both.
 
 Release 1.0 is commit `1640f43` (annotated tag `v1.0`), made from run 16, with B0's setup at
 SS and slew left open in `signoff/pending` after five different attempts. B0 is not signed off.
