@@ -6,13 +6,15 @@
 # - a new cell may take any drive strength and threshold voltage of its
 #   function, since it is counted once as added; flops keep their masters,
 #   since their scan links were timed for hold at their sizes;
-# - a cell of A0 may be resized only where its output drives a new cell, only
-#   in place (the larger cell fits in the free sites beside it, as A0's
-#   placement is frozen), and only while the cells added and resized stay
-#   within the 250 that the specification allows;
+# - a cell of A0 may be resized where its output drives a new cell or where it
+#   lies on the path of one of the worst endpoints, only in place (the larger
+#   cell fits in the free sites beside it, as A0's placement is frozen), and
+#   only while the cells added and resized stay within the 250 that the
+#   specification allows;
 # - the drivers of pins over the slew limit come first: new cells take any
 #   size; then, while the budget allows, the one resize in place among A0's
-#   drivers that gains the most setup TNS is taken; no buffer is added, since
+#   drivers and A0's cells on the worst paths that gains the most setup TNS is
+#   taken; no buffer is added, since
 #   a trial buffer cannot be judged here (see below);
 # - no cell is moved except new ones, and a swap that would break hold at FF
 #   is taken back.
@@ -603,10 +605,13 @@ foreach {inst -} $by_slew {
 # Then A0's drivers over the limit that drive new cells, within the budget
 # Each pick tries, on every such driver, each larger size that fits in place,
 # and takes the one change that gains the
-# most setup TNS at SS (at least 1 ps) without breaking hold at FF, until the
-# budget is spent. Ordered by slew alone, run 13's first repair spent the two
-# cells on drivers with one and three new loads for 37 ps of TNS each, and
-# left the driver of the worst path as it was.
+# most setup TNS at SS without breaking hold at FF, until the budget is spent.
+# A resize of an A0 cell must gain 1% of the TNS or 1 ps of WNS: on run 18's A0
+# the picks went on to four AO32s of forward_data for 2 to 5 ps of TNS each,
+# cells that the next round, timed on the routed change, had no more.
+# Ordered by slew alone, run 13's first repair spent the two cells on drivers
+# with one and three new loads for 37 ps of TNS each, and left the driver of
+# the worst path as it was.
 set a0_drivers {}
 foreach {inst -} $by_slew {
   set name [$inst getName]
@@ -618,6 +623,36 @@ foreach {inst -} $by_slew {
     continue
   }
   lappend a0_drivers $inst
+}
+set slew_drivers $a0_drivers
+# and A0's cells on the paths of the worst endpoints, clock cells apart
+# A net whose pins changed is routed anew, and may come back longer: on run 18's
+# A0 an OR3 of search 0 whose net took two new loads beside it went from 15 to
+# 38 fF and 309 ps of slew, but no larger OR3 fits beside it. The cells ahead
+# of it and behind it on the same paths can still be resized or take a faster
+# threshold voltage in place, and drive no new cell.
+foreach path_end [find_timing_paths -path_delay max -corner ss -group_path_count 20 -endpoint_path_count 1 \
+    -slack_max 0] {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [db_inst [get_cells -of_objects $pin]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [is_sequential [$inst getMaster]]
+        || [dict exists $new_names [$inst getName]] || $inst in $a0_drivers} {
+      continue
+    }
+    set clock_cell 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock_cell 1
+      }
+    }
+    if {!$clock_cell} {
+      lappend a0_drivers $inst
+    }
+  }
 }
 while {[llength $a0_drivers] > 0} {
   set base [setup_figure]
@@ -633,7 +668,10 @@ while {[llength $a0_drivers] > 0} {
         }
         set figure [setup_figure]
         set gain [expr {[lindex $figure 0] - [lindex $base 0]}]
-        if {$gain >= 1.0 && ($best eq "" || $gain > [lindex $best 0])
+        set wns_gain [expr {[lindex $figure 1] - [lindex $base 1]}]
+        set enough [expr {!$from_a0 ? $gain >= 1.0
+          : $gain >= max(1.0, 0.01 * abs([lindex $base 0])) || ($gain >= 1.0 && $wns_gain >= 1.0)}]
+        if {$enough && ($best eq "" || $gain > [lindex $best 0])
             && [sta::worst_slack -min -corner ff] >= $hold_floor} {
           set best [list $gain $inst $master [expr {$from_a0 ? 1 : 0}] $figure]
         }
@@ -657,15 +695,17 @@ while {[llength $a0_drivers] > 0} {
     $name [$master getName] [lindex $base 0] $tns [lindex $base 1] $wns $budget]
 }
 foreach inst $a0_drivers {
-  puts "b0_repair: [$inst getName] drives a pin over the slew limit and is A0's, left as it is"
+  if {$inst in $slew_drivers} {
+    puts "b0_repair: [$inst getName] drives a pin over the slew limit and is A0's, left as it is"
+  }
 }
 puts [format "b0_repair: round %s, %d pins over the slew limit before, %d after" \
   $round [llength $pins] [sta::max_slew_violation_count]]
 
 # Size the cells on the late paths, worst path first
 # Each candidate takes the master of its function that gives the best figure.
-# A resize of an A0 cell is taken only where it gains at least 1 ps of TNS or
-# WNS, since it uses up the cell budget.
+# A resize of an A0 cell is taken only where it gains 1% of the TNS (at least
+# 1 ps) or 1 ps of WNS, since it uses up the cell budget.
 for {set pass 1} {$pass <= 6} {incr pass} {
   set paths [find_timing_paths -path_delay max -corner ss -group_path_count 200 -endpoint_path_count 1 \
     -slack_max $margin]
@@ -693,7 +733,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     set name [$inst getName]
     set is_new [dict exists $new_names $name]
     set from_a0 [expr {!$is_new && [lindex $a0($name) 0] eq [[$inst getMaster] getName]}]
-    if {!$is_new && !([drives_new_cell $inst] && ($budget > 0 || !$from_a0))} {
+    if {!$is_new && !($budget > 0 || !$from_a0)} {
       continue
     }
     set original [$inst getMaster]
@@ -717,7 +757,8 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     if {$best_master eq $original} {
       continue
     }
-    if {!$is_new && !([lindex $best 0] > [lindex $base 0] + 1.0 || [lindex $best 1] > [lindex $base 1] + 1.0)} {
+    if {!$is_new && !([lindex $best 0] >= [lindex $base 0] + max(1.0, 0.01 * abs([lindex $base 0]))
+        || [lindex $best 1] > [lindex $base 1] + 1.0)} {
       $inst swapMaster $original
       continue
     }
