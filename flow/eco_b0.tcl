@@ -1592,6 +1592,31 @@ proc output_complement {net} {
   return $result
 }
 
+# The wait flag's register holds the flag itself, so its next state is the NAND
+# of the inputs of the AND that output_complement built (the AND then drives
+# nothing and is swept), or the complement of another net. Its QN drives the
+# port through an inverter in the place of the port's tie cell, as A0's
+# forward_status registers drive theirs. With the flag's complement in the
+# register, signoff's rtl check read the flag as different from the RTL (run
+# 19), while equiv proved it against the resynthesized RTL and the index
+# registers, which hold their complements, passed both.
+proc true_of_and {net} {
+  global new_cells
+  set driver [expr {[is_constant $net] ? "NULL" : [net_driver $net]}]
+  if {$driver ne "NULL" && [lsearch -exact $new_cells [$driver getInst]] >= 0
+      && [regexp {^AND([2-5])x} [[[$driver getInst] getMaster] getName] -> count]} {
+    set inputs {}
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    set master [dict get {2 NAND2x1 3 NAND3x1 4 NAND4xp75 5 NAND5xp2} $count]
+    return [new_cell [search_master $master] $inputs Y]
+  }
+  return [complement_net $net]
+}
+
 # Net on a register's pin
 proc register_net {name pin} {
   return [[[require_inst $name] findITerm $pin] getNet]
@@ -2047,11 +2072,12 @@ proc net_with_value {net word} {
 }
 
 # Add a search's wait registers and drive their ports
-# Each register is a scan flop like forward_status. It holds the complement
-# of its bit (its next state comes from output_complement), so its QN drives
-# the port directly. The tie cell that held the port at 0 is removed, which
-# the cell limit does not count, where an inverter in its place would count
-# as a resized cell.
+# Each register is a scan flop like forward_status. An index register holds
+# the complement of its bit (its next state comes from output_complement), so
+# its QN drives the port directly. The tie cell that held the port at 0 is
+# removed, which the cell limit does not count, where an inverter in its place
+# would count as a resized cell. The flag register holds the flag (see
+# true_of_and) and drives its port through such an inverter.
 proc build_wait_registers {unit wait slot} {
   global block new_cells new_flops removed_ties
   set status [require_inst "gen_search\[$unit\].u_search.forward_status\[0\]_reg"]
@@ -2075,16 +2101,38 @@ proc build_wait_registers {unit wait slot} {
     if {[llength [$port_net getITerms]] != 1} {
       utl::error FLW 216 "eco_b0: the net of port $port has loads besides its tie cell $tie_name"
     }
-    odb::dbInst_destroy $tie
-    lappend removed_ties $tie_name
-
     set flop [odb::dbInst_create $block [$status getMaster] $name]
     lappend new_cells $flop
     [$flop findITerm D] connect $next
     [$flop findITerm SE] connect $scan_enable
-    [$flop findITerm QN] connect $port_net
     lappend new_flops [list $flop $unit]
-    puts "eco_b0: $tie_name, the tie cell of $port, removed; [$flop getName] holds the complement and drives the port from QN"
+    if {$register ne "forward_wait_reg"} {
+      odb::dbInst_destroy $tie
+      lappend removed_ties $tie_name
+      [$flop findITerm QN] connect $port_net
+      puts "eco_b0: $tie_name, the tie cell of $port, removed; [$flop getName] holds the complement and drives the port from QN"
+      continue
+    }
+
+    # The flag's port takes an inverter in its tie cell's place, of the same width
+    set port_inverter [$::db findMaster [logic_master INVx1]]
+    if {[[$tie getMaster] getWidth] != [$port_inverter getWidth]} {
+      utl::error FLW 217 "eco_b0: $tie_name and [$port_inverter getName] differ in width"
+    }
+    set output [odb::dbNet_create $block "${name}_qn"]
+    [$flop findITerm QN] connect $output
+    set location [$tie getLocation]
+    set orient [$tie getOrient]
+    set placement_status [$tie getPlacementStatus]
+    odb::dbInst_destroy $tie
+    set inverter [odb::dbInst_create $block $port_inverter $tie_name]
+    $inverter setOrient $orient
+    $inverter setLocation {*}$location
+    $inverter setPlacementStatus $placement_status
+    [$inverter findITerm A] connect $output
+    [$inverter findITerm Y] connect $port_net
+    incr ::turned_ties
+    puts "eco_b0: $tie_name turned from a tie cell into the inverter that drives $port"
   }
 }
 
@@ -2645,6 +2693,7 @@ puts "eco_b0: level one changed with $level_one_cells cells"
 # Build each search's wait registers
 set failures 0
 set removed_ties {}
+set turned_ties 0
 foreach unit {0 1} {
   set before [llength $new_cells]
   lassign [build_search $unit] wait slot
@@ -2652,7 +2701,9 @@ foreach unit {0 1} {
   set wait_complement [output_complement $wait]
   set slot_complement [lmap net $slot {output_complement $net}]
   incr failures [check_search $unit $wait_complement $slot_complement 1]
-  build_wait_registers $unit $wait_complement $slot_complement
+  set wait_true [true_of_and $wait_complement]
+  incr failures [check_search $unit $wait_true $slot]
+  build_wait_registers $unit $wait_true $slot_complement
   puts "eco_b0: search $unit changed with [expr {[llength $new_cells] - $before}] cells"
 }
 if {$failures > 0} {
@@ -2797,7 +2848,7 @@ proc relieve_taps {margin spare} {
 set late_margin [expr {[info exists ::env(B0_LATE_MARGIN)] ? $::env(B0_LATE_MARGIN) : 50.0}]
 set tap_buffers {}
 if {[dict size $a0_slack] > 0} {
-  set spare [expr {250 - [llength $new_cells]}]
+  set spare [expr {250 - [llength $new_cells] - $turned_ties}]
   set tap_buffers [relieve_taps $late_margin $spare]
 }
 
