@@ -942,8 +942,8 @@ changes ``sq_l1_search`` (pending select, encoder and answer register), ``sq_lev
        and fillers removed and placed again are not counted.
    * - New flops
      - 10 at depth 16
-     - Scan flops like all others. Each holds the complement of its bit and drives its wait
-       pin from ``QN``, and the pin's tie cell is removed. They are output port registers,
+     - Scan flops like all others, each driving its wait pin from ``QN`` through the
+       inverter that takes the place of the pin's tie cell. They are output port registers,
        so each joins a
        leaf net of the register tree whose clock arrival lies within 10 ps of the
        ``fwN_status`` registers', to stay inside the skew band of the port registers; of
@@ -976,18 +976,19 @@ ECO steps
 ---------
 
 ``flow/eco_b0.tcl`` reads A0's final database and its extraction. It builds the change from
-A0's nets, removes the tie cells of the wait pins, and drives each pin from its register's
-``QN``, the register holding the complement of its bit. An inverter in a tie cell's place
-would count as a resized cell; a removed cell does not count, so this leaves ten more of the
-250 cells for the repair of A0's drivers. Each next state ends in an AO32 that ANDs the
-reset and load-valid term R with (vetoed terms AND the lower half's veto) OR gated terms; its
-complement, AOI32, and NOR5, the complement of an OR5, exist only in the library's fractional
-sizes, which the flow keeps out, and on a placement trial on run 12's A0 they cost the new
-flops about 90 ps of setup (-182.6 ps against -93.6 ps after sizing). The ECO instead ANDs
-the veto with R once in each search and takes the complement as an AOI22 of the vetoed terms
-with that AND and of the gated terms with R, and the wait flag as the AND of the slot bits'
-complements and entry 0's: two cells more than the true polarity in all, so eight of the ten
-stay free. The ECO moves new loads off A0 nets with under
+A0's nets and turns the tie cells of the wait pins into their drivers. Driving the pins
+from ``QN`` with the complement at D would save those ten cells, but the complements of the
+last gates (a NOR5 for an OR5, an AOI32 for an AO32) exist only in the library's weakest
+sizes, and on a placement trial on run 12's A0 they cost the new flops about 90 ps of setup
+(-182.6 ps against -93.6 ps after sizing). With whole sizes only, the registers can hold
+their complements at the cost of one NOR of the lower half's match and R in each search: the
+complement of the last AO32, R AND ((vetoed terms AND veto) OR gated terms), is then an AOI22
+of the vetoed terms with that NOR and of the gated terms with R. On run 18's A0 this left 12
+cells for the repair and read -66.3 ps (run 19, ``runs/19_port_drivers.rst``), but a port
+driven straight from a register's ``QN`` fails ``signoff``'s ``port_buffers`` item (a port
+must meet a buffer, not logic), and with the wait flag's register holding its complement
+``signoff``'s ``rtl`` check read the flag as different from the RTL, though ``equiv`` proved
+it. The ports keep their inverters. The ECO moves new loads off A0 nets with under
 50 ps of slack, places the new cells at the mean of their connections with every other
 cell locked, and then takes each
 new load of an A0 signal from the copy of that signal behind A0's buffers whose A0 pins lie
@@ -1028,8 +1029,9 @@ driver may have no room for a larger size: on run 18's A0 an ``OR3`` of search 0
 took two new loads beside it went from 15 to 38 fF. The cells ahead of such a net and behind
 it on the same paths can still be sized or take a faster threshold voltage in place. The
 drivers of pins over the slew limit are sized first, worst slew first; then the one resize
-of an A0 cell that gains most setup TNS is taken, again and again while the budget lasts. No buffer is added: a change of a net's pins cannot be judged on the
-extraction, since OpenSTA drops the parasitics of a net whose pins are reconnected. Run 13's
+of an A0 cell that gains most setup TNS is taken, again and again while the budget lasts, as
+long as it gains 1% of the TNS or 1 ps of WNS. No buffer is added: a change of a net's pins
+cannot be judged on the extraction, since OpenSTA drops the parasitics of a net whose pins are reconnected. Run 13's
 repair tried a buffer for the new loads of each A0 driver and took it back, and left those
 drivers' nets timed without wire: it read -209.7 ps where the routed result read -447.0 ps.
 No flop is resized, and a size that breaks hold at FF is taken back. Each setup size is chosen by setup

@@ -1505,116 +1505,27 @@ proc lower_none_net {unit model} {
   utl::error FLW 207 "eco_b0: no net of search $unit carries the lower half's match"
 }
 
-# Check the new next-state nets on fresh patterns, in either polarity
-proc check_search {unit wait slot {inverted 0}} {
+# Check the new next-state nets on fresh patterns
+proc check_search {unit wait slot} {
   global sim_mask
   reset_simulation $unit 29
   set model [search_model $unit]
   set reset_load [dict get $model reset_load]
-  set flip [expr {$inverted ? $sim_mask : 0}]
-  set polarity [expr {$inverted ? "complement of the " : ""}]
   set failures 0
-  if {[sim_net $wait] != (([dict get $model found] & $reset_load) ^ $flip)} {
-    puts "check: FAIL search $unit: the ${polarity}wait flag's next state differs from the RTL's"
+  if {[sim_net $wait] != ([dict get $model found] & $reset_load)} {
+    puts "check: FAIL search $unit: the wait flag's next state differs from the RTL's"
     incr failures
   }
   foreach net $slot expected [dict get $model slot] bit {0 1 2 3} {
-    if {[sim_net $net] != (($expected & $reset_load) ^ $flip)} {
-      puts "check: FAIL search $unit: the ${polarity}wait index bit $bit's next state differs from the RTL's"
+    if {[sim_net $net] != ($expected & $reset_load)} {
+      puts "check: FAIL search $unit: wait index bit $bit's next state differs from the RTL's"
       incr failures
     }
   }
   if {$failures == 0} {
-    puts "check: search $unit wait registers ([expr {$inverted ? "inverted" : "true"}]) match the RTL on $::sim_width fresh patterns"
+    puts "check: search $unit wait registers match the RTL on $::sim_width fresh patterns"
   }
   return $failures
-}
-
-# Build the complement of a wait register's next state from the cells that
-# compute it, so that the register holds its bit inverted and its QN drives
-# the port with no inverter. The AO32 of combine_groups, the reset and load
-# valid term R times (vetoed terms AND the lower half's veto, OR gated terms),
-# gives way to an AOI22 of vetoed with (veto AND R) and of gated with R: the
-# AND of veto and R is one cell for each search (a NOR of the lower half's
-# match and R's complement where the veto is a new inverter of that match),
-# and AOI22 has whole sizes,
-# where the AOI32 that takes the same inputs comes only in the fractional
-# sizes that the flow keeps out. An OR of such nets gives way to an AND of
-# their complements. The cells of the true polarity then drive nothing and
-# are swept, and the wait flag's AND shares the slot bits' AOI22s. Any other
-# net takes complement_net's cell.
-proc output_complement {net} {
-  global output_complements new_cells
-  if {[info exists output_complements($net)]} {
-    return $output_complements($net)
-  }
-  set result ""
-  set driver [expr {[is_constant $net] ? "NULL" : [net_driver $net]}]
-  if {$driver ne "NULL" && [lsearch -exact $new_cells [$driver getInst]] >= 0} {
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    set pin_net [dict create]
-    foreach iterm [signal_iterms $inst INPUT] {
-      dict set pin_net [[$iterm getMTerm] getName] [$iterm getNet]
-    }
-    if {[string match AO32x* $master] && [dict get $pin_net A3] eq [dict get $pin_net B2]} {
-      set veto [dict get $pin_net A2]
-      set ready [dict get $pin_net A3]
-      set key [list [$veto getName] [$ready getName]]
-      if {![info exists output_complements($key)]} {
-        # Where the veto is a new inverter of the lower half's match, NOR that match with
-        # R's complement instead, which takes a gate off the late match and lets the
-        # inverter go once the AO32s are swept
-        set veto_driver [net_driver $veto]
-        if {$veto_driver ne "NULL" && [lsearch -exact $new_cells [$veto_driver getInst]] >= 0
-            && [is_inverter [$veto_driver getInst]]} {
-          set any [[lindex [signal_iterms [$veto_driver getInst] INPUT] 0] getNet]
-          set output_complements($key) [new_cell [search_master NOR2x1] \
-            [list A $any B [complement_net $ready]] Y]
-        } else {
-          set output_complements($key) [new_cell [search_master AND2x2] [list A $veto B $ready] Y]
-        }
-      }
-      set result [new_cell [search_master AOI22x1] [list A1 [dict get $pin_net A1] \
-        A2 $output_complements($key) B1 [dict get $pin_net B1] B2 $ready] Y]
-    } elseif {[regexp {^OR([2-5])x} $master -> count]} {
-      set inputs {}
-      dict for {pin input} $pin_net {
-        lappend inputs $pin [output_complement $input]
-      }
-      set result [new_cell [search_master [dict get {2 AND2x2 3 AND3x1 4 AND4x1 5 AND5x1} $count]] $inputs Y]
-    }
-  }
-  if {$result eq ""} {
-    set result [complement_net $net]
-  }
-  set output_complements($net) $result
-  return $result
-}
-
-# The wait flag's register holds the flag itself, so its next state is the NAND
-# of the inputs of the AND that output_complement built (the AND then drives
-# nothing and is swept), or the complement of another net. Its QN drives the
-# port through an inverter in the place of the port's tie cell, as A0's
-# forward_status registers drive theirs. With the flag's complement in the
-# register, signoff's rtl check read the flag as different from the RTL (run
-# 19), while equiv proved it against the resynthesized RTL and the index
-# registers, which hold their complements, passed both.
-proc true_of_and {net} {
-  global new_cells
-  set driver [expr {[is_constant $net] ? "NULL" : [net_driver $net]}]
-  if {$driver ne "NULL" && [lsearch -exact $new_cells [$driver getInst]] >= 0
-      && [regexp {^AND([2-5])x} [[[$driver getInst] getMaster] getName] -> count]} {
-    set inputs {}
-    foreach iterm [[$driver getInst] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend inputs [[$iterm getMTerm] getName] [$iterm getNet]
-      }
-    }
-    set master [dict get {2 NAND2x1 3 NAND3x1 4 NAND4xp75 5 NAND5xp2} $count]
-    return [new_cell [search_master $master] $inputs Y]
-  }
-  return [complement_net $net]
 }
 
 # Net on a register's pin
@@ -2072,16 +1983,15 @@ proc net_with_value {net word} {
 }
 
 # Add a search's wait registers and drive their ports
-# Each register is a scan flop like forward_status. An index register holds
-# the complement of its bit (its next state comes from output_complement), so
-# its QN drives the port directly. The tie cell that held the port at 0 is
-# removed, which the cell limit does not count, where an inverter in its place
-# would count as a resized cell. The flag register holds the flag (see
-# true_of_and) and drives its port through such an inverter.
+# Each register is a scan flop like forward_status, whose QN drives the port
+# through an inverter. The inverter takes the name and the site of the tie
+# cell that held the port, which has the same width, so no cell of A0 moves
+# or goes.
 proc build_wait_registers {unit wait slot} {
-  global block new_cells new_flops removed_ties
+  global block new_cells new_flops
   set status [require_inst "gen_search\[$unit\].u_search.forward_status\[0\]_reg"]
   set scan_enable [[$status findITerm SE] getNet]
+  set port_inverter [$::db findMaster [logic_master INVx1]]
   set registers [list forward_wait_reg $wait fw${unit}_wait]
   foreach bit {0 1 2 3} net $slot {
     lappend registers "forward_wait_index\[$bit\]_reg" $net "fw${unit}_wait_index\[$bit\]"
@@ -2091,36 +2001,25 @@ proc build_wait_registers {unit wait slot} {
     if {[$block findInst $name] ne "NULL"} {
       utl::error FLW 212 "eco_b0: $name is already in the database"
     }
+    set flop [odb::dbInst_create $block [$status getMaster] $name]
+    lappend new_cells $flop
+    [$flop findITerm D] connect $next
+    [$flop findITerm SE] connect $scan_enable
+    set output [odb::dbNet_create $block "${name}_qn"]
+    [$flop findITerm QN] connect $output
+    lappend new_flops [list $flop $unit]
+
+    # Replace the port's tie cell by the inverter
     set port_net [[$block findBTerm $port] getNet]
     set driver [net_driver $port_net]
     if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
       utl::error FLW 213 "eco_b0: port $port is not tied off"
     }
     set tie [$driver getInst]
-    set tie_name [$tie getName]
-    if {[llength [$port_net getITerms]] != 1} {
-      utl::error FLW 216 "eco_b0: the net of port $port has loads besides its tie cell $tie_name"
-    }
-    set flop [odb::dbInst_create $block [$status getMaster] $name]
-    lappend new_cells $flop
-    [$flop findITerm D] connect $next
-    [$flop findITerm SE] connect $scan_enable
-    lappend new_flops [list $flop $unit]
-    if {$register ne "forward_wait_reg"} {
-      odb::dbInst_destroy $tie
-      lappend removed_ties $tie_name
-      [$flop findITerm QN] connect $port_net
-      puts "eco_b0: $tie_name, the tie cell of $port, removed; [$flop getName] holds the complement and drives the port from QN"
-      continue
-    }
-
-    # The flag's port takes an inverter in its tie cell's place, of the same width
-    set port_inverter [$::db findMaster [logic_master INVx1]]
     if {[[$tie getMaster] getWidth] != [$port_inverter getWidth]} {
-      utl::error FLW 217 "eco_b0: $tie_name and [$port_inverter getName] differ in width"
+      utl::error FLW 216 "eco_b0: [$tie getName] and [$port_inverter getName] differ in width"
     }
-    set output [odb::dbNet_create $block "${name}_qn"]
-    [$flop findITerm QN] connect $output
+    set tie_name [$tie getName]
     set location [$tie getLocation]
     set orient [$tie getOrient]
     set placement_status [$tie getPlacementStatus]
@@ -2692,18 +2591,12 @@ puts "eco_b0: level one changed with $level_one_cells cells"
 
 # Build each search's wait registers
 set failures 0
-set removed_ties {}
 set turned_ties 0
 foreach unit {0 1} {
   set before [llength $new_cells]
   lassign [build_search $unit] wait slot
   incr failures [check_search $unit $wait $slot]
-  set wait_complement [output_complement $wait]
-  set slot_complement [lmap net $slot {output_complement $net}]
-  incr failures [check_search $unit $wait_complement $slot_complement 1]
-  set wait_true [true_of_and $wait_complement]
-  incr failures [check_search $unit $wait_true $slot]
-  build_wait_registers $unit $wait_true $slot_complement
+  build_wait_registers $unit $wait $slot
   puts "eco_b0: search $unit changed with [expr {[llength $new_cells] - $before}] cells"
 }
 if {$failures > 0} {

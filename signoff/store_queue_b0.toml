@@ -70,13 +70,8 @@ except = [
   "gen_search*.u_search.forward_wait_reg",
   # Each search's four wait index registers, new sinks of the same leaf net
   "gen_search*.u_search.forward_wait_index*_reg",
-  # The tie cells that held the eight wait index pins at 0 in A0, which the change removes:
-  # fw0_wait_index[3:0] are on _top982_ to _top985_ and fw1_wait_index[3:0] on _top988_ to
-  # _top991_, as A0's synthesis names them; each index register's QN now drives its pin
-  "_top982_", "_top983_", "_top984_", "_top985_",
-  "_top988_", "_top989_", "_top990_", "_top991_",
 ]
-reason = "stepping B0 is an ECO on A0's layout, which freezes the ports, pins and their order, the outline, the macros, the clock tree and every placed cell; the ten wait registers that B0 adds are the only new sinks of A0's clock tree, each on the leaf net that clocks its search's forward_status registers, and the eight tie cells of the wait index pins are the only cells that it removes"
+reason = "stepping B0 is an ECO on A0's layout, which freezes the ports, pins and their order, the outline, the macros, the clock tree and every placed cell; the ten wait registers that B0 adds are the only new sinks of A0's clock tree, each on the leaf net that clocks its search's forward_status registers"
 
 # ECO limits: at most 250 cells added or resized, at most 2% of A0's 55,988 standard cells moved
 [[goal]]
