@@ -508,3 +508,33 @@ Figures at macro pins rest on the typical-only macro views and are estimates.
      - 0 router markers
      - 238 added and 12 resized
      - 7,795.3
+   * - ``19_port_drivers`` t19b (B0 on run 18's A0)
+     - ``86215ff`` less the NOR and the repair's wider choice (working tree)
+     - B0 ECO, repair, final stage; no sign-off
+     - -73.5 after repair
+     - -2,304.0 after repair
+     - +5.8
+     - 0
+     - 0 router markers
+     - 240 added, 10 tie cells removed, 10 resized
+     - not counted
+   * - ``19_port_drivers`` run 19 (B0 on run 18's A0)
+     - ``86215ff``, run 18's clone, ``make signoff``
+     - B0 ECO, repair, GDS, sign-off (FAIL: ``port_buffers``, ``rtl``)
+     - -66.3 after repair
+     - -1,564.7 after repair
+     - +5.9
+     - 0
+     - 0 router markers
+     - 238 added, 10 tie cells removed, 12 resized
+     - 7,795.3
+   * - ``19_port_drivers`` run 20 (B0 on run 18's A0)
+     - ``386f2fb``, run 18's clone, B0 targets and ``signoff --record``
+     - B0 ECO, repair, GDS, sign-off (OPEN)
+     - -135.7 after repair
+     - -8,361.2 after repair
+     - +5.7
+     - 0
+     - 0 router markers
+     - 238 added and 12 resized
+     - 7,698.6 (sign-off)

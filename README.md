@@ -60,6 +60,16 @@ to the detailed route, and the run went on from the repair in the same folder. I
 +54.8 ps, hold +4.8 ps), Its B0 reads -134.3 ps (TNS -8.29 ns) after the repair, and SIGNOFF
 OPEN (27 passed) once recorded. `runs/signoff.csv` holds run 18's figures of both.
 
+Runs 19 and 20 (`runs/19_port_drivers.rst`) rebuilt B0 alone on run 18's A0. Run 19
+(`86215ff`) drove the wait index pins straight from their registers' `QN`, with the registers
+holding their complements, and removed the tie cells, which freed ten of the 250 cells for
+the repair: -66.3 ps (TNS -1.56 ns). Its sign-off failed: `port_buffers` rejects a port that
+meets a register with no buffer between, and `rtl` read the wait flags, whose registers held
+their complements, as different from the RTL. `386f2fb` takes that back and keeps a repair
+that may also resize A0 cells on the worst paths; run 20 of it reads -135.7 ps (TNS -8.36
+ns, 55 slew pins) and SIGNOFF OPEN (27 passed), recorded in `runs/signoff.csv`. The cell
+budget stays binding.
+
 Release 1.0 is commit `1640f43` (annotated tag `v1.0`), made from run 16, with B0's setup at
 SS and slew left open in `signoff/pending` after five different attempts. B0 is not signed off.
 
