@@ -1992,6 +1992,21 @@ proc build_wait_registers {unit wait slot} {
   set status [require_inst "gen_search\[$unit\].u_search.forward_status\[0\]_reg"]
   set scan_enable [[$status findITerm SE] getNet]
   set port_inverter [$::db findMaster [logic_master INVx1]]
+  # Each wait register's QN drives its port's inverter at the south edge and
+  # a scan link, up to 114 um of wire on run 20's B0, where the status
+  # register's own master (an SDFHx1) left 403 ps of slew at SS.
+  # The wait registers therefore take the largest size of that scan flop,
+  # with its VT; B0_WAIT_FLOP_SIZE names another size, or 0 for the status
+  # register's own.
+  set flop_master [$status getMaster]
+  set flop_size [expr {[info exists ::env(B0_WAIT_FLOP_SIZE)] ? $::env(B0_WAIT_FLOP_SIZE) : 3}]
+  if {$flop_size ne "0"} {
+    set name [regsub {x[0-9]+_} [$flop_master getName] "x${flop_size}_"]
+    set flop_master [$::db findMaster $name]
+    if {$flop_master eq "NULL"} {
+      utl::error FLW 219 "eco_b0: no master $name for the wait registers"
+    }
+  }
   set registers [list forward_wait_reg $wait fw${unit}_wait]
   foreach bit {0 1 2 3} net $slot {
     lappend registers "forward_wait_index\[$bit\]_reg" $net "fw${unit}_wait_index\[$bit\]"
@@ -2001,7 +2016,7 @@ proc build_wait_registers {unit wait slot} {
     if {[$block findInst $name] ne "NULL"} {
       utl::error FLW 212 "eco_b0: $name is already in the database"
     }
-    set flop [odb::dbInst_create $block [$status getMaster] $name]
+    set flop [odb::dbInst_create $block $flop_master $name]
     lappend new_cells $flop
     [$flop findITerm D] connect $next
     [$flop findITerm SE] connect $scan_enable
@@ -3236,6 +3251,45 @@ foreach net [$block getNets] {
 # summed 15,383 um against 10,972 um for the pins' boxes (12,223 um with this
 # route), and the routed change read -513.7 ps at SS.
 source [file join [file dirname [info script]] eco_route.tcl]
+
+# Keep the A0 route guides of the nets that only gain loads
+# Such a net keeps every A0 pin and driver, and its A0 route stays a good way
+# to join them. The global route below sees A0's other wires as obstructions
+# and its reduced layer capacity, and may send the net on a detour: on run 18's
+# A0 the net of gen_search[0].u_search._4856_, an OR3x1 that took two new loads
+# 2 to 3 um from it, went from 15.4 fF (10.4 fF of wire) to about 37 fF, and
+# 54 of run 19's 74 failing endpoints passed through it. The net's A0 guides
+# are therefore put back beside the new ones after the global route, so that
+# the detailed route may take the tracks that its own A0 wires leave free, and
+# reaches the new pins through the new guides. On run 21's A0 this took the
+# routed change from 136 pins over the slew limit to 5, and from -80.3 to
+# -71.0 ps at SS before the repair (runs/21_kept_guides.rst). B0_A0_GUIDES=0
+# leaves it out.
+set keep_a0_guides [expr {![info exists ::env(B0_A0_GUIDES)] || $::env(B0_A0_GUIDES) ne "0"}]
+set a0_guides [dict create]
+if {$keep_a0_guides} {
+  set gaining {}
+  foreach net [dict values $dirty] {
+    set name [$net getName]
+    if {![info exists connected($name)]} {
+      continue
+    }
+    set now [net_pins $net]
+    set gains_only 1
+    foreach pin $connected($name) {
+      if {[lsearch -exact -sorted $now $pin] < 0} {
+        set gains_only 0
+        break
+      }
+    }
+    if {$gains_only && [llength $now] > [llength $connected($name)]} {
+      lappend gaining $net
+    }
+  }
+  set a0_guides [save_guides $gaining]
+  puts "eco_b0: A0 guides kept for [dict size $a0_guides] of [llength $gaining] nets that only gain loads"
+}
+
 set destroyed [destroy_wires [dict values $dirty]]
 puts "eco_b0: [dict size $dirty] nets touched, $destroyed wires removed"
 set_global_routing_layer_adjustment M2 0.5
@@ -3245,6 +3299,10 @@ set start [clock seconds]
 global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $stage_dir/congestion.rpt
 if {[file exists $stage_dir/congestion.rpt] && [file size $stage_dir/congestion.rpt] > 0} {
   puts "eco_b0: global route left overflow, see $stage_dir/congestion.rpt"
+}
+if {$keep_a0_guides} {
+  set added [restore_guides $block $a0_guides]
+  puts "eco_b0: $added A0 guides put back on [dict size $a0_guides] nets"
 }
 proc guide_box {net} {
   set box {}

@@ -852,6 +852,13 @@ foreach net [$block getNets] {
     dict set dirty [$net getName] $net
   }
 }
+# Unless B0_A0_GUIDES=0, the guides that these nets were routed on are put back
+# beside the new ones after the global route, as the ECO does for the A0 nets
+# that only gain loads (flow/eco_b0.tcl says why).
+set keep_guides [expr {![info exists ::env(B0_A0_GUIDES)] || $::env(B0_A0_GUIDES) ne "0"}]
+if {$keep_guides} {
+  set kept_guides [save_guides [dict values $dirty]]
+}
 set destroyed [destroy_wires [dict values $dirty]]
 puts "b0_repair: round $round, [dict size $dirty] nets touched, $destroyed wires removed"
 # The global router routes the nets without wires around the others' wires,
@@ -870,6 +877,9 @@ global_route -congestion_iterations 50 -allow_congestion -congestion_report_file
 if {[file exists $stage_dir/congestion.rpt] && [file size $stage_dir/congestion.rpt] > 0} {
   file copy -force $stage_dir/congestion.rpt $stage_dir/congestion_round$round.rpt
   puts "b0_repair: round $round, global route left overflow, see $stage_dir/congestion_round$round.rpt; the detailed route settles it"
+}
+if {$keep_guides} {
+  puts "b0_repair: round $round, [restore_guides $block $kept_guides] earlier guides put back on [dict size $kept_guides] nets"
 }
 set markers [route_incremental $stage_dir/drc.rpt b0_repair 10 [file rootname $::env(OUT)]_access.odb]
 write_db $::env(OUT)

@@ -102,3 +102,57 @@ proc route_incremental {report tag end_iteration {access_db ""}} {
   puts "$tag: detailed route took [expr {[clock seconds] - $start}] s and left $markers markers"
   return $markers
 }
+
+# Note the route guides of some nets, before their wires are removed
+# Returns a dictionary from net name to guides, each guide a list of layer,
+# via layer, box and flags. Nets without guides are left out.
+proc save_guides {nets} {
+  set saved [dict create]
+  foreach net $nets {
+    set guides {}
+    foreach guide [$net getGuides] {
+      set b [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+        [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]] [$guide isCongested] \
+        [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    if {[llength $guides] > 0} {
+      dict set saved [$net getName] $guides
+    }
+  }
+  return $saved
+}
+
+# Put saved guides back beside the ones that a new global route gave
+# A guide already present (same layer and box) is not added twice. Returns
+# the number of guides added.
+proc restore_guides {block saved} {
+  set added 0
+  dict for {name guides} $saved {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      puts "check: FAIL net $name of the saved guides not found"
+      exit 1
+    }
+    set present [dict create]
+    foreach guide [$net getGuides] {
+      set b [$guide getBox]
+      dict set present [list [[$guide getLayer] getName] [$b xMin] [$b yMin] [$b xMax] [$b yMax]] 1
+    }
+    foreach item $guides {
+      lassign $item layer via_layer box congested to_term jumper
+      if {[dict exists $present [list [$layer getName] {*}$box]]} {
+        continue
+      }
+      set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect {*}$box] $congested]
+      if {$guide eq "NULL" || $guide eq ""} {
+        puts "check: FAIL guide of $name on [$layer getName] not created"
+        exit 1
+      }
+      $guide setIsConnectedToTerm $to_term
+      $guide setIsJumper $jumper
+      incr added
+    }
+  }
+  return $added
+}
