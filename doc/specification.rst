@@ -993,7 +993,10 @@ it. The ports keep their inverters. The ECO moves new loads off A0 nets with und
 cell locked, and then takes each
 new load of an A0 signal from the copy of that signal behind A0's buffers whose A0 pins lie
 nearest, so that the change lengthens A0's nets as little as it can without adding a cell.
-It clocks each new flop from the nearest leaf net within the port registers' clock band,
+Each wait register is an ``SDFHx3``, the largest scan flop, in the VT of the
+``forward_status`` registers (``SDFHx1``): its ``QN`` drives the port's inverter at the south
+edge and a scan link, up to 114 um of wire, which the ``SDFHx1`` drove at 403 ps of slew at SS
+on run 20's B0. It clocks each new flop from the nearest leaf net within the port registers' clock band,
 splices them into the chains with hold timed on both links, and sizes the new cells on
 placement estimates. It then routes the touched nets globally around A0's wires and in
 detail. Hold on A0's extraction stops it; setup there is only reported, and left to the
@@ -1017,6 +1020,18 @@ boxes' half perimeters were 15,383 um against 10,972 um for the pins' boxes; the
 around A0's wires gives 12,166 um, with 39 nets more than 10 um over. On the global route's
 estimates the change read -482.6 ps (TNS -35.4 ns, 199 pins over the slew limit) with the
 incremental route and -192.9 ps (TNS -2.4 ns, 57 pins) with this one.
+
+A net of A0 that only gains loads keeps every A0 pin, and its A0 route still joins them
+well. Routed anew around A0's other wires, such a net can come back on a detour: on run 18's
+A0 an ``OR3x1`` of search 0 whose net took two new loads 2 to 3 um away went from 15.4 fF
+(10.4 fF of wire) to about 37 fF. The ECO therefore notes the A0 guides of those nets before
+their wires are removed and puts them back beside the guides of the new global route, so
+that the detailed route may take the tracks that the net's own A0 wires leave free and
+reaches the new pins through the new guides; the repair does the same for the nets of the
+cells it resizes. On run 21's A0 (``runs/21_kept_guides.rst``) 332 nets kept 3,328 guides, and
+the routed change read 5 pins over the slew limit against 136 without them, and -71.0 ps at
+SS (TNS -1.44 ns) against -80.3 ps (TNS -1.74 ns) before the repair. ``B0_A0_GUIDES=0``
+leaves the step out.
 
 ``flow/eco_b0_repair.tcl`` then repairs the routed change on its own extraction, in rounds
 that each end with a global route of the nets whose cells changed, as the ECO routes, and a

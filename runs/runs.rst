@@ -538,3 +538,33 @@ Figures at macro pins rest on the typical-only macro views and are estimates.
      - 0 router markers
      - 238 added and 12 resized
      - 7,698.6 (sign-off)
+   * - ``21_kept_guides`` (A0)
+     - ``34b9531``, clean clone, ``make signoff``
+     - GDS, own scripts, sign-off
+     - +54.5
+     - 0.0
+     - +2.1
+     - 0
+     - 0 router markers
+     - 60,410 with taps
+     - 7,757.1
+   * - ``21_kept_guides`` (B0)
+     - ``34b9531``, clean clone, ``make signoff``
+     - B0 ECO, repair, GDS, sign-off
+     - -44.0 after repair
+     - -275.0 after repair
+     - +2.2
+     - 0
+     - 0 router markers
+     - 238 added and 12 resized
+     - 7,785.2
+   * - ``21_kept_guides`` t21a (B0 on run 21's A0)
+     - ``1dc8ac4`` (working tree committed unchanged)
+     - B0 ECO, repair, GDS, sign-off
+     - -60.0 after repair
+     - -170.8 after repair
+     - +1.8
+     - 0
+     - 0 router markers
+     - 238 added and 12 resized
+     - 7,785.4

@@ -70,6 +70,17 @@ that may also resize A0 cells on the worst paths; run 20 of it reads -135.7 ps (
 ns, 55 slew pins) and SIGNOFF OPEN (27 passed), recorded in `runs/signoff.csv`. The cell
 budget stays binding.
 
+Run 21 (`runs/21_kept_guides.rst`), `make signoff THREADS=8` of a clean `--no-tags` clone of
+`34b9531` on a machine without earlier builds, built A0 again (+54.5 ps at SS, hold +2.1 ps at
+FF in the final stage) and B0 with `34b9531`'s scripts: -44.0 ps (TNS -0.28 ns) and 136 pins
+over the slew limit, on eight A0 drivers that took new loads and were routed anew on detours.
+Its sign-offs had not finished when this was written. `1dc8ac4` keeps the A0 route guides of the nets that only gain loads beside their
+new ones, keeps the guides of the nets that the repair reroutes, and makes the wait registers
+`SDFHx3`. On run 21's A0 (trial t21a) B0 then reads -60.0 ps (TNS -0.17 ns) and 5 slew pins,
+on one A0 `AOI221x1`; the worst path is now the wait flag's own logic behind A0's select.
+Its B0 sign-off reads setup at SS and slew at SS open, with slew at TT and FF met, so those
+pending rows are removed.
+
 Release 1.0 is commit `1640f43` (annotated tag `v1.0`), made from run 16, with B0's setup at
 SS and slew left open in `signoff/pending` after five different attempts. B0 is not signed off.
 
@@ -81,12 +92,12 @@ the verdict's main figures; its full table is in the same record.
 
 | Target | Required | A0 | B0 |
 | --- | --- | --- | --- |
-| Core clock, setup at SS (0.63 V, 100 C, 5% OCV, 35 ps uncertainty) | 1.176 ns (850 MHz) | WNS +29.3 ps, TNS 0 (run 16: +51.6 ps) | WNS -160.8 ps, 83 endpoints, TNS -3.31 ns (open; run 16: -158.3 ps, 42 endpoints, TNS -0.97 ns) |
+| Core clock, setup at SS (0.63 V, 100 C, 5% OCV, 35 ps uncertainty) | 1.176 ns (850 MHz) | WNS +29.3 ps, TNS 0 (run 16: +51.6 ps) | WNS -160.8 ps, 83 endpoints, TNS -3.31 ns (open; run 16: -158.3 ps, 42 endpoints, TNS -0.97 ns; trial t21a of `1dc8ac4` on run 21's A0: -60.0 ps, 18 endpoints, TNS -0.17 ns) |
 | Setup at TT and FF | met | +208.9 ps, +279.3 ps | +168.9 ps, +277.5 ps |
 | Hold at FF (8 ps uncertainty) | met | +5.2 ps (run 16: +4.2 ps) | +5.6 ps (run 16: +4.4 ps) |
 | Register port 100 MHz asynchronous, scan shift 100 MHz | met | shift mode and crossings pass | shift mode and crossings pass |
 | Port budgets; port registers from their mean clock arrival at SS | interface budgets; within 58.8 ps | met; 27.2 ps | met; 27.2 ps |
-| Slew, capacitance, fanout | Liberty and SDC limits | no pin over, every mode and corner | 50 pins over slew at SS, 31 at TT, 27 at FF (open; run 16: 92, 40, 40) |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over, every mode and corner | 50 pins over slew at SS, 31 at TT, 27 at FF (open; run 16: 92, 40, 40; trial t21a: 5 at SS, none at TT and FF) |
 | Clock slew at TT | at most 60 ps | 41.0 ps (run 16: 47.0 ps) | 41.1 ps (run 16: 47.0 ps) |
 | Standard-cell instances | about 48,000 | 49,142 at synthesis; 56,800 in the layout besides 3,316 taps | 57,040 in the layout |
 | Macros | 19 | 19 (18 `fakeregfile_32x46`, 1 `fakeregfile_64x64`) | the same 19 |
