@@ -101,7 +101,10 @@ t21a's sign-off (``signoff run signoff/store_queue_b0.toml`` in its build folder
 lock is not compared there, since the copy lies outside the project's folder): a first run
 read setup at SS -60.0 ps on 18 of 14,517 endpoints (TNS -0.17 ns) and slew over on 5 pins at
 SS and none at TT or FF, so the TT and FF slew rows of ``signoff/pending`` no longer fail and
-were removed; it was stopped before its last checks and run again with ``--record``.
+were removed; it was stopped before its last checks. Run again with ``--record`` and the new
+pending rows, it read SIGNOFF OPEN in 1,535 s: 26 passed (among them ``frozen``, ``equiv``,
+``rtl``, ``gatesim``, ``goals``, ``lvs`` and ``drc``), setup at SS and slew at SS open, hold
++1.2 ps. Its 16 figures are B0's rows of ``runs/signoff.csv``.
 
 Figures come from the final stage, the repair's reports and ``signoff`` in each build folder;
 the register-file figures rest on typical-only macro views and are estimates.
@@ -109,4 +112,7 @@ the register-file figures rest on typical-only macro views and are estimates.
 Sign-off of run 21
 ------------------
 
-The run's own scripts and sign-offs had not finished when this record was written.
+A0's own scripts passed. A0's sign-off, with the lock compared, read SIGNOFF PASS: 29 passed,
+setup +54.5 ps at SS, hold +1.7 ps at FF, and ``record`` passed against run 18's figures, which
+stay A0's rows of ``runs/signoff.csv``. B0's sign-off with ``34b9531``'s scripts had not
+finished when this record was written, and ``make handoff`` was not run.

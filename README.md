@@ -74,12 +74,13 @@ Run 21 (`runs/21_kept_guides.rst`), `make signoff THREADS=8` of a clean `--no-ta
 `34b9531` on a machine without earlier builds, built A0 again (+54.5 ps at SS, hold +2.1 ps at
 FF in the final stage) and B0 with `34b9531`'s scripts: -44.0 ps (TNS -0.28 ns) and 136 pins
 over the slew limit, on eight A0 drivers that took new loads and were routed anew on detours.
-Its sign-offs had not finished when this was written. `1dc8ac4` keeps the A0 route guides of the nets that only gain loads beside their
+A0 reads SIGNOFF PASS (29 passed, lock compared; setup +54.5 ps, hold +1.7 ps). `1dc8ac4` keeps the A0 route guides of the nets that only gain loads beside their
 new ones, keeps the guides of the nets that the repair reroutes, and makes the wait registers
 `SDFHx3`. On run 21's A0 (trial t21a) B0 then reads -60.0 ps (TNS -0.17 ns) and 5 slew pins,
 on one A0 `AOI221x1`; the worst path is now the wait flag's own logic behind A0's select.
-Its B0 sign-off reads setup at SS and slew at SS open, with slew at TT and FF met, so those
-pending rows are removed.
+Its B0 sign-off reads SIGNOFF OPEN (26 passed; setup at SS on 18 endpoints and slew at SS
+open; slew at TT and FF met, so those pending rows are removed); `runs/signoff.csv` holds its
+B0 figures. `make signoff` as a whole has not been run at `1dc8ac4`, nor `make handoff`.
 
 Release 1.0 is commit `1640f43` (annotated tag `v1.0`), made from run 16, with B0's setup at
 SS and slew left open in `signoff/pending` after five different attempts. B0 is not signed off.
