@@ -114,5 +114,7 @@ Sign-off of run 21
 
 A0's own scripts passed. A0's sign-off, with the lock compared, read SIGNOFF PASS: 29 passed,
 setup +54.5 ps at SS, hold +1.7 ps at FF, and ``record`` passed against run 18's figures, which
-stay A0's rows of ``runs/signoff.csv``. B0's sign-off with ``34b9531``'s scripts had not
-finished when this record was written, and ``make handoff`` was not run.
+stay A0's rows of ``runs/signoff.csv``. B0's sign-off with ``34b9531``'s scripts read SIGNOFF FAIL: 27 passed, setup and slew
+open as its pending rows allowed, and ``record`` failed against run 20's figures (-44.0 ps
+against -135.7 ps). ``make signoff`` exited 2 after 20,611 s (5 h 44 min, at 8 threads beside
+trial t21a and continuous integration). ``make handoff`` was not run.
