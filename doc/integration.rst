@@ -122,7 +122,8 @@ release each reset synchronously to its own clock. ``rst_n`` is registered at th
 the other inputs, so the ``clk`` domain is reset one edge after ``rst_n`` is sampled low. The
 edge that first samples it low still runs normally, and the edge that first samples it high
 again is the last reset edge. ``reg_rst_n`` is not registered and acts at each ``reg_clk``
-edge where it is sampled low. You may reset either domain alone. The interface document
+edge where it is sampled low. Once both domains have been reset at power-up (see the
+interface's *Reset*), you may reset either domain alone. The interface document
 states what survives each reset, edge by edge, and what happens to a register access that is
 in flight.
 
@@ -298,9 +299,10 @@ may or may not have been applied, so write it again. A value at or above DEPTH s
 migration, and level one then fills and holds back stores sooner. Keep WATERMARK below DEPTH
 in normal operation.
 
-Wait for ``reg_ack`` before you drop ``reg_req``, and drop it at the edge after the
-acknowledge. The acknowledge comes within 10 ``reg_clk`` cycles while neither domain is in
-reset, so a host may treat a longer wait as a fault.
+Wait for ``reg_ack`` before you drop ``reg_req``. ``reg_req`` can still be 1 at the
+``reg_clk`` edge that ends the ``reg_ack`` cycle, and must be 0 at the edge after it (see the
+interface's *Register port*). The acknowledge comes within 10 ``reg_clk`` cycles while
+neither domain is in reset, so a host may treat a longer wait as a fault.
 
 
 Stepping B0

@@ -402,8 +402,8 @@ L-1, with the data whose ``sd`` handshake was at an edge up to L-1, less the sto
 by a squash whose handshake was at an edge up to L-1. Of these it sees the stores that are
 still held. A store whose drain handshake is at edge D is still held for all loads
 registered at L <= D. For a load registered after D the data cache holds the store, and
-the queue may still return it or not. Both answers are correct, because the cache has the
-same bytes and no younger store of that doubleword has left the queue before it.
+the queue may still return it or not. Of the drained stores that overlap the load, only the
+youngest can still decide, so the answer agrees with the cache.
 
 Status
 ------
@@ -495,10 +495,12 @@ Register port
 
 The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds all
 four until the cycle in which ``reg_ack`` is 1, which lasts one ``reg_clk`` cycle.
-``reg_req`` must be 0 at the edge after that cycle, and a new request may follow at any edge
-after that. ``reg_rdata`` carries the read data in the ``reg_ack`` cycle of a read and is 0
-for writes and in all other cycles. The acknowledge comes within 10 ``reg_clk`` cycles of
-the request while ``clk`` runs at its nominal rate and neither domain is in reset. No
+``reg_req`` can still be 1 at the ``reg_clk`` edge that ends the ``reg_ack`` cycle, and must
+be 0 at the edge after it. A new request may follow at any edge after that. ``reg_rdata``
+carries the read data in the ``reg_ack`` cycle of a read and is 0 for writes and in all
+other cycles. The acknowledge comes within 10 ``reg_clk`` cycles of the request, counted
+from the first ``reg_clk`` edge that samples ``reg_req`` at 1 to the edge after which
+``reg_ack`` is 1, while ``clk`` runs at its nominal rate and neither domain is in reset. No
 request is acknowledged while ``reg_rst_n`` is low. While ``rst_n`` is low, the only
 acknowledge that can come is the one of an access done just before the reset, as described
 under *Reset*.
@@ -530,7 +532,9 @@ A register request in flight when ``rst_n`` falls, or raised while the ``clk`` d
 reset, is held and completed after the reset ends, with exactly one acknowledge. The
 exception is an access that the ``clk`` side served at R or earlier. R+1 clears its
 acknowledge, but if the ``reg_clk`` side has already sampled it, the access counts as done
-before the reset. You can tell the two cases apart by the time of ``reg_ack``. A ``reg_ack``
+before the reset. You can tell the two cases apart by the time of ``reg_ack``. This needs
+``reg_clk`` running. With ``reg_clk`` stopped across the reset, the access completes once, as
+either case, and you cannot tell which. A ``reg_ack``
 that rises no later than two ``reg_clk`` cycles (20 ns) after R+1 completes an access done
 before the reset, and it can come while ``clk`` is still in reset. The host samples that
 ``reg_ack`` at the next ``reg_clk`` edge, so up to three ``reg_clk`` cycles after R+1. The
@@ -543,7 +547,10 @@ E+25, the first edge that can serve a request, which is more than 49 ns after R+
 port, and ``reg_ack`` stays 0. The ``clk`` domain and all other ports are not affected. From
 the first ``reg_clk`` edge at which ``reg_rst_n`` is sampled high the host may raise a new
 request. The bridge takes it once the ``clk`` side has dropped its acknowledge of the
-interrupted request, within the 10-cycle bound.
+interrupted request, within the 10-cycle bound. At power-up, reset both domains before the
+first register access. With ``reg_clk`` running, ``reg_rst_n`` must be sampled low at a
+``reg_clk`` edge no later than E of the first core reset. Until then the requester side can
+start an access that no host made.
 
 Each reset alone has these outcomes for a register access:
 

@@ -682,7 +682,8 @@ Power grid
 ----------
 
 The grid uses M1 and M2 rails under the cell rows, M5 and M6 straps that also cover the
-macros' M4 supply pins, and M8 and M9 straps that form the block's supply pins. Signals use
+macros' M4 supply pins, M7 straps (upright, 5.4 µm pitch) that carry the current from the M8
+straps down to M6, and M8 and M9 straps that form the block's supply pins. Signals use
 M2 to M7. Static IR drop must stay within 3% of the supply on each rail, with each macro
 taken at 1.5 mW (28.5 mW for the 19 macros).
 
