@@ -11,10 +11,12 @@
 #   cell fits in the free sites beside it, as A0's placement is frozen), and
 #   only while the cells added and resized stay within the 250 that the
 #   specification allows;
-# - the drivers of pins over the slew limit come first: new cells take any
-#   size; then, while the budget allows, the one resize in place among A0's
-#   drivers and A0's cells on the worst paths that gains the most setup TNS is
-#   taken; no buffer is added, since
+# - the drivers of pins over the slew limit come first, worst slew first: a
+#   new cell takes the size that leaves the fewest pins over the limit, and
+#   A0's drivers over the limit get the budget before any setup repair; then,
+#   while the budget allows, the one resize in place among A0's cells on the
+#   worst paths that gains the most setup TNS is taken, and no setup resize may
+#   leave more pins over the slew limit than before; no buffer is added, since
 #   a trial buffer cannot be judged here (see below);
 # - no cell is moved except new ones, and a swap that would break hold at FF
 #   is taken back.
@@ -509,11 +511,10 @@ set hold_floor [expr {min(0.0, $hold_wns)}]
 
 # Size the drivers of the pins over the slew limit, worst slew first
 # The pins are read from the violator report, and each driver takes the
-# master of its function that leaves the fewest pins over the limit without
-# losing setup TNS. This comes before the setup sizing: on run 12's B0 the
-# setup passes spent the last two cells of the budget on A0 cells of late
-# paths, and the eight A0 drivers whose nets the new loads had pushed over the
-# slew limit (up to 751 ps), which slowed those paths, were left as they were.
+# master of its function that leaves the fewest pins over the limit, the
+# setup figure deciding between masters that leave as many. Slew is signed
+# off at every corner and read here at SS, where it is largest, and it comes
+# before setup.
 proc slew_pins {} {
   global stage_dir
   set report $stage_dir/slew_violators.rpt
@@ -579,16 +580,19 @@ foreach {inst -} $by_slew {
   }
   set original [$inst getMaster]
   set best_master $original
-  set best_count [sta::max_slew_violation_count]
-  set base [setup_figure]
+  set original_count [sta::max_slew_violation_count]
+  set best_count $original_count
+  set best_figure [setup_figure]
   foreach master [alternatives $inst] {
     if {![$inst swapMaster $master]} {
       continue
     }
     set count [sta::max_slew_violation_count]
-    lassign [setup_figure] tns wns
-    if {$count < $best_count && $tns >= [lindex $base 0] - 0.05 && $wns >= [lindex $base 1] - 0.05} {
+    set figure [setup_figure]
+    if {$count < $best_count
+        || ($count == $best_count && $count < $original_count && [better $figure $best_figure])} {
       set best_count $count
+      set best_figure $figure
       set best_master $master
     }
   }
@@ -602,17 +606,12 @@ foreach {inst -} $by_slew {
   }
 }
 
-# Then A0's drivers over the limit that drive new cells, within the budget
-# Each pick tries, on every such driver, each larger size that fits in place,
-# and takes the one change that gains the
-# most setup TNS at SS without breaking hold at FF, until the budget is spent.
-# A resize of an A0 cell must gain 1% of the TNS or 1 ps of WNS: on run 18's A0
-# the picks went on to four AO32s of forward_data for 2 to 5 ps of TNS each,
-# cells that the next round, timed on the routed change, had no more.
-# Ordered by slew alone, run 13's first repair spent the two cells on drivers
-# with one and three new loads for 37 ps of TNS each, and left the driver of
-# the worst path as it was.
-set a0_drivers {}
+# Then A0's drivers over the limit that drive new cells, worst slew first,
+# within the budget
+# Each takes the larger size that fits in place and leaves the fewest pins
+# over the limit, the setup figure deciding between sizes that leave as many,
+# and none that breaks hold at FF.
+set slew_drivers {}
 foreach {inst -} $by_slew {
   set name [$inst getName]
   if {[dict exists $new_names $name]} {
@@ -622,15 +621,59 @@ foreach {inst -} $by_slew {
     puts "b0_repair: $name drives a pin over the slew limit and no new cell, left as it is"
     continue
   }
-  lappend a0_drivers $inst
+  lappend slew_drivers $inst
 }
-set slew_drivers $a0_drivers
-# and A0's cells on the paths of the worst endpoints, clock cells apart
-# A net whose pins changed is routed anew, and may come back longer: on run 18's
-# A0 an OR3 of search 0 whose net took two new loads beside it went from 15 to
-# 38 fF and 309 ps of slew, but no larger OR3 fits beside it. The cells ahead
-# of it and behind it on the same paths can still be resized or take a faster
-# threshold voltage in place, and drive no new cell.
+set a0_drivers {}
+foreach inst $slew_drivers {
+  set name [$inst getName]
+  set from_a0 [expr {[lindex $a0($name) 0] eq [[$inst getMaster] getName]}]
+  if {$from_a0 && $budget <= 0} {
+    lappend a0_drivers $inst
+    continue
+  }
+  set original [$inst getMaster]
+  set best_master $original
+  set original_count [sta::max_slew_violation_count]
+  set best_count $original_count
+  set best_figure [setup_figure]
+  foreach master [alternatives $inst] {
+    if {![fits_in_place $inst $master] || ![$inst swapMaster $master]} {
+      continue
+    }
+    if {[sta::worst_slack -min -corner ff] < $hold_floor} {
+      continue
+    }
+    set count [sta::max_slew_violation_count]
+    set figure [setup_figure]
+    if {$count < $best_count
+        || ($count == $best_count && $count < $original_count && [better $figure $best_figure])} {
+      set best_count $count
+      set best_figure $figure
+      set best_master $master
+    }
+  }
+  $inst swapMaster $best_master
+  if {$best_master eq $original} {
+    lappend a0_drivers $inst
+    continue
+  }
+  update_row $inst
+  lappend swaps [list $name [$original getName] [$best_master getName]]
+  if {$from_a0} {
+    incr budget -1
+  }
+  puts [format "b0_repair: %s to %s, %d pins over the slew limit before, %d after, %d left in the budget" \
+    $name [$best_master getName] $original_count $best_count $budget]
+}
+
+# Then the one resize that gains the most setup TNS at SS, again and again,
+# among the A0 drivers over the slew limit left as they were and A0's cells on
+# the worst paths, without breaking hold at FF or adding pins over the slew
+# limit, until the budget is spent
+# A resize of an A0 cell must gain 1% of the TNS or 1 ps of WNS, since a
+# smaller gain on the estimate of one round is often gone in the next. Where a
+# driver has no larger size that fits beside it, the cells ahead of it and
+# behind it on the same paths can still be resized in place.
 foreach path_end [find_timing_paths -path_delay max -corner ss -group_path_count 20 -endpoint_path_count 1 \
     -slack_max 0] {
   foreach point [get_property $path_end points] {
@@ -656,6 +699,7 @@ foreach path_end [find_timing_paths -path_delay max -corner ss -group_path_count
 }
 while {[llength $a0_drivers] > 0} {
   set base [setup_figure]
+  set base_count [sta::max_slew_violation_count]
   set best ""
   foreach inst $a0_drivers {
     set name [$inst getName]
@@ -672,7 +716,8 @@ while {[llength $a0_drivers] > 0} {
         set enough [expr {!$from_a0 ? $gain >= 1.0
           : $gain >= max(1.0, 0.01 * abs([lindex $base 0])) || ($gain >= 1.0 && $wns_gain >= 1.0)}]
         if {$enough && ($best eq "" || $gain > [lindex $best 0])
-            && [sta::worst_slack -min -corner ff] >= $hold_floor} {
+            && [sta::worst_slack -min -corner ff] >= $hold_floor
+            && [sta::max_slew_violation_count] <= $base_count} {
           set best [list $gain $inst $master [expr {$from_a0 ? 1 : 0}] $figure]
         }
       }
@@ -705,7 +750,10 @@ puts [format "b0_repair: round %s, %d pins over the slew limit before, %d after"
 # Size the cells on the late paths, worst path first
 # Each candidate takes the master of its function that gives the best figure.
 # A resize of an A0 cell is taken only where it gains 1% of the TNS (at least
-# 1 ps) or 1 ps of WNS, since it uses up the cell budget.
+# 1 ps) or 1 ps of WNS, since it uses up the cell budget. A resize that leaves
+# more pins over the slew limit is taken back, because a larger cell loads
+# the net that drives it.
+set slew_count [sta::max_slew_violation_count]
 for {set pass 1} {$pass <= 6} {incr pass} {
   set paths [find_timing_paths -path_delay max -corner ss -group_path_count 200 -endpoint_path_count 1 \
     -slack_max $margin]
@@ -767,6 +815,13 @@ for {set pass 1} {$pass <= 6} {incr pass} {
       puts "b0_repair: $name kept as [$original getName], since [$best_master getName] breaks hold at FF"
       continue
     }
+    set count [sta::max_slew_violation_count]
+    if {$count > $slew_count} {
+      $inst swapMaster $original
+      puts "b0_repair: $name kept as [$original getName], since [$best_master getName] leaves $count pins over the slew limit, not $slew_count"
+      continue
+    }
+    set slew_count $count
     if {$from_a0} {
       incr budget -1
     }
