@@ -4,8 +4,9 @@
 # than estimated. This stage times the routed change on its own extraction and
 # sizes its cells, in rounds that each end with an incremental detailed route:
 # - a new cell may take any drive strength and threshold voltage of its
-#   function, since it is counted once as added; flops keep their masters,
-#   since their scan links were timed for hold at their sizes;
+#   function, since it is counted once as added; a flop keeps its master
+#   unless it drives a pin over the slew limit, and then only while hold at FF,
+#   which its scan link is timed for as well, still holds;
 # - a cell of A0 may be resized where its output drives a new cell or where it
 #   lies on the path of one of the worst endpoints, only in place (the larger
 #   cell fits in the free sites beside it, as A0's placement is frozen), and
@@ -47,6 +48,10 @@ proc rename_nets {block} {
 
 proc is_sequential {master} {
   return [regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]]
+}
+
+proc is_scan_flop {master} {
+  return [regexp {^SDFH} [$master getName]]
 }
 
 proc is_physical {master_name} {
@@ -402,7 +407,8 @@ foreach lib [$db getLibs] {
       }
     }
     set key [master_key $name]
-    if {$key eq "" || [dict exists $kept_out $name] || [is_sequential $master]} {
+    if {$key eq "" || [dict exists $kept_out $name]
+        || ([is_sequential $master] && ![is_scan_flop $master])} {
       continue
     }
     dict lappend family [lrange $key 0 1] $master
@@ -552,7 +558,7 @@ foreach pin $pins {
   set slew [get_property $sta_pin slew_max]
   foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
     set inst [db_inst [get_cells -of_objects $driver]]
-    if {$inst ne "NULL" && ![is_sequential [$inst getMaster]]} {
+    if {$inst ne "NULL" && (![is_sequential [$inst getMaster]] || [is_scan_flop [$inst getMaster]])} {
       if {![dict exists $drivers $inst] || $slew > [dict get $drivers $inst]} {
         dict set drivers $inst $slew
       }
