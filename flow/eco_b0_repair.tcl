@@ -384,6 +384,8 @@ foreach net [$block getNets] {
 
 # The masters of a cell's function: the same function and output strength
 # suffix in every size and threshold voltage, less the cells kept out of repair
+# but for the scan flops, which the flow keeps out only so that its own repair
+# never maps a plain flop to them
 proc master_key {name} {
   if {[regexp {^(.+?)x(p?[0-9]+(?:p[0-9]+)?)(f?)_ASAP7_75t_(R|L|SL)$} $name -> base size suffix vt]} {
     return [list $base $suffix $size $vt]
@@ -407,8 +409,7 @@ foreach lib [$db getLibs] {
       }
     }
     set key [master_key $name]
-    if {$key eq "" || [dict exists $kept_out $name]
-        || ([is_sequential $master] && ![is_scan_flop $master])} {
+    if {$key eq "" || ([is_sequential $master] || [dict exists $kept_out $name]) && ![is_scan_flop $master]} {
       continue
     }
     dict lappend family [lrange $key 0 1] $master
