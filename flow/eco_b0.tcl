@@ -3252,42 +3252,34 @@ foreach net [$block getNets] {
 # route), and the routed change read -513.7 ps at SS.
 source [file join [file dirname [info script]] eco_route.tcl]
 
-# Keep the A0 route guides of the nets that only gain loads
-# Such a net keeps every A0 pin and driver, and its A0 route stays a good way
-# to join them. The global route below sees A0's other wires as obstructions
-# and its reduced layer capacity, and may send the net on a detour: on run 18's
-# A0 the net of gen_search[0].u_search._4856_, an OR3x1 that took two new loads
-# 2 to 3 um from it, went from 15.4 fF (10.4 fF of wire) to about 37 fF, and
-# 54 of run 19's 74 failing endpoints passed through it. The net's A0 guides
-# are therefore put back beside the new ones after the global route, so that
-# the detailed route may take the tracks that its own A0 wires leave free, and
-# reaches the new pins through the new guides. On run 21's A0 this took the
-# routed change from 136 pins over the slew limit to 5, and from -80.3 to
-# -71.0 ps at SS before the repair (runs/21_kept_guides.rst). B0_A0_GUIDES=0
-# leaves it out.
+# Keep the A0 route guides of the nets that keep their A0 driver
+# Such a net keeps its driver and most of its A0 loads, whether it gains loads,
+# loses some or both, and its A0 route stays a good way to join them. The
+# global route below sees A0's other wires as obstructions and its reduced
+# layer capacity, and may send the net on a detour in the dense level one and
+# search regions: a register's net whose one A0 load moved to a new cell has
+# gone from 21 um of wire on M2 to M4 to 97 um up to M7, and from 155 to 349 ps
+# of slew at SS. The net's A0
+# guides are therefore put back beside the new ones after the global route, so
+# that the detailed route may take the tracks that its own A0 wires leave free,
+# and reaches the new pins through the new guides. B0_A0_GUIDES=0 leaves it out.
 set keep_a0_guides [expr {![info exists ::env(B0_A0_GUIDES)] || $::env(B0_A0_GUIDES) ne "0"}]
 set a0_guides [dict create]
 if {$keep_a0_guides} {
-  set gaining {}
+  set keeping {}
   foreach net [dict values $dirty] {
     set name [$net getName]
-    if {![info exists connected($name)]} {
+    set driver [net_driver $net]
+    if {![info exists connected($name)] || $driver eq "NULL"} {
       continue
     }
-    set now [net_pins $net]
-    set gains_only 1
-    foreach pin $connected($name) {
-      if {[lsearch -exact -sorted $now $pin] < 0} {
-        set gains_only 0
-        break
-      }
-    }
-    if {$gains_only && [llength $now] > [llength $connected($name)]} {
-      lappend gaining $net
+    set driver_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]
+    if {[lsearch -exact -sorted $connected($name) $driver_pin] >= 0} {
+      lappend keeping $net
     }
   }
-  set a0_guides [save_guides $gaining]
-  puts "eco_b0: A0 guides kept for [dict size $a0_guides] of [llength $gaining] nets that only gain loads"
+  set a0_guides [save_guides $keeping]
+  puts "eco_b0: A0 guides kept for [dict size $a0_guides] of [llength $keeping] nets that keep their A0 driver"
 }
 
 set destroyed [destroy_wires [dict values $dirty]]

@@ -7,7 +7,7 @@
 #   function, since it is counted once as added; a flop keeps its master
 #   unless it drives a pin over the slew limit, and then only while hold at FF,
 #   which its scan link is timed for as well, still holds;
-# - a cell of A0 may be resized where its output drives a new cell or where it
+# - a cell of A0 may be resized where it drives a pin over the slew limit or
 #   lies on the path of one of the worst endpoints, only in place (the larger
 #   cell fits in the free sites beside it, as A0's placement is frozen), and
 #   only while the cells added and resized stay within the 250 that the
@@ -431,26 +431,12 @@ proc alternatives {inst} {
   return $masters
 }
 
-# Where a cell of A0 may be resized: it drives a new cell
+# The new cells, by name
 set new_names [dict create]
 foreach inst [$block getInsts] {
   if {![info exists a0([$inst getName])] && ![is_physical [[$inst getMaster] getName]]} {
     dict set new_names [$inst getName] 1
   }
-}
-proc drives_new_cell {inst} {
-  global new_names
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach sink [[$iterm getNet] getITerms] {
-      if {[dict exists $new_names [[$sink getInst] getName]]} {
-        return 1
-      }
-    }
-  }
-  return 0
 }
 
 # A cell of A0 keeps its place, so a larger master must fit in the free sites
@@ -613,19 +599,26 @@ foreach {inst -} $by_slew {
   }
 }
 
-# Then A0's drivers over the limit that drive new cells, worst slew first,
-# within the budget
-# Each takes the larger size that fits in place and leaves the fewest pins
-# over the limit, the setup figure deciding between sizes that leave as many,
-# and none that breaks hold at FF.
+# Then A0's drivers over the limit, worst slew first, within the budget
+# A0 meets the slew limit on every net, so a pin over it in B0 is on a net
+# that the change loaded or routed anew, whether or not it drives a new cell.
+# Each driver takes the larger size that fits in place and leaves the fewest
+# pins over the limit, the setup figure deciding between sizes that leave as
+# many, and none that breaks hold at FF. Clock cells keep their sizes.
 set slew_drivers {}
 foreach {inst -} $by_slew {
   set name [$inst getName]
   if {[dict exists $new_names $name]} {
     continue
   }
-  if {![drives_new_cell $inst]} {
-    puts "b0_repair: $name drives a pin over the slew limit and no new cell, left as it is"
+  set clock_cell 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clock_cell 1
+    }
+  }
+  if {$clock_cell} {
+    puts "b0_repair: $name drives a pin over the slew limit on a clock net, left as it is"
     continue
   }
   lappend slew_drivers $inst
