@@ -1022,37 +1022,39 @@ around A0's wires gives 12,166 um, with 39 nets more than 10 um over. On the glo
 estimates the change read -482.6 ps (TNS -35.4 ns, 199 pins over the slew limit) with the
 incremental route and -192.9 ps (TNS -2.4 ns, 57 pins) with this one.
 
-A net of A0 that only gains loads keeps every A0 pin, and its A0 route still joins them
-well. Routed anew around A0's other wires, such a net can come back on a detour: on run 18's
-A0 an ``OR3x1`` of search 0 whose net took two new loads 2 to 3 um away went from 15.4 fF
-(10.4 fF of wire) to about 37 fF. The ECO therefore notes the A0 guides of those nets before
-their wires are removed and puts them back beside the guides of the new global route, so
-that the detailed route may take the tracks that the net's own A0 wires leave free and
-reaches the new pins through the new guides; the repair does the same for the nets of the
-cells it resizes. On run 21's A0 (``runs/21_kept_guides.rst``) 332 nets kept 3,328 guides, and
-the routed change read 5 pins over the slew limit against 136 without them, and -71.0 ps at
-SS (TNS -1.44 ns) against -80.3 ps (TNS -1.74 ns) before the repair. ``B0_A0_GUIDES=0``
-leaves the step out.
+A net of A0 that keeps its A0 driver, whether it gains loads, loses some or both, is still
+joined well by its A0 route. Routed anew around A0's other wires, such a net can come back
+on a detour in the dense level one and search regions. On run 18's A0 an ``OR3x1`` of search
+0 whose net took two new loads 2 to 3 um away went from 15.4 fF (10.4 fF of wire) to about
+37 fF, and on run 22's first A0 (``runs/22_slew_at_tt.rst``) the net of the level-one
+register ``head[0]``, whose one A0 load moved to a new cell 18 um away, went from 21 um of
+wire on M2 to M4 to 97 um up to M7, and from 155 to 349 ps of slew at SS. The ECO therefore
+notes the A0 guides of every changed net that keeps its A0 driver before the wires are
+removed, and puts them back beside the guides of the new global route, so that the detailed
+route may take the tracks that the net's own A0 wires leave free and reaches the new pins
+through the new guides. The repair does the same for the nets of the cells it resizes.
+``B0_A0_GUIDES=0`` leaves the step out.
 
 ``flow/eco_b0_repair.tcl`` then repairs the routed change on its own extraction, in rounds
 that each end with a global route of the nets whose cells changed, as the ECO routes, and a
 detailed route. A new cell may take any size and threshold voltage of its function. A cell
-of A0 may be resized where it drives a new cell or lies on the path of one of the 20 worst
-endpoints of a path group, only in place (the larger cell must fit the free sites beside it,
-since A0's placement is frozen) and only while the cells added and resized stay within 250.
-A net that takes a new load is routed anew and can come back longer than in A0, and its
-driver may have no room for a larger size: on run 18's A0 an ``OR3`` of search 0 whose net
-took two new loads beside it went from 15 to 38 fF. The cells ahead of such a net and behind
-it on the same paths can still be sized or take a faster threshold voltage in place. The
-drivers of pins over the slew limit are sized first, worst slew first; then the one resize
+of A0 may be resized where it drives a pin over the slew limit or lies on the path of one of
+the 20 worst endpoints of a path group, only in place (the larger cell must fit the free
+sites beside it, since A0's placement is frozen) and only while the cells added and resized
+stay within 250. Slew comes first, because it is signed off at every corner and the budget
+is too small for both. The drivers of pins over the slew limit at SS are sized worst slew
+first, each to the size that leaves the fewest pins over the limit: new cells freely, and
+A0's drivers, scan flops among them, from the budget. A0 meets the slew limit everywhere, so
+every A0 net over it in B0 is one that the change loaded or routed anew. Then the one resize
 of an A0 cell that gains most setup TNS is taken, again and again while the budget lasts, as
-long as it gains 1% of the TNS or 1 ps of WNS. No buffer is added: a change of a net's pins
-cannot be judged on the extraction, since OpenSTA drops the parasitics of a net whose pins are reconnected. Run 13's
-repair tried a buffer for the new loads of each A0 driver and took it back, and left those
-drivers' nets timed without wire: it read -209.7 ps where the routed result read -447.0 ps.
-No flop is resized, and a size that breaks hold at FF is taken back. Each setup size is chosen by setup
-TNS and then WNS at SS over the whole design, so that a new load's effect on A0's own paths
-counts as well.
+long as it gains 1% of the TNS or 1 ps of WNS. The cells ahead of a slow net and behind it on
+the same paths can be sized or take a faster threshold voltage in place where its driver has
+no room. A setup resize that leaves more pins over the slew limit is taken back. No buffer
+is added: a change of a net's pins cannot be judged on the extraction, since OpenSTA drops
+the parasitics of a net whose pins are reconnected. A flop is resized only for slew, and a
+size that breaks hold at FF, which times the scan links as well, is taken back. Each setup
+size is chosen by setup TNS and then WNS at SS over the whole design, so that a new load's
+effect on A0's own paths counts as well.
 
 Room on A0's final layout
 -------------------------

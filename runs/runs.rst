@@ -568,3 +568,63 @@ Figures at macro pins rest on the typical-only macro views and are estimates.
      - 0 router markers
      - 238 added and 12 resized
      - 7,785.4
+   * - ``22_slew_at_tt`` first A0
+     - ``836fe0f``, clean clone, ``make gds THREADS=12``
+     - post-route stage, stopped on clock slew at TT
+     - +49.7
+     - 0.0
+     - +4.4
+     - 0
+     - 0 router markers
+     - 60,312 with taps
+     - not read
+   * - ``22_slew_at_tt`` t22a (B0 on the first A0)
+     - ``836fe0f``, B0 targets
+     - B0 ECO, repair, GDS
+     - -76.8 after repair
+     - -93.7 after repair
+     - +4.4
+     - 0
+     - 0 router markers
+     - 239 added and 11 resized
+     - 7,792.1
+   * - ``22_slew_at_tt`` t22d (B0 on the first A0)
+     - ``5c67d7e``, B0 repair from t22a's change
+     - B0 repair, GDS, sign-off
+     - -95.2 after repair
+     - -149.8 after repair
+     - +4.4
+     - 0
+     - 0 router markers
+     - 239 added and 11 resized
+     - 7,792.2
+   * - ``22_slew_at_tt`` second A0
+     - ``836fe0f``, clean clone, ``make gds THREADS=8``
+     - GDS
+     - +54.9
+     - 0.0
+     - +0.7
+     - 0
+     - 0 router markers
+     - 60,410 with taps
+     - 7,757.1
+   * - ``22_slew_at_tt`` (B0 on the second A0)
+     - ``5c67d7e``, the second A0's clone, ``make signoff``
+     - B0 ECO, repair, GDS, sign-off
+     - -34.5 after repair
+     - -262.5 after repair
+     - +0.4
+     - 0
+     - 0 router markers
+     - 238 added and 12 resized
+     - 7,785.6
+   * - ``22_slew_at_tt`` t22e (B0 on the second A0)
+     - ``5dc3c57``, B0 targets
+     - B0 ECO, repair, GDS, sign-off
+     - -28.1 after repair
+     - -230.9 after repair
+     - +0.3
+     - 0
+     - 7 router markers after the ECO, 0 after their repair
+     - 238 added and 12 resized
+     - 7,785.6

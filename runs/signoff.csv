@@ -16,17 +16,17 @@ store_queue,timed_endpoints,29814
 store_queue,wire_length_um,556526
 store_queue_b0,bench_searches_per_cycle,2
 store_queue_b0,bench_stores_per_cycle,1
-store_queue_b0,cell_area_um2,7688.66
+store_queue_b0,cell_area_um2,7688.88
 store_queue_b0,cells_added_or_resized,250
 store_queue_b0,core_area_um2,16460.2
 store_queue_b0,die_area_um2,17052.8
 store_queue_b0,excepted_endpoints,108
 store_queue_b0,exceptions,10
-store_queue_b0,hold_slack_ns,0.001193
+store_queue_b0,hold_slack_ns,0.000287
 store_queue_b0,max_delays_ns,1.176
 store_queue_b0,period_ns,1.176
-store_queue_b0,power_mw,136.548
-store_queue_b0,setup_slack_ns,-0.060042
+store_queue_b0,power_mw,136.545
+store_queue_b0,setup_slack_ns,-0.028107
 store_queue_b0,synth_cells,47757
 store_queue_b0,timed_endpoints,29874
-store_queue_b0,wire_length_um,556679
+store_queue_b0,wire_length_um,556621

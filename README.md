@@ -15,75 +15,54 @@ in the south half, the port strip along the south edge and the clock tree's rout
 
 ## Status
 
-Stepping A0 is signed off. One `make signoff THREADS=12` from a clean `--no-tags` clone of
-`a84db3c`, with no stop, built A0 from the RTL to its GDS in 1 h 29 min and then B0, the
-views and both sign-offs, in 2 h 11 min in all (run 15). `signoff run
-signoff/store_queue.toml` within it, with the locked limits compared, reads SIGNOFF PASS (29
-passed, 5 not applicable), and A0's own scripts pass.
+Stepping A0 is signed off. Run 21 (`runs/21_kept_guides.rst`), one `make signoff THREADS=8`
+of a clean `--no-tags` clone of `34b9531` on a machine without earlier builds, built A0 from
+its RTL to GDS, and its sign-off, with the locked limits compared, reads SIGNOFF PASS (29
+passed; setup +54.5 ps at SS, hold +1.7 ps at FF), with A0's own scripts passing.
+Run 22 (`runs/22_slew_at_tt.rst`) built A0 again from a clean clone of `836fe0f`; its
+second build reads SIGNOFF PASS within `make signoff` (28 passed, the lock not compared
+outside the project's folder; setup +55.1 ps, hold +0.7 ps), with every own script passing.
 
-Stepping B0 is not signed off. The ECO on A0's routed database adds 240 cells and turns 10
-tie cells into port drivers (250 of the 250 allowed), moves no cell, clocks its 10 new flops
-from existing leaves and joins them to existing chains. Its sign-off reads SIGNOFF OPEN: 27
-checks pass, among them `frozen`, `equiv` against the patched RTL, the cell goals, hold, setup
-at TT and FF, clock slew and the port registers' skew, and two stay open in
-`signoff/pending`. Setup at SS misses by 160.8 ps (83 endpoints, TNS -3.31 ns). 74 of those
-endpoints are A0's own `forward_data` registers, which the change's taps slow by up to 202 ps
-by loading small A0 gates of the search's match logic (an `AND4x1` goes from 6.2 to 23.0 fF),
-and 7 are the new wait registers, whose logic adds four gates behind A0's select where about
-150 ps remain. Slew is over on 50 pins of seven nets, A0 buffers that took new loads and scan
-links of the new flops. The change uses the whole cell budget, so the repair can resize only
-new cells. Five different attempts since run 10 (timing on placement estimates, no repair,
-repair by buffers, TNS-first resizing, and routing around A0's wires with the changed nets'
-estimates merged into A0's extraction) brought setup from -686.1 ps to -130.1 ps on run 13's
-A0 (`runs/14_route_around_wires.rst`), and the last scripts read -160.8 ps on run 15's A0. A
-sixth, a trial rule that takes each new load from the copy of its A0 signal that arrives first
-(run 17 on run 16's A0, `runs/17_tap_trials.rst`), mended the wait registers' paths (-104.1 ps)
-but slowed 96 of A0's `forward_data` registers through small inverters that the two free cells
-could not all resize (TNS -3.58 ns), so the nearest-copy rule stays. What is left needs cells
-for A0's drivers, that is, a change of fewer than its 238 cells; it has not been written.
+Stepping B0 is not signed off. The ECO on A0's routed database adds 238 or 239 cells and
+turns 10 tie cells into port drivers, moves no cell, clocks its 10 new flops from existing
+leaves and joins them to existing chains, which leaves one or two of the 250 cells that may
+be added or resized for its repair. Its sign-off reads SIGNOFF OPEN on run 22's second A0 with
+`5dc3c57` (trial t22e): setup at SS misses by 28.1 ps on 17 endpoints (TNS -0.23 ns), A0's
+`forward_data` registers and the wait flag register of search 1 behind A0's select, whose
+gates the change's taps load, and slew at SS is over on 5 pins of one A0 `AO32x1` that took
+a new load and has no larger size that fits beside it. Both stand in `signoff/pending`.
+Every other check passes, among them `frozen`, `equiv` against the patched RTL, hold, slew
+at TT and FF, and the cell goals, and `runs/signoff.csv` holds t22e's figures.
 
-`make signoff` itself exited 1, because B0's figures had no row in `runs/signoff.csv` yet and
-a pending row (setup at TT) no longer failed. `aac3cd0` renewed both and recorded both
-designs' figures from run 15. Run 16, one `make signoff THREADS=12` from a clean clone of
-`aac3cd0`, exited 0 in 2 h 19 min: A0 SIGNOFF PASS (setup +51.6 ps, hold +4.2 ps) and B0
-SIGNOFF OPEN (setup -158.3 ps on 42 endpoints at SS, 92 slew pins), with every own script
-passing. Synthesis does not repeat exactly from one run to the next (a few gates of the drain
-unit differ), so runs 15 and 16 are different layouts (`runs/15_clean_signoff.rst`): Yosys's
-own threads, address randomization and the checkout's path each change which equivalent bits
-its optimizer keeps.
+Slew at TT was met on the build that `runs/signoff.csv` recorded (trial t21a), but
+`make signoff` of `836fe0f` on other machines read 8 pins over the limit at TT (worst
+326.2 ps against 320 ps, at `u_level_one._11348_/A1`). Those builds could not be rebuilt
+here. The change routes anew every A0 net whose pins it changes, and its global route, which
+sees A0's other wires as obstructions, can send such a net on a detour. On run 22's first A0
+(`runs/22_slew_at_tt.rst`) a level-one register's net went from 21 um of wire on M2 to M4
+to 97 um up to M7, and from 155 to 349 ps of slew at SS, and the repair left it as it was,
+because it kept every flop's master and sized only the A0 drivers of new cells. The repair
+now sizes the drivers of pins over the slew limit before any setup resize, any A0 driver and
+scan flop among them, and the ECO keeps the A0 route guides of every changed net that keeps
+its A0 driver. With `5c67d7e` the repair gave its last cell on that A0 to the register
+(`SDFHx1` to `SDFHx4`), and no pin is over the limit at any corner (trial t22d); `5dc3c57`
+was not run on that A0. On the second A0 slew at TT and FF is met with `5c67d7e` in
+`make signoff` and with `5dc3c57`. A build whose change leaves more A0 drivers over the
+limit than the budget has cells, or a driver with no larger size that fits beside it and a
+net far enough over, still misses slew, at TT as well.
 
-Run 18 (`runs/18_clean_signoff.rst`), `make signoff THREADS=12` of a clean clone of `bcad0f8`,
-stopped in B0's repair on global-route overflow in four gcells; `9d81e5b` leaves such overflow
-to the detailed route, and the run went on from the repair in the same folder. Its A0 reads
-+55.7 ps at SS and +5.8 ps hold at FF in the final stage, and its sign-off failed only on
-`record` against run 15's figures; run again with `--record`, it reads SIGNOFF PASS (setup
-+54.8 ps, hold +4.8 ps), Its B0 reads -134.3 ps (TNS -8.29 ns) after the repair, and SIGNOFF
-OPEN (27 passed) once recorded. `runs/signoff.csv` holds run 18's figures of both.
-
-Runs 19 and 20 (`runs/19_port_drivers.rst`) rebuilt B0 alone on run 18's A0. Run 19
-(`86215ff`) drove the wait index pins straight from their registers' `QN`, with the registers
-holding their complements, and removed the tie cells, which freed ten of the 250 cells for
-the repair: -66.3 ps (TNS -1.56 ns). Its sign-off failed: `port_buffers` rejects a port that
-meets a register with no buffer between, and `rtl` read the wait flags, whose registers held
-their complements, as different from the RTL. `386f2fb` takes that back and keeps a repair
-that may also resize A0 cells on the worst paths; run 20 of it reads -135.7 ps (TNS -8.36
-ns, 55 slew pins) and SIGNOFF OPEN (27 passed), recorded in `runs/signoff.csv`. The cell
-budget stays binding.
-
-Run 21 (`runs/21_kept_guides.rst`), `make signoff THREADS=8` of a clean `--no-tags` clone of
-`34b9531` on a machine without earlier builds, built A0 again (+54.5 ps at SS, hold +2.1 ps at
-FF in the final stage) and B0 with `34b9531`'s scripts: -44.0 ps (TNS -0.28 ns) and 136 pins
-over the slew limit, on eight A0 drivers that took new loads and were routed anew on detours.
-A0 reads SIGNOFF PASS (29 passed, lock compared; setup +54.5 ps, hold +1.7 ps). `1dc8ac4` keeps the A0 route guides of the nets that only gain loads beside their
-new ones, keeps the guides of the nets that the repair reroutes, and makes the wait registers
-`SDFHx3`. On run 21's A0 (trial t21a) B0 then reads -60.0 ps (TNS -0.17 ns) and 5 slew pins,
-on one A0 `AOI221x1`; the worst path is now the wait flag's own logic behind A0's select.
-Its B0 sign-off reads SIGNOFF OPEN (26 passed; setup at SS on 18 endpoints and slew at SS
-open; slew at TT and FF met, so those pending rows are removed); `runs/signoff.csv` holds its
-B0 figures. `make signoff` as a whole has not been run at `1dc8ac4`, nor `make handoff`.
+Synthesis does not repeat exactly from one build to the next: the two syntheses of run 22
+on one machine have 49,142 cells each and differ in a few lines, because Yosys's threads,
+address randomization and the checkout's path each change which equivalent bits its
+optimizer keeps. Each clean build is therefore a layout of its own, and a figure holds for
+the build that gave it. Run 22's first A0 stopped in its post-route stage on clock slew at
+TT: the gated clock of one filter group (table 1, group 5) read 169.6 ps against 60 ps, with
+its leaf buffers up to 50 um from their registers. This is open; the second build passed
+with 40.2 ps.
 
 Release 1.0 is commit `1640f43` (annotated tag `v1.0`), made from run 16, with B0's setup at
-SS and slew left open in `signoff/pending` after five different attempts. B0 is not signed off.
+SS and slew left open in `signoff/pending`. `make handoff` has not been run since run 16,
+and `make signoff` as a whole has not been run at `5dc3c57` or later.
 
 ## Targets and results
 
@@ -93,12 +72,12 @@ the verdict's main figures; its full table is in the same record.
 
 | Target | Required | A0 | B0 |
 | --- | --- | --- | --- |
-| Core clock, setup at SS (0.63 V, 100 C, 5% OCV, 35 ps uncertainty) | 1.176 ns (850 MHz) | WNS +29.3 ps, TNS 0 (run 16: +51.6 ps) | WNS -160.8 ps, 83 endpoints, TNS -3.31 ns (open; run 16: -158.3 ps, 42 endpoints, TNS -0.97 ns; trial t21a of `1dc8ac4` on run 21's A0: -60.0 ps, 18 endpoints, TNS -0.17 ns) |
+| Core clock, setup at SS (0.63 V, 100 C, 5% OCV, 35 ps uncertainty) | 1.176 ns (850 MHz) | WNS +29.3 ps, TNS 0 (run 16: +51.6 ps) | WNS -28.1 ps, 17 endpoints, TNS -0.23 ns (open; trial t22e of `5dc3c57` on run 22's second A0; run 15: -160.8 ps) |
 | Setup at TT and FF | met | +208.9 ps, +279.3 ps | +168.9 ps, +277.5 ps |
-| Hold at FF (8 ps uncertainty) | met | +5.2 ps (run 16: +4.2 ps) | +5.6 ps (run 16: +4.4 ps) |
+| Hold at FF (8 ps uncertainty) | met | +5.2 ps (run 16: +4.2 ps) | +5.6 ps (run 16: +4.4 ps; trial t22e: +0.3 ps) |
 | Register port 100 MHz asynchronous, scan shift 100 MHz | met | shift mode and crossings pass | shift mode and crossings pass |
 | Port budgets; port registers from their mean clock arrival at SS | interface budgets; within 58.8 ps | met; 27.2 ps | met; 27.2 ps |
-| Slew, capacitance, fanout | Liberty and SDC limits | no pin over, every mode and corner | 50 pins over slew at SS, 31 at TT, 27 at FF (open; run 16: 92, 40, 40; trial t21a: 5 at SS, none at TT and FF) |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over, every mode and corner | 5 pins over slew at SS, none at TT and FF (open; trial t22e; builds of `836fe0f` elsewhere: 8 pins at TT; run 15: 50, 31, 27) |
 | Clock slew at TT | at most 60 ps | 41.0 ps (run 16: 47.0 ps) | 41.1 ps (run 16: 47.0 ps) |
 | Standard-cell instances | about 48,000 | 49,142 at synthesis; 56,800 in the layout besides 3,316 taps | 57,040 in the layout |
 | Macros | 19 | 19 (18 `fakeregfile_32x46`, 1 `fakeregfile_64x64`) | the same 19 |
