@@ -12,7 +12,7 @@ FREEZE_TAG := rtl-freeze
 FREEZE_TRACE := tests/cases/freeze/rtl-freeze.trace.gz
 
 # Run everything that CI runs
-ci: function freeze-check unit xcheck b0-bench b0-unit b0-trace gpl check-floorplan early
+ci: function freeze-check synth-repeat unit xcheck b0-bench b0-unit b0-trace gpl check-floorplan early
 
 # Check the lock, design.json and the testbench
 bench:

@@ -1024,16 +1024,12 @@ incremental route and -192.9 ps (TNS -2.4 ns, 57 pins) with this one.
 
 A net of A0 that keeps its A0 driver, whether it gains loads, loses some or both, is still
 joined well by its A0 route. Routed anew around A0's other wires, such a net can come back
-on a detour in the dense level one and search regions. On run 18's A0 an ``OR3x1`` of search
-0 whose net took two new loads 2 to 3 um away went from 15.4 fF (10.4 fF of wire) to about
-37 fF, and on run 22's first A0 (``runs/22_slew_at_tt.rst``) the net of the level-one
-register ``head[0]``, whose one A0 load moved to a new cell 18 um away, went from 21 um of
-wire on M2 to M4 to 97 um up to M7, and from 155 to 349 ps of slew at SS. The ECO therefore
-notes the A0 guides of every changed net that keeps its A0 driver before the wires are
-removed, and puts them back beside the guides of the new global route, so that the detailed
-route may take the tracks that the net's own A0 wires leave free and reaches the new pins
-through the new guides. The repair does the same for the nets of the cells it resizes.
-``B0_A0_GUIDES=0`` leaves the step out.
+on a detour up to the top layers in the dense level one and search regions, with several
+times its A0 wire and a slew over the limit. The ECO therefore notes the A0 guides of every
+changed net that keeps its A0 driver before the wires are removed, and puts them back beside
+the guides of the new global route, so that the detailed route may take the tracks that the
+net's own A0 wires leave free and reaches the new pins through the new guides. The repair
+does the same for the nets of the cells it resizes. ``B0_A0_GUIDES=0`` leaves the step out.
 
 ``flow/eco_b0_repair.tcl`` then repairs the routed change on its own extraction, in rounds
 that each end with a global route of the nets whose cells changed, as the ECO routes, and a

@@ -36,8 +36,7 @@ $(B0_DIR)/synth/l1_depth.txt: FORCE
 # Synthesize the patched copy with the A0 scripts
 $(B0_DIR)/synth/store_queue.v: $(B0_DIR)/design.json $(SYNTH_SCRIPTS) $(B0_DIR)/synth/l1_depth.txt
 	@echo "b0-synth: L1_DEPTH '$(L1_DEPTH)', log in $(@D)/synth.log"
-	BUILD=$(B0_DIR) SYNTH_SOURCE=$(B0_DIR) L1_DEPTH=$(L1_DEPTH) THREADS=$(THREADS) \
-	    $(YOSYS) -q -l $(@D)/synth.log -c flow/synth.tcl
+	YOSYS=$(YOSYS) L1_DEPTH=$(L1_DEPTH) flow/synth_run.sh $(@D) $(B0_DIR)
 	@cat $(@D)/report.txt
 
 # Run the B0 testbench on the patched copy, and the patched model's unit tests
@@ -84,14 +83,14 @@ $(B0_DIR)/eco/store_queue.change.odb: flow/eco_b0.tcl flow/spef_merge.tcl flow/e
 	@echo "b0-eco: running flow/eco_b0.tcl on $(B0_INPUT), log in $(@D)/eco_b0.log"
 	@start=$$(date +%s); \
 	B0_INPUT=$(B0_INPUT) BUILD=$(BUILD) \
-	  $(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco_b0.tcl > $(@D)/eco_b0.log 2>&1; \
+	  $(FLOW_OPENROAD) -no_init -exit -threads $(FLOW_THREADS) flow/eco_b0.tcl > $(@D)/eco_b0.log 2>&1; \
 	status=$$?; \
 	grep -E '^(eco_b0|eco_route|check):' $(@D)/eco_b0.log; \
 	for attempt in 1 2; do \
 	  if [ $$status -ne 4 ]; then break; fi; \
 	  echo "b0-eco: routing the nets of pins without access point, attempt $$attempt, log in $(@D)/access$$attempt.log"; \
 	  ODB=$(@D)/store_queue.access.odb DRC= REPORT=$(@D)/drc.rpt OUT=$(@D)/store_queue.markers.odb \
-	    $(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco_markers.tcl > $(@D)/access$$attempt.log 2>&1; \
+	    $(FLOW_OPENROAD) -no_init -exit -threads $(FLOW_THREADS) flow/eco_markers.tcl > $(@D)/access$$attempt.log 2>&1; \
 	  status=$$?; \
 	  grep -E '^(eco_markers|eco_route|check):' $(@D)/access$$attempt.log; \
 	  if [ $$status -eq 4 ]; then mv $(@D)/store_queue.markers_access.odb $(@D)/store_queue.access.odb; fi; \
@@ -100,7 +99,7 @@ $(B0_DIR)/eco/store_queue.change.odb: flow/eco_b0.tcl flow/spef_merge.tcl flow/e
 	  if [ $$status -ne 3 ]; then break; fi; \
 	  echo "b0-eco: repairing the markers, attempt $$attempt, log in $(@D)/markers$$attempt.log"; \
 	  ODB=$(@D)/store_queue.markers.odb DRC=$(@D)/drc.rpt REPORT=$(@D)/drc.rpt OUT=$(@D)/store_queue.fixed.odb \
-	    $(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco_markers.tcl > $(@D)/markers$$attempt.log 2>&1; \
+	    $(FLOW_OPENROAD) -no_init -exit -threads $(FLOW_THREADS) flow/eco_markers.tcl > $(@D)/markers$$attempt.log 2>&1; \
 	  status=$$?; \
 	  grep -E '^(eco_markers|eco_route|check):' $(@D)/markers$$attempt.log; \
 	  if [ -f $(@D)/store_queue.fixed.odb ]; then mv $(@D)/store_queue.fixed.odb $(@D)/store_queue.markers.odb; fi; \
@@ -123,7 +122,7 @@ $(B0_DIR)/eco/store_queue.odb: $(B0_DIR)/eco/store_queue.change.odb flow/eco_b0_
 	echo "b0-repair: running flow/eco_b0_repair.tcl on $<, log in $(B0_DIR)/repair/repair.log"; \
 	start=$$(date +%s); \
 	ODB=$< OUT=$(@D)/store_queue.repaired.odb A0=$(B0_INPUT) ROUNDS=$(B0_REPAIR_ROUNDS) BUILD=$(BUILD) \
-	  $(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco_b0_repair.tcl > $(B0_DIR)/repair/repair.log 2>&1; \
+	  $(FLOW_OPENROAD) -no_init -exit -threads $(FLOW_THREADS) flow/eco_b0_repair.tcl > $(B0_DIR)/repair/repair.log 2>&1; \
 	status=$$?; \
 	grep -E '^(b0_repair|eco_route|eco_markers|check):' $(B0_DIR)/repair/repair.log; \
 	echo "b0-repair: exit $$status after $$(( $$(date +%s) - start )) s"; \
@@ -144,7 +143,7 @@ $(B0_DIR)/final/store_queue.odb: $(B0_DIR)/eco/store_queue.odb flow/finish.tcl
 	  echo "b0-finish: running flow/finish.tcl on $<, log in $(@D)/final.log"; \
 	  start=$$(date +%s); \
 	  STAGE=final BUILD=$(B0_DIR) FINAL_INPUT=eco L1_DEPTH=$(L1_DEPTH) \
-	    $(OPENROAD) -no_init -exit -threads $(THREADS) flow/finish.tcl > $(@D)/final.log 2>&1; \
+	    $(FLOW_OPENROAD) -no_init -exit -threads $(FLOW_THREADS) flow/finish.tcl > $(@D)/final.log 2>&1; \
 	  status=$$?; \
 	  grep -E '^(final|check):' $(@D)/final.log; \
 	  echo "b0-finish: exit $$status after $$(( $$(date +%s) - start )) s"; \

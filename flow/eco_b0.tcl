@@ -3256,13 +3256,12 @@ source [file join [file dirname [info script]] eco_route.tcl]
 # Such a net keeps its driver and most of its A0 loads, whether it gains loads,
 # loses some or both, and its A0 route stays a good way to join them. The
 # global route below sees A0's other wires as obstructions and its reduced
-# layer capacity, and may send the net on a detour in the dense level one and
-# search regions: a register's net whose one A0 load moved to a new cell has
-# gone from 21 um of wire on M2 to M4 to 97 um up to M7, and from 155 to 349 ps
-# of slew at SS. The net's A0
-# guides are therefore put back beside the new ones after the global route, so
-# that the detailed route may take the tracks that its own A0 wires leave free,
-# and reaches the new pins through the new guides. B0_A0_GUIDES=0 leaves it out.
+# layer capacity, and can send the net on a detour up to the top layers in the
+# dense level one and search regions, which costs it slew and delay. The net's
+# A0 guides are therefore put back beside the new ones after the global route,
+# so that the detailed route may take the tracks that its own A0 wires leave
+# free, and reaches the new pins through the new guides. B0_A0_GUIDES=0 leaves
+# it out.
 set keep_a0_guides [expr {![info exists ::env(B0_A0_GUIDES)] || $::env(B0_A0_GUIDES) ne "0"}]
 set a0_guides [dict create]
 if {$keep_a0_guides} {

@@ -3,6 +3,13 @@
 BUILD ?= build
 THREADS ?= 8
 OPENROAD ?= openroad
+
+# Fix the thread count of every stage that writes the layout
+# Placement and routing can give another layout at another thread count, so THREADS sets only the
+# thread count of checks, views and sign-off. The stages also run without address randomization,
+# so that an order of objects by address does not change from one run to the next.
+FLOW_THREADS := 8
+FLOW_OPENROAD := setarch $(shell uname -m) -R $(OPENROAD)
 PYTHON_EXE ?= python3
 CHECK_CASES := tests/cases/check_floorplan
 FLOW_CASES := tests/cases/flow_checks
@@ -20,7 +27,7 @@ define run_stage
 	@echo "$(1): running $(2), log in $(BUILD)/$(1)/$(1).log"
 	@start=$$(date +%s); \
 	STAGE=$(1) BUILD=$(BUILD) L1_DEPTH=$(L1_DEPTH) \
-	  $(OPENROAD) -no_init -exit -threads $(THREADS) $(2) > $(BUILD)/$(1)/$(1).log 2>&1; \
+	  $(FLOW_OPENROAD) -no_init -exit -threads $(FLOW_THREADS) $(2) > $(BUILD)/$(1)/$(1).log 2>&1; \
 	status=$$?; \
 	grep -E '^($(1)|check):' $(BUILD)/$(1)/$(1).log; \
 	echo "$(1): exit $$status after $$(( $$(date +%s) - start )) s"; \

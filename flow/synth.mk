@@ -7,9 +7,9 @@ YOSYS ?= yosys
 SYNTH_DEPTHS ?= 16 24 32
 
 SYNTH_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-SYNTH_SCRIPTS := flow/setup.tcl flow/synth.tcl flow/clock_gate_map.v design.json
+SYNTH_SCRIPTS := flow/setup.tcl flow/synth.tcl flow/synth_run.sh flow/clock_gate_map.v design.json
 
-.PHONY: synth synth-depths FORCE
+.PHONY: synth synth-depths synth-repeat FORCE
 
 synth: $(BUILD)/synth/store_queue.v
 
@@ -20,9 +20,28 @@ $(BUILD)/synth/l1_depth.txt: FORCE
 
 $(BUILD)/synth/store_queue.v: $(SYNTH_RTL) $(SYNTH_SCRIPTS) $(BUILD)/synth/l1_depth.txt
 	@echo "synth: L1_DEPTH '$(L1_DEPTH)', log in $(BUILD)/synth/synth.log"
-	BUILD=$(BUILD) L1_DEPTH=$(L1_DEPTH) THREADS=$(THREADS) \
-	    $(YOSYS) -q -l $(BUILD)/synth/synth.log -c flow/synth.tcl
+	YOSYS=$(YOSYS) L1_DEPTH=$(L1_DEPTH) flow/synth_run.sh $(@D)
 	@cat $(BUILD)/synth/report.txt
+
+# Synthesize a copy of the checkout at another path, in another environment and at another
+# thread count, and expect the same netlist
+REPEAT_DIR := $(BUILD)/synth_repeat/another/checkout
+
+synth-repeat: $(BUILD)/synth/store_queue.v
+	rm -rf $(BUILD)/synth_repeat
+	mkdir -p $(REPEAT_DIR)/flow
+	cp --parents $(SYNTH_RTL) $(REPEAT_DIR)/
+	cp $(SYNTH_SCRIPTS) $(REPEAT_DIR)/flow/ && mv $(REPEAT_DIR)/flow/design.json $(REPEAT_DIR)/
+	@echo "synth-repeat: synthesizing the copy in $(REPEAT_DIR)"
+	cd $(REPEAT_DIR) && HOME=$$PWD SYNTH_REPEAT=1 THREADS=3 YOSYS=$(YOSYS) L1_DEPTH=$(L1_DEPTH) \
+	    flow/synth_run.sh build/synth > synth.out
+	@if cmp -s $(BUILD)/synth/store_queue.v $(REPEAT_DIR)/build/synth/store_queue.v; then \
+	    echo "synth-repeat: the netlists are the same"; \
+	else \
+	    echo "synth-repeat: FAIL the netlists differ in $$(diff $(BUILD)/synth/store_queue.v \
+	        $(REPEAT_DIR)/build/synth/store_queue.v | grep -c '^[<>]') lines"; \
+	    exit 1; \
+	fi
 
 # Synthesize each legal depth of interest in a folder of its own
 synth-depths: $(foreach depth,$(SYNTH_DEPTHS),$(BUILD)/depth$(depth)/synth/store_queue.v)
@@ -33,7 +52,6 @@ synth-depths: $(foreach depth,$(SYNTH_DEPTHS),$(BUILD)/depth$(depth)/synth/store
 
 $(BUILD)/depth%/synth/store_queue.v: $(SYNTH_RTL) $(SYNTH_SCRIPTS)
 	@mkdir -p $(@D)
-	BUILD=$(BUILD)/depth$* L1_DEPTH=$* THREADS=$(THREADS) \
-	    $(YOSYS) -q -l $(@D)/synth.log -c flow/synth.tcl
+	YOSYS=$(YOSYS) L1_DEPTH=$* flow/synth_run.sh $(@D)
 
 FORCE:
