@@ -93,6 +93,86 @@ proc check_macro_clocks {} {
   return $failures
 }
 
+# List the buffers that drive register clock pins, with their registers
+proc register_leaves {} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    set driver ""
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[is_flop_clock $iterm]} {
+        lappend registers $iterm
+      } elseif {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {[llength $registers] > 0 && $driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+      lappend leaves [list $driver $registers]
+    }
+  }
+  return $leaves
+}
+
+# Measure the distance from a leaf's output to a register's clock pin, in um
+proc leaf_distance {driver iterm} {
+  lassign [[$driver findITerm Y] getAvgXY] found x y
+  lassign [$iterm getAvgXY] found register_x register_y
+  return [expr {(abs($register_x - $x) + abs($register_y - $y)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Measure how far a leaf lies outside the box of its registers, in um
+proc leaf_outside {driver registers} {
+  set xs {}
+  set ys {}
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  lassign [[$driver findITerm Y] getAvgXY] found x y
+  set outside [expr {max(0, [tcl::mathfunc::min {*}$xs] - $x, $x - [tcl::mathfunc::max {*}$xs])
+    + max(0, [tcl::mathfunc::min {*}$ys] - $y, $y - [tcl::mathfunc::max {*}$ys])}]
+  return [expr {$outside / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Check that every leaf stands among its registers and reaches them all
+# The routed leaves that missed the clock slew limit at TT lay 17 to 47 um outside their
+# registers' box.
+set leaf_outside_limit 15.0
+set register_reach_limit 35.0
+proc check_register_leaves {} {
+  global leaf_outside_limit register_reach_limit
+  set failures 0
+  set worst_outside 0.0
+  set worst_reach 0.0
+  set pins 0
+  set leaves [register_leaves]
+  foreach leaf $leaves {
+    lassign $leaf driver registers
+    set outside [leaf_outside $driver $registers]
+    set worst_outside [expr {max($worst_outside, $outside)}]
+    if {$outside > $leaf_outside_limit} {
+      puts [format "check: FAIL leaf %s lies %.1f um outside its registers' box" [$driver getName] $outside]
+      incr failures
+    }
+    foreach iterm $registers {
+      incr pins
+      set distance [leaf_distance $driver $iterm]
+      set worst_reach [expr {max($worst_reach, $distance)}]
+      if {$distance > $register_reach_limit} {
+        puts [format "check: FAIL %s/CLK is %.1f um from its leaf %s" [[$iterm getInst] getName] \
+          $distance [$driver getName]]
+        incr failures
+      }
+    }
+  }
+  puts [format "check: %d leaves at most %.1f um outside their registers' box, limit %.1f um" \
+    [llength $leaves] $worst_outside $leaf_outside_limit]
+  puts [format "check: %d register clock pins at most %.1f um from their leaves, limit %.1f um" \
+    $pins $worst_reach $register_reach_limit]
+  return $failures
+}
+
 # Rerun the check on a written database, after a case has changed it
 if {$stage eq "cts_check"} {
   read_db $::env(ODB)
@@ -100,7 +180,7 @@ if {$stage eq "cts_check"} {
     puts "check: applying $::env(CASE)"
     source $::env(CASE)
   }
-  set failures [check_macro_clocks]
+  set failures [expr {[check_macro_clocks] + [check_register_leaves]}]
   if {$failures > 0} {
     puts "check: $failures failures"
     exit 1
@@ -150,6 +230,125 @@ set clock_buffers [list BUFx12_ASAP7_75t_$vt_primary BUFx16f_ASAP7_75t_$vt_prima
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_$vt_primary -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
 puts "cts: tree built in [expr {[clock seconds] - $start}] s"
+
+# Regroup the registers of each tree level among its leaves
+# The tree splits the registers of a clock between its two branches at every level, at most
+# 60% to a side, so a gated group whose registers are spread unevenly gets leaves beside their
+# parents, up to 50 um from their own registers, and such leaf nets, once routed, miss the clock
+# slew limit at TT by far more than a faster leaf driver can make up. Each register further than
+# 15 um from its leaf is therefore handed to the nearest leaf of the same tree and level, which
+# share their parents' delay, and each leaf so changed, or lying outside its registers' box,
+# moves to their centroid. No leaf takes more registers than the largest of its level had.
+proc tree_level {driver} {
+  set net [[$driver findITerm A] getNet]
+  for {set depth 1} {$depth < 64} {incr depth} {
+    set parent ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        set parent [$iterm getInst]
+      }
+    }
+    if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
+      return [list [$net getName] $depth]
+    }
+    set net [[$parent findITerm A] getNet]
+  }
+  return [list "" 0]
+}
+
+proc move_to_registers {driver} {
+  set xs {}
+  set ys {}
+  foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+    if {[is_flop_clock $iterm]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set master [$driver getMaster]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$master getWidth] / 2}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [$master getHeight] / 2}]
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+}
+
+set register_reach 15.0
+set levels [dict create]
+set level_sizes [dict create]
+foreach leaf [register_leaves] {
+  lassign $leaf driver registers
+  set key [tree_level $driver]
+  dict lappend levels $key $driver
+  if {![dict exists $level_sizes $key] || [dict get $level_sizes $key] < [llength $registers]} {
+    dict set level_sizes $key [llength $registers]
+  }
+}
+set regrouped 0
+set moved [dict create]
+foreach leaf [register_leaves] {
+  lassign $leaf driver registers
+  if {[leaf_outside $driver $registers] > 10.0} {
+    move_to_registers $driver
+    dict set moved [$driver getName] 1
+  }
+}
+for {set pass 0} {$pass < 2} {incr pass} {
+  foreach leaf [register_leaves] {
+    lassign $leaf driver registers
+    set key [tree_level $driver]
+    foreach iterm $registers {
+      set distance [leaf_distance $driver $iterm]
+      if {$distance <= $register_reach} {
+        continue
+      }
+      set best ""
+      set best_distance [expr {$distance - 5.0}]
+      foreach other [dict get $levels $key] {
+        set other_net [[$other findITerm Y] getNet]
+        set size 0
+        foreach pin [$other_net getITerms] {
+          incr size [is_flop_clock $pin]
+        }
+        set other_distance [leaf_distance $other $iterm]
+        if {$other ne $driver && $other_distance < $best_distance && $size < [dict get $level_sizes $key]} {
+          set best $other
+          set best_distance $other_distance
+        }
+      }
+      if {$best ne ""} {
+        $iterm disconnect
+        $iterm connect [[$best findITerm Y] getNet]
+        dict set moved [$driver getName] 1
+        dict set moved [$best getName] 1
+        incr regrouped
+      }
+    }
+  }
+  foreach name [dict keys $moved] {
+    set driver [$block findInst $name]
+    set registers 0
+    foreach pin [[[$driver findITerm Y] getNet] getITerms] {
+      incr registers [is_flop_clock $pin]
+    }
+    if {$registers > 0} {
+      move_to_registers $driver
+    }
+  }
+}
+
+# Remove the leaves left without registers
+set removed 0
+foreach name [dict keys $moved] {
+  set driver [$block findInst $name]
+  set net [[$driver findITerm Y] getNet]
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "cts: $regrouped registers handed to nearer leaves, [dict size $moved] leaves moved to their registers, $removed left empty and removed"
 
 # Find the clock port behind a net, through buffers and inverters alone
 proc ungated_root {net} {
@@ -378,7 +577,7 @@ close $skew
 
 # Check and write the database
 global_connect
-set failures [check_macro_clocks]
+set failures [expr {[check_macro_clocks] + [check_register_leaves]}]
 if {$failures > 0} {
   write_db $stage_dir/store_queue.failed.odb
   puts "check: $failures failures, database written as store_queue.failed.odb"

@@ -100,6 +100,7 @@ check-layout: $(BUILD)/stitch/store_queue.odb $(BUILD)/cts/store_queue.odb $(BUI
 	$(call expect_layout_failure,stitch_check,$(BUILD)/stitch/store_queue.odb,$(LAYOUT_CASES)/chain_ends_on_synchronizer.tcl,flow/stitch.tcl)
 	$(call expect_layout_failure,stitch_check,$(BUILD)/stitch/store_queue.odb,$(LAYOUT_CASES)/chain_mixes_clocks.tcl,flow/stitch.tcl)
 	$(call expect_layout_failure,cts_check,$(BUILD)/cts/store_queue.odb,$(LAYOUT_CASES)/macro_on_clock_root.tcl,flow/cts.tcl)
+	$(call expect_layout_failure,cts_check,$(BUILD)/cts/store_queue.odb,$(LAYOUT_CASES)/clock_leaf_far.tcl,flow/cts.tcl)
 	$(call expect_layout_failure,route_check,,$(LAYOUT_CASES)/global_route_overflow.log,flow/route.tcl)
 	$(call expect_layout_failure,eco_check,,$(LAYOUT_CASES)/eco_route_markers.log,flow/eco.tcl)
 	$(call expect_layout_failure,eco_clock_slew,$(BUILD)/eco/store_queue.odb,$(LAYOUT_CASES)/clock_leaf_overloaded.tcl,flow/eco.tcl)
