@@ -323,11 +323,11 @@ for cycle. For you, B0 differs from A0 in these ways:
   design, and compares every other port.
 
 B0 is judged by its own configuration (``signoff/store_queue_b0.toml``). It has not signed
-off: on run ``22_slew_at_tt`` (trial t22e) it misses setup at SS by 28.1 ps on A0's
-``forward_data`` registers and the wait flag register of search 1, and slew at SS on 5 pins
-of one A0 gate that took a new load (``signoff/pending``). Slew at TT and FF, setup at TT
-and FF, hold and every other check pass there. Each clean build is a layout of its own, and
-builds of an earlier commit have also missed slew at TT.
+off: on run ``23_repeatable_build`` it misses setup at SS by 109.7 ps on A0's
+``forward_data`` registers of search 1 and the new wait registers, and slew at SS on 7 pins
+of one A0 gate that took new loads (``signoff/pending``). Slew at TT and FF, setup at TT and
+FF, hold and every other check pass there. A clean build of the same commit gives the same
+layout, so these figures hold for every build of it.
 
 
 Figures that rest on typical-only macro views

@@ -422,12 +422,20 @@ one for its address, mask and age and one for its data. One more gate sits on ea
 16 filter counters and one on the drain read-ahead queue, which makes 2 x ``L1_DEPTH`` + 17
 gates in all (49 at depth 16, as counted by the first synthesis).
 
-Clock slew is held to 60 ps at TT at every register clock pin. The tree is built and timed at
-SS and FF, so the post-route repair (``flow/eco.tcl``) reads the final wires at TT alone and
-moves the driver of any register clock pin within 2 ps of the limit to a faster threshold
-voltage of the same cell (RVT, then LVT, then SLVT), which keeps its footprint and its wires;
-a pin still over the limit stops the stage. Run 12's rebuild read 60.6 ps at two far sinks of
-a gated filter leaf, mostly the wire's, and 57.7 ps with that leaf's driver in SLVT.
+Clock slew is held to 60 ps at TT at every register clock pin. The tree builder splits the
+registers of a clock between the two branches of each level, at most 60% to one side, so a
+gated filter group whose registers are spread unevenly can get leaf buffers beside their
+parents, tens of microns from their own registers, and such a leaf misses the limit once
+routed. After the tree is built, every register further than 15 um from its leaf is
+therefore handed to the nearest leaf of the same tree level that is at least 5 um nearer,
+while no leaf takes more registers than the largest leaf of its level, and every leaf that
+changed or lay more than 10 um outside its registers' box moves to their centroid. The clock
+tree stage fails when a leaf still lies more than 15 um outside its registers' box or a
+register is more than 35 um from its leaf. The tree is built and timed at SS and FF, so the
+post-route repair (``flow/eco.tcl``) reads the final wires at TT alone and moves the driver
+of any register clock pin within 2 ps of the limit to a faster threshold voltage of the same
+cell (RVT, then LVT, then SLVT), which keeps its footprint and its wires. A pin still over
+the limit stops the stage.
 
 
 Sizes and margins

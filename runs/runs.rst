@@ -628,3 +628,33 @@ Figures at macro pins rest on the typical-only macro views and are estimates.
      - 7 router markers after the ECO, 0 after their repair
      - 238 added and 12 resized
      - 7,785.6
+   * - ``23_repeatable_build`` new tree on run 22's first A0
+     - ``ca2e837`` tree stage on run 22's stitched database, 4 threads
+     - post-route stage
+     - +34.7
+     - 0.0
+     - +3.65
+     - 0
+     - 0 router markers
+     - 60,350 with taps
+     - not read
+   * - ``23_repeatable_build`` A0, both folders
+     - ``ca2e837``, two clean clones at different paths, ``make signoff THREADS=7``
+     - GDS, sign-off
+     - +30.2
+     - 0.0
+     - +5.2
+     - 0
+     - 0 router markers
+     - 61,827 with taps
+     - 7,900.2
+   * - ``23_repeatable_build`` B0, both folders
+     - ``ca2e837``, the same clones
+     - B0 ECO, repair, GDS, sign-off
+     - -109.7 after repair
+     - -3,139.2 after repair
+     - +4.5
+     - 0
+     - 0 router markers
+     - 240 added and 10 resized
+     - 7,929.1

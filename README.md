@@ -15,77 +15,54 @@ in the south half, the port strip along the south edge and the clock tree's rout
 
 ## Status
 
-Stepping A0 is signed off. Run 21 (`runs/21_kept_guides.rst`), one `make signoff THREADS=8`
-of a clean `--no-tags` clone of `34b9531` on a machine without earlier builds, built A0 from
-its RTL to GDS, and its sign-off, with the locked limits compared, reads SIGNOFF PASS (29
-passed; setup +54.5 ps at SS, hold +1.7 ps at FF), with A0's own scripts passing.
-Run 22 (`runs/22_slew_at_tt.rst`) built A0 again from a clean clone of `836fe0f`; its
-second build reads SIGNOFF PASS within `make signoff` (28 passed, the lock not compared
-outside the project's folder; setup +55.1 ps, hold +0.7 ps), with every own script passing.
+A clean build repeats exactly. Run 23 (`runs/23_repeatable_build.rst`) ran
+`make signoff THREADS=7` twice side by side, from clean `--no-tags` clones of `ca2e837` at
+two different paths on one machine, and both folders hold the same netlists, DEF files and
+GDS (apart from its date stamps) for both steppings, with the same figures at every stage.
+Every figure below therefore holds for any clean build of this commit.
 
-Stepping B0 is not signed off. The ECO on A0's routed database adds 238 or 239 cells and
-turns 10 tie cells into port drivers, moves no cell, clocks its 10 new flops from existing
-leaves and joins them to existing chains, which leaves one or two of the 250 cells that may
-be added or resized for its repair. Its sign-off reads SIGNOFF OPEN on run 22's second A0 with
-`5dc3c57` (trial t22e): setup at SS misses by 28.1 ps on 17 endpoints (TNS -0.23 ns), A0's
-`forward_data` registers and the wait flag register of search 1 behind A0's select, whose
-gates the change's taps load, and slew at SS is over on 5 pins of one A0 `AO32x1` that took
-a new load and has no larger size that fits beside it. Both stand in `signoff/pending`.
-Every other check passes, among them `frozen`, `equiv` against the patched RTL, hold, slew
-at TT and FF, and the cell goals, and `runs/signoff.csv` holds t22e's figures.
+Stepping A0 is signed off. Its sign-off reads SIGNOFF PASS (setup +30.2 ps at SS, hold
++5.2 ps at FF, clock slew 31.4 ps at TT), with A0's own scripts passing. In the two clean
+runs both sign-offs failed only on `record`, whose figures came from an earlier build;
+`runs/signoff.csv` now holds run 23's figures, renewed with `signoff run --record` on the
+first folder. The clock tree stage hands every register far from its leaf buffer to a nearer
+leaf of the same level, moves leaves to their registers, and fails when a leaf still lies
+more than 15 um outside its registers' box or a register more than 35 um from its leaf.
 
-Slew at TT was met on the build that `runs/signoff.csv` recorded (trial t21a), but
-`make signoff` of `836fe0f` on other machines read 8 pins over the limit at TT (worst
-326.2 ps against 320 ps, at `u_level_one._11348_/A1`). Those builds could not be rebuilt
-here. The change routes anew every A0 net whose pins it changes, and its global route, which
-sees A0's other wires as obstructions, can send such a net on a detour. On run 22's first A0
-(`runs/22_slew_at_tt.rst`) a level-one register's net went from 21 um of wire on M2 to M4
-to 97 um up to M7, and from 155 to 349 ps of slew at SS, and the repair left it as it was,
-because it kept every flop's master and sized only the A0 drivers of new cells. The repair
-now sizes the drivers of pins over the slew limit before any setup resize, any A0 driver and
-scan flop among them, and the ECO keeps the A0 route guides of every changed net that keeps
-its A0 driver. With `5c67d7e` the repair gave its last cell on that A0 to the register
-(`SDFHx1` to `SDFHx4`), and no pin is over the limit at any corner (trial t22d); `5dc3c57`
-was not run on that A0. On the second A0 slew at TT and FF is met with `5c67d7e` in
-`make signoff` and with `5dc3c57`. A build whose change leaves more A0 drivers over the
-limit than the budget has cells, or a driver with no larger size that fits beside it and a
-net far enough over, still misses slew, at TT as well.
-
-Synthesis does not repeat exactly from one build to the next: the two syntheses of run 22
-on one machine have 49,142 cells each and differ in a few lines, because Yosys's threads,
-address randomization and the checkout's path each change which equivalent bits its
-optimizer keeps. Each clean build is therefore a layout of its own, and a figure holds for
-the build that gave it. Run 22's first A0 stopped in its post-route stage on clock slew at
-TT: the gated clock of one filter group (table 1, group 5) read 169.6 ps against 60 ps, with
-its leaf buffers up to 50 um from their registers. This is open; the second build passed
-with 40.2 ps.
+Stepping B0 is not signed off. The ECO on A0's routed database adds 240 cells and resizes
+10, the whole budget of 250, moves no cell, clocks its 10 new flops from existing leaves
+and joins them to existing chains. Its sign-off reads SIGNOFF OPEN on run 23: setup at SS
+misses by 109.7 ps on 62 endpoints (TNS -3.14 ns), A0's `forward_data` registers of search 1
+and the new wait registers behind A0's select, whose gates the change's taps load, and slew
+at SS is over on 7 pins of one A0 `AOI211x1` that takes new loads. With no cell left, the
+repair can size only the new cells. Both misses stand in `signoff/pending`, and every other
+check passes, among them `frozen`, `equiv` against the patched RTL, hold, slew at TT and FF,
+and the cell goals.
 
 Release 1.0 is commit `1640f43` (annotated tag `v1.0`), made from run 16, with B0's setup at
-SS and slew left open in `signoff/pending`. `make handoff` has not been run since run 16,
-and `make signoff` as a whole has not been run at `5dc3c57` or later.
+SS and slew left open in `signoff/pending`. `make handoff` has not been run since run 16.
 
 ## Targets and results
 
-Figures come from run 15 (`runs/15_clean_signoff.rst`, `make signoff` of `a84db3c`) unless
-another run or commit is named. The release run 16 (`aac3cd0`) is given where it differs in
-the verdict's main figures; its full table is in the same record.
+Figures come from the sign-off of run 23 (`runs/23_repeatable_build.rst`, `ca2e837`) unless
+another run is named.
 
 | Target | Required | A0 | B0 |
 | --- | --- | --- | --- |
-| Core clock, setup at SS (0.63 V, 100 C, 5% OCV, 35 ps uncertainty) | 1.176 ns (850 MHz) | WNS +29.3 ps, TNS 0 (run 16: +51.6 ps) | WNS -28.1 ps, 17 endpoints, TNS -0.23 ns (open; trial t22e of `5dc3c57` on run 22's second A0; run 15: -160.8 ps) |
-| Setup at TT and FF | met | +208.9 ps, +279.3 ps | +168.9 ps, +277.5 ps |
-| Hold at FF (8 ps uncertainty) | met | +5.2 ps (run 16: +4.2 ps) | +5.6 ps (run 16: +4.4 ps; trial t22e: +0.3 ps) |
+| Core clock, setup at SS (0.63 V, 100 C, 5% OCV, 35 ps uncertainty) | 1.176 ns (850 MHz) | WNS +30.2 ps, TNS 0 | WNS -109.7 ps, 62 endpoints, TNS -3.14 ns (open) |
+| Setup at TT and FF | met | +189.5 ps, +253.0 ps | +188.9 ps, +250.9 ps |
+| Hold at FF (8 ps uncertainty) | met | +5.2 ps | +4.5 ps |
 | Register port 100 MHz asynchronous, scan shift 100 MHz | met | shift mode and crossings pass | shift mode and crossings pass |
-| Port budgets; port registers from their mean clock arrival at SS | interface budgets; within 58.8 ps | met; 27.2 ps | met; 27.2 ps |
-| Slew, capacitance, fanout | Liberty and SDC limits | no pin over, every mode and corner | 5 pins over slew at SS, none at TT and FF (open; trial t22e; builds of `836fe0f` elsewhere: 8 pins at TT; run 15: 50, 31, 27) |
-| Clock slew at TT | at most 60 ps | 41.0 ps (run 16: 47.0 ps) | 41.1 ps (run 16: 47.0 ps) |
-| Standard-cell instances | about 48,000 | 49,142 at synthesis; 56,800 in the layout besides 3,316 taps | 57,040 in the layout |
+| Port budgets; port registers from their mean clock arrival at SS | interface budgets; within 58.8 ps | met; 30.5 ps | met; 31.2 ps |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over, every mode and corner | 7 pins over slew at SS, none at TT and FF (open) |
+| Clock slew at TT | at most 60 ps | 31.4 ps | 31.5 ps |
+| Standard-cell instances | about 48,000 | 49,142 at synthesis; 58,511 in the layout besides 3,316 taps | 58,751 in the layout |
 | Macros | 19 | 19 (18 `fakeregfile_32x46`, 1 `fakeregfile_64x64`) | the same 19 |
-| Outline | 2:1, 50% starting utilization; die at most 17,053 um2 | die 183.60 x 92.88 um (17,052.8 um2), core 181.44 x 90.72 um; 59.8% in the layout | the same; 60.0% |
+| Outline | 2:1, 50% starting utilization; die at most 17,053 um2 | die 183.60 x 92.88 um (17,052.8 um2), core 181.44 x 90.72 um; 60.6% in the layout | the same; 60.8% |
 | Signal layers | M1 to M7 | no net above M7 | no net above M7 |
-| SLVT share | at most 35% | 14.6% | 14.9% |
+| SLVT share | at most 35% | 14.3% | 14.6% |
 | Static IR drop, 1.5 mW per macro | 3% per rail | 1.92% on VDD (13.5 mV), 1.58% on VSS (estimate) | 1.92%, 1.58% (estimate) |
-| Routing, DRC, LVS | clean | 0 violations, 0 DRC markers in the 38 of 190 windows that the deck ran, LVS clean | the same |
+| Routing, DRC, LVS | clean | 0 violations, 0 DRC markers in the 38 of 190 windows that the deck ran beyond the rules that stock blocks break too, LVS clean | the same |
 | Stores drained per cycle; searches per cycle (workload) | 1.0; 2.0 | 1.0; 2.0 | 1.0; 2.0 |
 | Port traces on the workload against the frozen RTL | identical | identical on 1,600 cycles, RTL (`make freeze-check`, CI) and final netlist (`make handoff` on runs 15 and 16, `scan_out` left out) | identical on every port but the wait pins, RTL (`make b0-trace`) and final netlist (`make handoff` on runs 15 and 16) |
 | ECO: cells added or resized; instances moved | at most 250; at most 1,119 (2% of run 10's 55,988) | | 250 (240 added, 10 resized); 0 |
@@ -113,9 +90,17 @@ It checks the locked limits, `design.json`, the testbench, its coverage and its 
 `signoff`, compares the port traces of the workload with those of the frozen RTL, runs the unit
 tests of the reference model and scripts and the four-state reset simulation, builds the
 stepping B0 copy and runs its testbench, model tests and trace comparison (about 3 minutes),
-takes the flow through global placement, holds the placed design to the floorplan and scan targets
+synthesizes a copy of the checkout at another path and expects the same netlist, takes the
+flow through global placement, holds the placed design to the floorplan and scan targets
 (`scripts/check_floorplan.py`, which is also shown to reject bad inputs), and runs
 `signoff run --early` on the placed database. It takes about 20 minutes on 8 threads.
+
+A build repeats exactly wherever it runs. `flow/synth_run.sh` copies the sources and
+synthesis scripts to `/tmp/store_queue-synth` and runs Yosys there on one thread, in a fixed
+environment and without address randomization, one synthesis at a time on a machine. Every
+stage that writes the layout runs OpenROAD on 8 threads (`FLOW_THREADS` in `flow/flow.mk`),
+also without address randomization, so `THREADS` sets only the thread count of checks, views
+and sign-off.
 
 | Target | What it does |
 | --- | --- |
@@ -135,6 +120,7 @@ takes the flow through global placement, holds the placed design to the floorpla
 | `make handoff` | one folder for each stepping, `build/handoff/a0` and `build/handoff/b0`, with the GDS, database, abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin table and the port trace comparisons of the RTL and the final netlist (`doc/integration.rst`) |
 | `make check-layout` | chain and stage checks on the stitched, clock-tree and post-route databases, with their bad inputs (the clock slew step among them) |
 | `make synth-depths` | synthesis at several `L1_DEPTH` values |
+| `make synth-repeat` | synthesizes a copy of the checkout at another path, in another environment, and compares the netlist with `build/synth/store_queue.v` |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make xcheck` | four-state reset simulation in Icarus |
 | `make trace`, `make trace-compare REF=rev` | port traces of the workload and their comparison |
