@@ -128,10 +128,15 @@ builds, so ``make signoff`` exited 2::
    SIGNOFF FAIL store_queue (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
    SIGNOFF FAIL store_queue_b0 (not signed off): 26 passed; failed: record; open: slack, electrical; not applicable: lock, antenna, rebuilt, levels, faults
 
-B0's misses were already open under pending rows written for another build. The rows were
-restated with this build's figures, ``signoff run --record`` renewed ``runs/signoff.csv``
-from the first folder, and ``make signoff`` was run again in both folders at the commit that
-holds them, on the builds above (see the table of runs).
+B0's misses were already open under pending rows written for another build. ``99cdb60``
+restated the rows with this build's figures and renewed ``runs/signoff.csv`` with
+``signoff run --record``, A0's in the first folder and B0's in the second. It changes no
+input of the build. ``make signoff THREADS=7`` of ``99cdb60`` was then run again in both
+folders on the builds above, which make took as up to date, so it ran the own scripts and
+both sign-offs alone. It exited 0 in both, after 49 and 50 minutes::
+
+   SIGNOFF PASS store_queue: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN store_queue_b0 (not signed off): 27 passed; open: slack, electrical; not applicable: lock, antenna, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1
@@ -168,6 +173,8 @@ Not run or not shown
 
 - Both builds ran on one machine. That another machine of the same tools gives the same
   layout follows from the fixed thread count, environment and path, and was not tried.
+- No clean ``make signoff`` of ``99cdb60`` or later was run. The two clean runs are of
+  ``ca2e837``, whose build inputs are the same.
 - The lock was not compared, because the clones lie outside the project's folder.
 - ``make handoff`` was not run.
 - The second A0's new tree was checked at the tree stage only.

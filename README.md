@@ -19,19 +19,22 @@ A clean build repeats exactly. Run 23 (`runs/23_repeatable_build.rst`) ran
 `make signoff THREADS=7` twice side by side, from clean `--no-tags` clones of `ca2e837` at
 two different paths on one machine, and both folders hold the same netlists, DEF files and
 GDS (apart from its date stamps) for both steppings, with the same figures at every stage.
-Every figure below therefore holds for any clean build of this commit.
+Every figure below therefore holds for any clean build of these scripts with the same tools.
 
-Stepping A0 is signed off. Its sign-off reads SIGNOFF PASS (setup +30.2 ps at SS, hold
-+5.2 ps at FF, clock slew 31.4 ps at TT), with A0's own scripts passing. In the two clean
-runs both sign-offs failed only on `record`, whose figures came from an earlier build;
-`runs/signoff.csv` now holds run 23's figures, renewed with `signoff run --record` on the
-first folder. The clock tree stage hands every register far from its leaf buffer to a nearer
+Stepping A0 is signed off. Its sign-off reads SIGNOFF PASS (28 passed; setup +30.2 ps at
+SS, hold +5.2 ps at FF, clock slew 31.4 ps at TT), with A0's own scripts passing. In the two
+clean runs both sign-offs failed only on `record`, whose figures came from an earlier build.
+`99cdb60` renewed `runs/signoff.csv` from run 23 with `signoff run --record` and restated the
+pending rows, and `make signoff` of `99cdb60`, run again in both folders on their builds,
+exited 0 in each: A0 SIGNOFF PASS, B0 SIGNOFF OPEN. `99cdb60` changes no input of the
+build, so a clean build of it is the same layout, but no clean run of `99cdb60` itself has
+been made. The clock tree stage hands every register far from its leaf buffer to a nearer
 leaf of the same level, moves leaves to their registers, and fails when a leaf still lies
 more than 15 um outside its registers' box or a register more than 35 um from its leaf.
 
 Stepping B0 is not signed off. The ECO on A0's routed database adds 240 cells and resizes
 10, the whole budget of 250, moves no cell, clocks its 10 new flops from existing leaves
-and joins them to existing chains. Its sign-off reads SIGNOFF OPEN on run 23: setup at SS
+and joins them to existing chains. Its sign-off reads SIGNOFF OPEN on run 23 (27 passed): setup at SS
 misses by 109.7 ps on 62 endpoints (TNS -3.14 ns), A0's `forward_data` registers of search 1
 and the new wait registers behind A0's select, whose gates the change's taps load, and slew
 at SS is over on 7 pins of one A0 `AOI211x1` that takes new loads. With no cell left, the
@@ -41,6 +44,8 @@ and the cell goals.
 
 Release 1.0 is commit `1640f43` (annotated tag `v1.0`), made from run 16, with B0's setup at
 SS and slew left open in `signoff/pending`. `make handoff` has not been run since run 16.
+`make docs` fails on `runs/19_port_drivers.rst`, whose title underline is too short; every
+other document builds without a warning.
 
 ## Targets and results
 
